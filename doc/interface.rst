@@ -1,0 +1,255 @@
+.. --------------------------------------------------------------------
+.. interface.rst
+.. Ports, protocols and registers of the slice
+.. --------------------------------------------------------------------
+
+=====================================
+Lacerta-IDS Slice Interface
+=====================================
+
+This document states what is seen at the slice's ports and registers. The
+arithmetic that gives the dipoles is in the Lacerta-IDS Slice
+Specification, section 2.
+
+1. Ports and Protocols
+======================
+
+1.1 Top ports
+-------------
+
+All ports except the clocks, resets, ring and scan ports are registered at
+the boundary. Budgets are counted from the mean clock arrival at the port
+registers.
+
+==================  =====  =====  =====  ==============================================
+Port                Dir    Width  Edge   Description
+==================  =====  =====  =====  ==============================================
+``clk``             in     1      west   core clock, 1.0 GHz
+``rst_n``           in     1      west   core reset, low, asserted asynchronously
+``ring_clk``        in     1      west   ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``      in     1      west   ring reset, low, asserted asynchronously
+``ring_in_valid``   in     1      west   ring word valid, from the previous slice
+``ring_in_data``    in     16     west   ring word
+``ring_out_valid``  out    1      west   ring word valid, to the next slice
+``ring_out_data``   out    16     west   ring word
+``scan_en``         in     1      west   scan shift enable
+``scan_in``         in     12     west   scan chain inputs
+``scan_out``        out    12     west   scan chain outputs
+``pair_phase``      out    1      north  a pair list is wanted (section 1.3)
+``pair_valid``      in     1      north  pair beat valid
+``pair_ready``      out    1      north  pair beat accepted
+``pair_data``       in     152    north  two pair records
+``atom_valid``      in     1      north  atom record valid
+``atom_ready``      out    1      north  atom record accepted
+``atom_data``       in     152    north  atom record
+``dipole_valid``    out    1      north  dipole record valid
+``dipole_ready``    in     1      north  dipole record accepted
+``dipole_data``     out    72     north  dipole record
+==================  =====  =====  =====  ==============================================
+
+The valid/ready ports transfer a beat in every cycle in which valid and
+ready are both high at the rising edge of ``clk``. A source never drops
+valid or changes data while valid is high and ready is low.
+
+1.2 Records
+-----------
+
+A pair record is 76 bits. A pair beat holds two records, slot 0 in bits
+75:0 and slot 1 in bits 151:76; slot 0 comes first in list order.
+
+========  ==========  ===========================================
+Bits      Field       Description
+========  ==========  ===========================================
+7:0       i           first atom
+15:8      j           second atom
+35:16     vx          scaled displacement, 20 bits signed
+55:36     vy
+75:56     vz
+========  ==========  ===========================================
+
+A slot with i equal to j is a control slot. With vx equal to 1 it marks the
+end of the list, and any other control slot is empty (padding, vx of 0 by
+convention). Empty slots are dropped and take no place in the rotation.
+Slots that follow the end mark in its beat are ignored.
+
+An atom record is 152 bits.
+
+========  ============  ===========================================
+Bits      Field         Description
+========  ============  ===========================================
+7:0       index         atom number
+39:8      e0x           permanent field E0', 32 bits signed
+71:40     e0y
+103:72    e0z
+135:104   sqrt_alpha    32 bits unsigned
+151:136   w             mixing weight, 16 bits unsigned
+========  ============  ===========================================
+
+The record is written at its index. A load ends after 256 records, and the
+host must send each index exactly once.
+
+A dipole record is 72 bits. Records leave in atom order.
+
+========  ==========  ===========================================
+Bits      Field       Description
+========  ==========  ===========================================
+7:0       index       atom number
+28:8      mux         mu, 21 bits signed
+49:29     muy
+70:50     muz
+71        last        set on atom 255
+========  ==========  ===========================================
+
+1.3 Pair list protocol
+----------------------
+
+``pair_phase`` is a registered output that is high while the slice wants a
+pair list. It rises at the start of each pair phase and falls in the cycle
+after the end-of-list beat is accepted, or when the core is reset. The
+neighbor-list block sends exactly one list for each rising edge, offers no
+beat while ``pair_phase`` is low, and drops the rest of a list if
+``pair_phase`` falls before its end mark. ``pair_ready`` is only high while
+``pair_phase`` is high and all tiles have cleared their banks.
+
+The pair count register is latched at the start of each pair phase. If the
+number of real pairs before the end mark differs from it, the sticky error
+bit ``ERROR.count`` is set. The pair phase still ends at the mark.
+
+1.4 Ring
+--------
+
+The ring carries 16-bit words at ``ring_clk``. Each slice registers the
+ring from ``ring_in`` to ``ring_out``, one ring cycle of latency. A frame
+is two words on consecutive ring cycles, a header and then a data word.
+Words with ``ring_in_valid`` low are idle and are forwarded as idle.
+
+The header word has these fields.
+
+========  ==========  =========================================================
+Bits      Field       Description
+========  ==========  =========================================================
+15        done        0 from the host; set by the slice that takes the frame
+14:13     op          0 write, 1 read, 2 fetch, 3 reserved
+12:7      hop         hops to go; each slice decrements it while done is 0
+6:0       address     register address; replaced by the status when done is set
+========  ==========  =========================================================
+
+A slice that receives a frame with done clear and hop equal to zero takes
+it. It sets done, writes its status into bits 6:0, and forwards the frame.
+Other frames are forwarded with hop decremented (done clear) or unchanged
+(done set).
+
+* A write or read frame is queued for the core domain. A write carries its
+  data in the data word. A read's data word is forwarded unchanged.
+* A fetch frame is not queued. The slice replaces its data word with the
+  data of the last completed read.
+
+The status bits are these.
+
+=====  =============================================================
+Bit    Meaning
+=====  =============================================================
+0      busy: an access is queued or in progress after this frame
+1      this frame was rejected (queue full, core in reset, or op 3)
+2      the core is in reset
+3      sticky: an access was cut off by a core reset (cleared by fetch)
+4      sticky: a frame was rejected since the last fetch (cleared by fetch)
+=====  =============================================================
+
+The queue holds four accesses. A slice takes up to four write or read
+frames back to back. After that, frames to one slice must be at least 12
+ring cycles apart, header to header, which covers one handshake with the
+core domain. A frame that finds the queue full is rejected. Read data is
+returned by a later fetch frame, once the status shows the slice not busy.
+
+Accesses cross to the core domain through a four-phase request and
+acknowledge handshake with two-flop synchronizers. The request's address
+and data are held stable from the request's rise to the acknowledge's
+rise, and the read data is held from the acknowledge's rise to the
+request's fall. Both signals rest at zero.
+
+1.5 Resets
+----------
+
+Each reset is synchronized in the top: asserted asynchronously, released
+synchronously by a two-flop synchronizer, then passed through two more
+flops without asynchronous reset. The output of those flops drives every
+synchronous reset and every clock-gate enable of its domain, so assertion
+too reaches them in step with the clock.
+
+The following table states what each reset alone does.
+
+=================  ===============================================================
+Reset              Effect
+=================  ===============================================================
+Core reset         All core registers return to reset values. The solve is
+                   abandoned and the slice returns to the load phase.
+                   ``pair_phase``, ``pair_ready``, ``atom_ready`` and
+                   ``dipole_valid`` are low. The tiles clear their banks. The
+                   ring keeps forwarding, and frames for this slice are
+                   rejected with status bits 1 and 2. An access that the
+                   core side had not finished is answered with an error
+                   (status bit 3) once the reset ends.
+Ring reset         ``ring_out_valid`` is low and the queue is emptied. The
+                   core keeps its registers and finishes the current solve.
+                   An access that the core side had already started is
+                   finished in the core.
+=================  ===============================================================
+
+After either reset the side that was reset waits for the other side's
+handshake signal to be low before it starts a new access. A core side
+coming out of reset that finds the request high answers it with an error
+and performs no access.
+
+No port accepts a transfer while the logic behind it is in reset, and the
+first cycle after a reset ends may carry a transfer.
+
+2. Registers
+============
+
+Registers are 16 bits wide and reached over the ring. Unused bits read
+zero. Reads of unmapped addresses return zero, and writes to them or to
+read-only registers are ignored. Reset values are zero unless stated.
+
+========  ============  =====  ================================================
+Address   Name          Type   Description
+========  ============  =====  ================================================
+0x00      ID            RO     0x1D51
+0x01      STATUS        RO     [2:0] phase, [3] converged, [4] banks cleared,
+                               [5] pair_phase
+0x02      ERROR         W1C    [0] count: pair count mismatch (sticky)
+0x03      PAIR_COUNT    RW     real pairs in the list
+0x04      ITER_LIMIT    RW     [7:0] most iterations in a solve, reset 16
+0x05      ITER_COUNT    RO     [7:0] iterations done in the current solve
+0x06      TILE_STAT0    RO     tile 0: [0] idle, [1] clear done,
+                               [15] overflow (reserved, reads 0)
+0x07      TILE_STAT1    RO     tile 1, as TILE_STAT0
+0x08      TILE_STAT2    RO     tile 2
+0x09      TILE_STAT3    RO     tile 3
+0x10      TOL0          RW     tolerance bits 15:0
+0x11      TOL1          RW     tolerance bits 31:16
+0x12      TOL2          RW     tolerance bits 47:32
+0x13      TOL3          RW     [7:0] tolerance bits 55:48
+0x14      CONV0         RO     convergence sum of the last gather, bits 15:0
+0x15      CONV1         RO     bits 31:16
+0x16      CONV2         RO     bits 47:32
+0x17      CONV3         RO     [7:0] bits 55:48
+0x18      FIELD_SEL     RW     [7:0] atom, [9:8] lane of the summed field
+0x19      FIELD_LO      RO     bits 15:0 of the selected lane
+0x1A      FIELD_HI      RO     bits 31:16 of the selected lane
+0x20      TABLE_ADDR    RW     [5:0] knot, [6] table (0 g3, 1 g5)
+0x21      TABLE_LO      RW     entry bits 15:0
+0x22      TABLE_HI      RW     [11:0] entry bits 27:16; a write stores the
+                               entry in all four tiles, then TABLE_ADDR
+                               increments (mod 128)
+========  ============  =====  ================================================
+
+The phase codes are 0 load, 1 pairs, 2 drain, 3 gather and 4 output.
+
+The iteration limit counts whole iterations; a limit of zero acts as one.
+A write to TOL or ITER_LIMIT during a solve takes effect at the next
+decision. A table write during a pair phase completes, but whether the
+pairs in flight use the old or the new entry is not defined. A FIELD_LO or
+FIELD_HI read during a gather returns either the old or the new value of
+the atom being walked.
+

@@ -1,0 +1,374 @@
+.. --------------------------------------------------------------------
+.. spec.rst
+.. Lacerta-IDS slice specification
+.. --------------------------------------------------------------------
+
+=====================================
+Lacerta-IDS Slice Specification
+=====================================
+
+1. Overview
+===========
+
+The Lacerta-IDS slice solves the induced dipoles of a 256-atom working set
+by damped Jacobi iteration. It is one of the 64 slices of the polarizable
+force-field accelerator, and it is built in ASAP7 for a 1.0 GHz core clock.
+Four pair tiles evaluate Thole-damped dipole field tensors over a pair list
+that the neighbor-list block replays every iteration. The update partition
+reduces the tiles' fields, mixes new dipoles and broadcasts them. A
+daisy-chained register ring on its own clock configures the slice and reads
+its status.
+
+The solver works in scaled units. With polarizability alpha, the scaled
+dipole is nu = mu / sqrt(alpha), and the scaled displacement of a pair is
+v = r_ij / (alpha_i alpha_j)^(1/6), with u^2 = v.v. The scaled tensor is
+
+::
+
+    T'_ij = 3 g5(u^2) v v^T - g3(u^2) I
+    E'_i  = sum over pairs of T'_ij nu_j      (and E'_j gets T'_ij nu_i)
+    nu_i <- nu_i + w_i (E0'_i + E'_i - nu_i)
+
+g3 and g5 are the damped kernels, held as piecewise-linear tables. The host
+supplies v in every pair record and E0' = sqrt(alpha) E0 in every atom
+record, so the slice needs no square root or divide. Dipoles leave the
+slice unscaled, mu = sqrt(alpha) nu.
+
+1.1 Levels
+----------
+
+The following table lists the levels of the design.
+
+============  ===================  ===========================  ==================
+Level         Module               Instances                    Planned cells
+============  ===================  ===========================  ==================
+Top           ``ids_slice``        one                          10,000 of its own
+Tile          ``ids_tile``         ``u_tile0`` to ``u_tile3``   24,000 each
+Update        ``ids_update``       ``u_update``                 19,000
+============  ===================  ===========================  ==================
+
+The tile and update partitions are hardened once and placed as blocks in
+the top. The four tiles share one layout; ``u_tile1`` and ``u_tile3`` are
+mirrored about the vertical axis.
+
+1.2 Operation
+-------------
+
+A solve has a load phase, one or more iterations, and an output phase.
+Iterations never overlap.
+
+1. Load. The host streams 256 atom records. Each record sets the atom's
+   permanent field E0', its weight w and sqrt(alpha), and sets the
+   starting dipole to E0' rounded (section 2.6), so the first iteration
+   already uses the direct dipoles. The update partition broadcasts each
+   starting dipole to the four tiles' dipole copies.
+2. Pairs. ``pair_phase`` rises and the neighbor-list block replays the
+   whole pair list in i-major order, closed by an end-of-list slot. The
+   top deals the pairs to the tiles in a fixed rotation (section 2.4).
+   Each tile sums the field of j's dipole at i in registers while i is
+   unchanged, and scatters the field of i's dipole into j's entry of its
+   field banks by read-modify-write.
+3. Drain. The top waits until every tile has made its last field write.
+4. Gather. The update partition walks atoms 0 to 255, two cycles an atom.
+   For each atom it reads the four tiles' fields, adds them, mixes the new
+   dipole, writes it and the summed field, adds the dipole change to the
+   convergence sum, and broadcasts the new dipole to the tiles. Each tile
+   clears a bank entry once both of its atoms are read.
+5. Decision. The solve ends when the convergence sum is at or under the
+   tolerance, or when the iteration limit is reached. Otherwise the next
+   iteration starts at step 2.
+6. Output. The update partition streams the 256 dipoles out in atom
+   order. ``atom_ready`` stays low until the last dipole is accepted.
+
+After every core reset each tile writes zero to all 128 entries of its
+three field banks. This is hidden under the atom load, and ``pair_ready``
+stays low until it is done.
+
+2. Arithmetic
+=============
+
+All arithmetic is two's complement fixed point. The shift ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity. ``satN(x)``
+clamps x to the range of an N-bit signed number. Every other operation is
+exact at the width that its operands need.
+
+2.1 Formats
+-----------
+
+The following table gives the number formats. The scale is the weight of
+one LSB.
+
+==================  =====  ========  =========  ============================
+Quantity            Bits   Signed    Scale      Where
+==================  =====  ========  =========  ============================
+v component         20     yes       2^-14      pair record
+u^2                 40     no        2^-28      computed
+nu component        21     yes       2^-16      dipole memories
+E0', E' component   32     yes       2^-24      atom record, field banks
+w                   16     no        2^-15      atom record
+sqrt(alpha)         32     no        2^-24      atom record
+g3, g5              21     yes       2^-20      interpolated kernel
+table value         16     yes       2^-16      table entry
+table slope         12     yes       2^-16      table entry, per knot
+mu component        21     yes       2^-16      dipole record
+convergence sum     56     no        2^-32      nu LSB squared
+==================  =====  ========  =========  ============================
+
+2.2 Kernel tables
+-----------------
+
+Each tile holds two tables of 64 entries, one for g3 and one for g5. An
+entry is 28 bits: bits 27:12 hold the value at the knot and bits 11:0 the
+slope, which is the change of value from one knot to the next. Knot k
+stands at u^2 = 2k (in the unit of v squared), so the tables cover u^2
+below 128.
+
+::
+
+    k = u2[34:29]
+    f = u2[28:17]                          (unsigned, 12 bits)
+    g = (value << 4) + ((slope * f) >>> 8) (21 bits signed)
+
+A pair with u2 at or above 2^35 lies beyond the tables' reach, and both
+kernels are zero for it. The pair is still counted and still flushes the
+i-sum as usual.
+
+2.3 Pair field terms
+--------------------
+
+For a pair (i, j, v), with nu_i and nu_j read from the tile's dipole copy:
+
+::
+
+    u2   = vx*vx + vy*vy + vz*vz
+    p_j  = vx*nu_j.x + vy*nu_j.y + vz*nu_j.z          (43 bits)
+    p_i  = vx*nu_i.x + vy*nu_i.y + vz*nu_i.z
+    a_j  = sat24(p_j >>> 14)
+    a_i  = sat24(p_i >>> 14)
+    s_j  = sat24((3 * g5 * a_j) >>> 20)
+    s_i  = sat24((3 * g5 * a_i) >>> 20)
+    e_i.c = sat32(((s_j * v.c) >>> 6) - ((g3 * nu_j.c) >>> 12))
+    e_j.c = sat32(((s_i * v.c) >>> 6) - ((g3 * nu_i.c) >>> 12))
+
+e_i is the field of nu_j at i and e_j the field of nu_i at j. The tensor is
+symmetric, so both use the same v. A pair needs 25 multiplications: three
+for u2, two for the interpolation, six for the dot products, two for the
+scalings (the factor 3 is a shift and an add) and twelve for the field
+terms.
+
+2.4 Dealing and accumulation order
+----------------------------------
+
+Because the field sums saturate, the order of additions is part of the
+function. It is fixed as follows, so that results never depend on stalls.
+
+* The real pairs of a list (control slots excluded) are numbered from 0 in
+  list order. Pair n goes to tile n mod 4. The distributor waits while
+  that tile is busy, and restarts at tile 0 for every list.
+* Within a tile, pairs are handled in the order received. The tile keeps
+  the current atom i and a 3 x 32-bit i-sum, both cleared at the start of
+  a list. For each pair:
+
+  1. If a current i is held and the pair's i differs, the i-sum is added
+     into the bank entry of the current i (``bank = sat32(bank + isum)``
+     per component), and the i-sum is cleared.
+  2. The pair's i becomes the current i.
+  3. The j-side field is added into j's entry:
+     ``bank[j] = sat32(bank[j] + e_j)``.
+  4. The i-side field is added to the i-sum:
+     ``isum = sat32(isum + e_i)``.
+
+* At the end-of-list slot each tile adds its i-sum into the current i's
+  entry, if it holds one.
+* The gathered field of atom a is ``E'(a) = sat32(bank0[a] + bank1[a] +
+  bank2[a] + bank3[a])``, with the four-way sum exact before the clamp.
+
+2.5 Mix and convergence
+-----------------------
+
+For each atom in the gather, per component c:
+
+::
+
+    r.c    = E0'.c + E'.c - (nu.c << 8)                 (34 bits)
+    x.c    = (nu.c << 23) + w * r.c                     (51 bits)
+    new.c  = round(x.c, 23)
+    d.c    = new.c - nu.c
+    d2     = d.x*d.x + d.y*d.y + d.z*d.z                (45 bits)
+    conv   = conv + d2                                  (56 bits)
+
+The convergence sum starts at zero for each iteration. The solve has
+converged when ``conv <= TOL`` after the gather. The summed-field memory's
+lane 3 holds ``min(d2, 2^32 - 1)`` for the atom.
+
+2.6 Rounding
+------------
+
+``round(x, k)`` takes a value with k fraction bits to a 21-bit dipole
+component. It rounds half away from zero and then saturates:
+
+::
+
+    q      = x >>> k
+    guard  = x[k-1]
+    sticky = OR of x[k-2:0]
+    inc    = guard & (~sign(x) | sticky)
+    result = sat21(q + inc)
+
+At load, the starting dipole is ``round(E0'.c << 15, 23)``, which is E0'
+rounded to the dipole's scale. The load goes through the same rounding
+unit as the mix.
+
+The dipole output is ``mu.c = round(sqrt_alpha * nu.c, 24)`` with the same
+rounding rule.
+
+3. Partition interfaces
+=======================
+
+Every partition port is driven by a register or goes straight to one, with
+no logic between, apart from the tile's pair port decode and the
+valid/ready handshakes noted below. All are in the ``clk`` domain.
+
+3.1 Common ports
+----------------
+
+The following ports appear on both partitions.
+
+==============  =====  =====  =================================================
+Port            Dir    Width  Description
+==============  =====  =====  =================================================
+``clk``         in     1      core clock
+``rst_n``       in     1      synchronous reset, low, from the top's reset flops
+``scan_en``     in     1      scan shift enable
+``scan_in``     in     2      scan chain inputs
+``scan_out``    out    2      scan chain outputs
+``reg_req``     in     1      one-cycle request pulse
+``reg_we``      in     1      write, held from the request to the acknowledge
+``reg_addr``    in     7      address, held likewise
+``reg_wdata``   in     16     write data, held likewise
+``reg_ack``     out    1      one-cycle acknowledge, within 64 cycles
+``reg_rdata``   out    16     read data, valid with the acknowledge
+==============  =====  =====  =================================================
+
+The top sends requests for 0x10 to 0x1F to the update partition and for
+0x20 to 0x2F to all four tiles, takes read data from tile 0 and waits for
+every acknowledge. One request is outstanding at a time.
+
+3.2 Tile
+--------
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+``pair_valid``      in     1      pair record valid
+``pair_ready``      out    1      pair record accepted
+``pair_data``       in     76     pair record, or the end-of-list control slot
+``bcast_valid``     in     1      dipole broadcast, always accepted
+``bcast_atom``      in     8      atom
+``bcast_nu``        in     63     nu: x in 20:0, y in 41:21, z in 62:42
+``gather_valid``    in     1      gather read
+``gather_atom``     in     8      atom to read
+``gather_field``    out    96     field: x in 31:0, y in 63:32, z in 95:64
+``seq_idle``        out    1      no pair held, in flight or waiting to flush
+``seq_clear_done``  out    1      bank clear after reset is complete
+``seq_overflow``    out    1      reserved, tied low
+==================  =====  =====  ===============================================
+
+``gather_field`` is valid exactly three cycles after ``gather_valid``. When
+the gather reads an odd atom, the tile writes zero to that atom's bank
+entry in all three banks. The tile takes a pair record when ``pair_valid``
+and ``pair_ready`` are high. It may hold ``pair_ready`` low for up to
+``PAIR_INTERVAL`` cycles after each pair. A pair's last field write is made
+at most 48 cycles after the pair is accepted.
+
+3.3 Update partition
+--------------------
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+``atom_valid``      in     1      atom record valid, from the top's port register
+``atom_ready``      out    1      atom record accepted
+``atom_data``       in     152    atom record
+``dipole_valid``    out    1      dipole record valid, to the top's port register
+``dipole_ready``    in     1      dipole record accepted
+``dipole_data``     out    72     dipole record
+``bcast_valid``     out    1      dipole broadcast to the tiles
+``bcast_atom``      out    8
+``bcast_nu``        out    63
+``gather_valid``    out    1      gather read to the tiles
+``gather_atom``     out    8
+``gather_field0``   in     96     field from tile 0, three cycles after the read
+``gather_field1``   in     96     tile 1
+``gather_field2``   in     96     tile 2
+``gather_field3``   in     96     tile 3
+``seq_phase``       in     3      phase code from the top's sequencer
+``seq_done``        out    1      one-cycle pulse: load, gather or output complete
+``seq_converged``   out    1      conv <= TOL, valid from the gather's seq_done
+==================  =====  =====  ===============================================
+
+The update partition accepts atom records only in the load phase, walks
+the gather when the phase becomes gather, and streams dipoles when the
+phase becomes output. It pulses ``seq_done`` once at the end of each of
+these, after its last memory write and its last broadcast.
+
+3.4 Sequencer
+-------------
+
+The top's sequencer steps the phases as follows.
+
+==========  =====================================================  ==========
+From        Condition                                              To
+==========  =====================================================  ==========
+load        update's ``seq_done`` (256 atoms loaded)               pairs
+pairs       end-of-list slot accepted and dealt to all tiles       drain
+drain       distributor empty and every tile's ``seq_idle``        gather
+gather      update's ``seq_done``; converged or limit reached      output
+gather      update's ``seq_done``; otherwise                       pairs
+output      update's ``seq_done`` (last dipole accepted)           load
+==========  =====================================================  ==========
+
+The iteration count is cleared on entering the first pair phase of a solve
+and incremented at each gather's ``seq_done``.
+
+3.5 Memories and cell wrappers
+------------------------------
+
+Every macro, clock gate and synchronizer sits behind a wrapper, and the
+partitions instantiate only the wrappers. The following table lists the
+memory wrappers.
+
+======================  ======================  ======  ===============================
+Wrapper                 Macro                   Ports   Used for
+======================  ======================  ======  ===============================
+``ids_ram_256x64``      ``fakeram_256x64``      1RW     dipoles, tile dipole copy
+``ids_ram_256x128``     ``fakeram_256x128``     1RW     permanent field, summed field
+``ids_ram_256x32``      ``fakeram7_256x32``     1RW     sqrt(alpha)
+``ids_ram_64x28``       ``fakeram7_64x28``      1RW     kernel tables g3 and g5
+``ids_regfile_128x64``  ``fakeregfile_128x64``  1R1W    field banks x, y and z
+======================  ======================  ======  ===============================
+
+A single-port wrapper has the ports ``clk``, ``read``, ``write``, ``addr``,
+``wdata`` and ``rdata``. Read data appears in the cycle after ``read`` and
+holds until the next read. A write replaces the whole word. The wrapper
+asserts that ``read`` and ``write`` are never high together.
+
+The register-file wrapper has ``clk``, ``read``, ``raddr``, ``rdata``,
+``write``, ``waddr``, ``wdata`` and ``wmask``. Both ports run on ``clk``.
+A write changes only the bits whose mask bit is set. A read and a write to
+the same entry in one cycle return the entry's old value. The wrapper
+asserts that neither port sees an unknown request.
+
+The cell wrappers are ``ids_clock_gate`` (``clk``, ``enable``,
+``test_enable``, ``gclk``; the kit's integrated clock gate),
+``ids_sync`` (a two-flop synchronizer with parameter ``WIDTH``) and
+``ids_reset_sync`` (the reset chain of section 1.5 of the interface
+document, with ports ``clk``, ``rst_n_in`` and ``rst_n_out``).
+
+4. Parameters
+=============
+
+``PAIR_INTERVAL`` (package ``ids_pkg``) is the number of cycles between
+pairs in one tile, 4 to 8. The tile shares its multipliers over that many
+cycles. The bound on one iteration for interval N is 1,500 + 3,250 N
+cycles.

@@ -1,0 +1,31 @@
+# --------------------------------------------------------------------
+# ids_update.limits.toml
+# Update partition limits from the specification
+# --------------------------------------------------------------------
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeram_256x128 = 3.0
+fakeram7_256x32 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.3]
