@@ -350,14 +350,15 @@ Wrapper                 Macro                   Ports   Used for
 
 A single-port wrapper has the ports ``clk``, ``read``, ``write``, ``addr``,
 ``wdata`` and ``rdata``. Read data appears in the cycle after ``read`` and
-holds until the next read. A write replaces the whole word. The wrapper
+holds until the next access, since a write also returns the entry's old
+value. A write replaces the whole word. The wrapper
 asserts that ``read`` and ``write`` are never high together.
 
 The register-file wrapper has ``clk``, ``read``, ``raddr``, ``rdata``,
 ``write``, ``waddr``, ``wdata`` and ``wmask``. Both ports run on ``clk``.
 A write changes only the bits whose mask bit is set. A read and a write to
-the same entry in one cycle return the entry's old value. The wrapper
-asserts that neither port sees an unknown request.
+the same entry in one cycle return the entry's old value. Once out of
+reset, the wrapper asserts that neither port sees an unknown request.
 
 The cell wrappers are ``ids_clock_gate`` (``clk``, ``enable``,
 ``test_enable``, ``gclk``; the kit's integrated clock gate),
@@ -365,7 +366,132 @@ The cell wrappers are ``ids_clock_gate`` (``clk``, ``enable``,
 ``ids_reset_sync`` (the reset chain of section 1.5 of the interface
 document, with ports ``clk``, ``rst_n_in`` and ``rst_n_out``).
 
-4. Parameters
+4. Clocks and Modes
+===================
+
+The slice has two clocks, both entering at the west edge. They are
+asynchronous to each other.
+
+==============  ==========  ==========  ==========================================
+Clock           ``func``    ``shift``   Domain
+==============  ==========  ==========  ==========================================
+``clk``         1.0 ns      10 ns       tiles, update partition, most of the top
+``ring_clk``    10 ns       10 ns       ring node and the ring side of the bridge
+==============  ==========  ==========  ==========================================
+
+In the ``shift`` mode ``scan_en`` is held at 1 by case analysis. Timing is
+signed off at the kit's slow corner (SS, 0.63 V, 100 C) for setup and at
+the slow and fast corners for hold, with 5% on-chip variation early and
+late, 10% on the macros, whose Liberty views are typical only, a setup
+uncertainty of 3% of the period and a hold uncertainty of 10 ps.
+
+Each partition has its own clock tree from its ``clk`` pin. The top's tree
+runs from the west pin to the five partition clock pins and the top's own
+registers, balanced against the partitions' insertion delay.
+
+Clock gates (the kit's integrated gate, behind ``ids_clock_gate``) stop the
+pair engine of a tile that has nothing in flight, and the mix datapath of
+the update partition outside the load and gather phases. The test enable
+of every gate is ``scan_en``, and the synchronized reset is ORed into every
+gate enable.
+
+Scan uses mux-D flops, swapped in after the floorplan and stitched by
+location after a first global placement. Each partition has two chains
+and the top one for each clock domain, twelve in all. The top brings every
+partition's chains out unchanged.
+
+5. Floorplan
+============
+
+The slice is a rectangle of about 288 x 230 um (aspect 1.25). The
+neighbor-list block abuts the north edge, so the pair, atom and dipole
+pins sit there in the order that the Lacerta-IDS Integration Notes give.
+Clock, reset, ring and scan pins sit on the west edge.
+
+::
+
+    north edge: pair, atom and dipole pins
+    +--------------------------------------------------------------+
+    | band: port registers, distributor, sequencer (about 15 um)   |
+    +-------------+----+----------------+----+---------------------+
+    | u_tile0  R0 | ch | u_update       | ch | u_tile1  MY         |
+    | 101 x 101   |    | 61 x 215       |    | 101 x 101           |
+    +-------------+    |                |    +---------------------+
+    | channel     |    |                |    | channel             |
+    +-------------+    |                |    +---------------------+
+    | u_tile2  R0 |    |                |    | u_tile3  MY         |
+    +-------------+----+----------------+----+---------------------+
+    west edge: clk, ring_clk, resets, ring, scan
+
+The update partition is the hub, so it takes the centre column with its
+atom and dipole pins on its north edge. The tiles face it across channels
+of at most 12 um. ``u_tile1`` and ``u_tile3`` are mirrored, so one abstract
+serves all four tiles, with the gather, broadcast, register and clock pins
+on the tile's inner edge and the pair pins on its north edge. Pairs for
+``u_tile2`` and ``u_tile3`` run from the band over ``u_tile0`` and
+``u_tile1`` on M6 and M7, where the partitions have no wiring. The top's
+own cells sit in the band and the channels.
+
+In each tile the three field banks sit together with their pin edges
+facing the j-accumulate logic. In the update partition the two
+256 x 128 macros stand in a column with the reduction logic between them
+and the gather pins.
+
+Partitions route on M1 to M5 and the top on M1 to M7. Signal routing
+starts at M2, so a metal-only change touches nothing through M1.
+Partition power uses M1 and M2 rails with M3 and M5 straps, and pins on
+M5. The top lays an M6 and M7 mesh, joins the partitions' M5 pins from
+M6, and is fed at points on M7.
+
+6. Budgets
+==========
+
+6.1 Cycles
+----------
+
+The following table gives the cycle budget of one iteration at the
+planned interval of six.
+
+==========================================================  ===========
+Step                                                        Cycles
+==========================================================  ===========
+Pairs, 3,200 a tile at one every 6 cycles                   19,200
+Distributor fill and pipeline drain                         60
+Gather, mix and broadcast, two cycles an atom, and latency  546
+Phase turnaround                                            20
+Total, against the bound of 21,000                          19,826
+==========================================================  ===========
+
+The 1,174 cycles left (5.6%) cover the distributor's waits. For interval N
+the bound is 1,500 + 3,250 N cycles.
+
+6.2 Area and shapes
+-------------------
+
+Cell area is estimated at 0.15 um2 a routed cell (0.125 before scan, the
+clock tree and repair), and utilization counts standard cells and macros
+over the core. The following table derives the partition shapes.
+
+==============  ========  ===========  ===========  ======  ==============
+Partition       Cells     Cell area    Macro area   Util.   Core
+==============  ========  ===========  ===========  ======  ==============
+Tile            24,000    3,600 um2    1,720 um2    53%     about 101 x 101
+Update          19,000    2,850 um2    3,862 um2    52%     about 61 x 215
+==============  ========  ===========  ===========  ======  ==============
+
+Three 101 um tiles, the update column and two 12 um channels give a width
+of about 287 um; two tiles, one channel and a 15 um band give a height of
+about 229 um.
+
+6.3 Static IR drop
+------------------
+
+The requirement allows 3% of static drop on each rail. The drops of the
+levels add, so the top takes 1.5% and each partition 1.5%. Macro power is
+counted at 1.5 mW for each 256 x 64 macro, 3 mW for each 256 x 128 macro
+and 1 mW for each other macro.
+
+7. Parameters
 =============
 
 ``PAIR_INTERVAL`` (package ``ids_pkg``) is the number of cycles between
