@@ -199,7 +199,22 @@ Ring reset         ``ring_out_valid`` is low and the queue is emptied. The
 After either reset the side that was reset waits for the other side's
 handshake signal to be low before it starts a new access. A core side
 coming out of reset that finds the request high answers it with an error
-and performs no access.
+and performs no access. If the request falls while the core side is
+performing an access (a ring reset), the core side finishes the access and
+does not acknowledge it.
+
+The reset state crosses between the domains through synchronizers, so
+its report lags by a few cycles. For two to three ring cycles after a core
+reset ends, frames are still rejected with status bit 2. A frame queued
+just before a core reset begins is answered later with status bit 3, and
+an access that finished just as the reset began may also be reported as
+cut off. Fetch frames are rejected as well while the core is in reset,
+and the sticky bits are kept.
+
+The top counts atom records at its port, so ``atom_ready`` falls after the
+256th record of a load. A header word that is not followed by a data word
+in the next ring cycle is dropped. A list of more than 65,535 real pairs
+always counts as a mismatch.
 
 No port accepts a transfer while the logic behind it is in reset, and the
 first cycle after a reset ends may carry a transfer.
