@@ -278,8 +278,13 @@ Port                Dir    Width  Description
 the gather reads an odd atom, the tile writes zero to that atom's bank
 entry in all three banks. The tile takes a pair record when ``pair_valid``
 and ``pair_ready`` are high. It may hold ``pair_ready`` low for up to
-``PAIR_INTERVAL`` cycles after each pair. A pair's last field write is made
-at most 48 cycles after the pair is accepted.
+``PAIR_INTERVAL`` cycles after each pair. A pair's last field write is
+issued to the banks at most 48 cycles after the cycle in which the pair is
+accepted. After a tile reads the i-side dipole it reads it again after any
+broadcast, since the next list may start on the same i with a new dipole.
+The end-of-list slot takes one pair interval in the tile. The sequencer
+never starts a gather while a tile is clearing its banks, and the tile
+asserts this.
 
 3.3 Update partition
 --------------------

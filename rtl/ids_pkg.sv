@@ -6,7 +6,7 @@
 package ids_pkg;
 
   // Pair interval
-  localparam int PAIR_INTERVAL = 6;
+  localparam int PAIR_INTERVAL = 4;
 
   // Working set
   localparam int ATOMS      = 256;
