@@ -216,8 +216,11 @@ The top counts atom records at its port, so ``atom_ready`` falls after the
 in the next ring cycle is dropped. A list of more than 65,535 real pairs
 always counts as a mismatch.
 
-No port accepts a transfer while the logic behind it is in reset, and the
-first cycle after a reset ends may carry a transfer.
+No port accepts a transfer while the logic behind it is in reset. A source
+may offer a transfer from the first cycle after a reset ends. The ready
+outputs are registered, so ``atom_ready`` rises in the second cycle after
+the core reset ends, and a ring frame is served once the ring node has
+left reset.
 
 2. Registers
 ============

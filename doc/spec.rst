@@ -220,7 +220,9 @@ rounded to the dipole's scale. The load goes through the same rounding
 unit as the mix.
 
 The dipole output is ``mu.c = round(sqrt_alpha * nu.c, 24)`` with the same
-rounding rule.
+rounding rule, in logic of its own. The metal-only revision B1 changes the
+rounding of nu alone (load and mix) to ties to even, where the increment
+becomes ``guard & (sticky | q[0])``. The output rounding stays as it is.
 
 3. Partition interfaces
 =======================
@@ -398,7 +400,9 @@ Clock gates (the kit's integrated gate, behind ``ids_clock_gate``) stop the
 pair engine of a tile that has nothing in flight, and the mix datapath of
 the update partition outside the load and gather phases. The test enable
 of every gate is ``scan_en``, and the synchronized reset is ORed into every
-gate enable.
+gate enable. The update partition's multipliers, which the mix and the
+output scaling share, have their own gate that also runs in the output
+phase, and the output path has a third.
 
 Scan uses mux-D flops, swapped in after the floorplan and stitched by
 location after a first global placement. Each partition has two chains
