@@ -35,9 +35,9 @@ Order  Pins                                                Span (x, um)
 6      ``dipole_data[0]`` to ``dipole_data[71]``           180 to 230
 =====  ==================================================  ==============
 
-The atom and dipole groups stand over the update partition, which takes
-them. The pair group stands over the distributor in the west part of the
-band. The spans are targets for the pin placement script and are confirmed
+The atom group stands over the update partition, and the dipole group
+just east of it over the inner part of ``u_tile1``. The pair group stands
+over the distributor in the west part of the band. The spans are targets for the pin placement script and are confirmed
 by the layout of each release.
 
 3. West Pins
@@ -46,7 +46,8 @@ by the layout of each release.
 The west edge carries, north to south: ``clk``, ``rst_n``, ``ring_clk``,
 ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
 ``ring_out_valid``, ``ring_out_data[15:0]``, ``scan_en``,
-``scan_in[11:0]`` and ``scan_out[11:0]``.
+``scan_in[11:0]`` and ``scan_out[11:0]``. Each bus runs with its highest
+bit northmost.
 
 4. Neighbor-List Block
 ======================

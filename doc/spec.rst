@@ -488,9 +488,9 @@ Tile            24,000    3,600 um2    1,720 um2    53%     about 101 x 101
 Update          19,000    2,850 um2    3,862 um2    52%     about 61 x 215
 ==============  ========  ===========  ===========  ======  ==============
 
-Three 101 um tiles, the update column and two 12 um channels give a width
-of about 287 um; two tiles, one channel and a 15 um band give a height of
-about 229 um.
+Two 101 um tiles, the 61 um update column and two 12 um channels give a
+width of about 287 um. The update column, about 216 um tall, and a band of
+about 15 um give a height of about 231 um.
 
 6.3 Static IR drop
 ------------------
