@@ -133,6 +133,11 @@ A pair with u2 at or above 2^35 lies beyond the tables' reach, and both
 kernels are zero for it. The pair is still counted and still flushes the
 i-sum as usual.
 
+Note that the 12-bit slope clamps at the first knots of the damped g3
+table and at knot 0 of g5, so the interpolation is coarse below u^2 = 6.
+The hardware follows the table as written, and the host chooses the
+entries.
+
 2.3 Pair field terms
 --------------------
 
@@ -162,6 +167,8 @@ terms.
 Because the field sums saturate, the order of additions is part of the
 function. It is fixed as follows, so that results never depend on stalls.
 
+* The list is in i-major order: the pairs of one i are contiguous, and j
+  may be above or below i.
 * The real pairs of a list (control slots excluded) are numbered from 0 in
   list order. Pair n goes to tile n mod 4. The distributor waits while
   that tile is busy, and restarts at tile 0 for every list.

@@ -1,0 +1,496 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------------
+# gen_cases.py
+# Workload and directed test case generator
+# --------------------------------------------------------------------
+
+import argparse
+import math
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import ids_model as model
+from ids_model import Atom, Pair, TILES, ATOMS, KNOTS
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+# ====================================================================
+# Workload parameters
+# ====================================================================
+
+SEED            = 7505
+THOLE_A         = 0.39
+DENSITY         = 1 / 11
+MIN_SEPARATION  = 1.8
+CUTOFF          = 6.6
+WORKLOAD_PAIRS  = 12800
+ALPHA_RANGE     = (0.5, 2.0)
+E0_RANGE        = (0.05, 1.0)
+W_RANGE         = (0.75, 0.85)
+
+FIELD_MAX       = (1 << 31) - 1
+
+
+# ====================================================================
+# Number conversion and draws
+# ====================================================================
+
+def fixed(x, fraction_bits):
+    """Nearest integer to x at the given number of fraction bits."""
+    return math.floor(x * (1 << fraction_bits) + 0.5)
+
+
+# Every draw goes through random() alone, whose sequence Python keeps
+# stable across versions, so the committed cases can be recomputed anywhere.
+def uniform(rng, low, high):
+    return low + (high - low) * rng.random()
+
+
+def below(rng, count):
+    return int(rng.random() * count)
+
+
+def choose(rng, items):
+    return items[below(rng, len(items))]
+
+
+def direction(rng):
+    """Unit vector, uniform over the sphere."""
+    z = uniform(rng, -1.0, 1.0)
+    phi = uniform(rng, 0.0, 2 * math.pi)
+    radius = math.sqrt(1.0 - z * z)
+    return (radius * math.cos(phi), radius * math.sin(phi), z)
+
+
+def random_v(rng, u2_low, u2_high):
+    """Scaled displacement with u^2 drawn uniformly from a range."""
+    u = math.sqrt(uniform(rng, u2_low, u2_high))
+    return tuple(fixed(u * c, 14) for c in direction(rng))
+
+
+def u2_of(v):
+    return v[0] * v[0] + v[1] * v[1] + v[2] * v[2]
+
+
+# ====================================================================
+# Kernel tables
+# ====================================================================
+
+def thole(u2):
+    """Damped kernels g3 and g5 at u^2, with their limits at zero."""
+    if u2 == 0:
+        return THOLE_A, 0.0
+    u = math.sqrt(u2)
+    x = THOLE_A * u2 * u
+    lambda3 = -math.expm1(-x)
+    lambda5 = lambda3 - x * math.exp(-x)
+    return lambda3 / (u2 * u), lambda5 / (u2 * u2 * u)
+
+
+def kernel_tables():
+    """128 table entries: g3 knots 0 to 63, then g5 knots 0 to 63."""
+    entries = []
+    for kernel in range(2):
+        values = [model.saturate(fixed(thole(2 * knot)[kernel], 16), model.VALUE_BITS)
+                  for knot in range(KNOTS + 1)]
+        for knot in range(KNOTS):
+            slope = model.saturate(values[knot + 1] - values[knot], model.SLOPE_BITS)
+            entries.append((model.unsigned(values[knot], 16) << 12) | model.unsigned(slope, 12))
+    return entries
+
+
+# ====================================================================
+# Workload system
+# ====================================================================
+
+@dataclass
+class System:
+    side: float
+    positions: list
+    alphas: list
+    atoms: list
+    pairs: list
+
+
+def make_system():
+    """256 atoms in a periodic box and their 12,800-pair neighbor list."""
+    rng = random.Random(SEED)
+    side = (ATOMS / DENSITY) ** (1 / 3)
+
+    def separation(a, b):
+        d = []
+        for c in range(3):
+            delta = b[c] - a[c]
+            d.append(delta - side * round(delta / side))
+        return d
+
+    # Positions with a hard core
+    positions = []
+    while len(positions) < ATOMS:
+        candidate = tuple(side * rng.random() for _ in range(3))
+        if all(sum(c * c for c in separation(candidate, p)) >= MIN_SEPARATION ** 2
+               for p in positions):
+            positions.append(candidate)
+
+    # Atom records
+    alphas, atoms = [], []
+    for index in range(ATOMS):
+        alpha = uniform(rng, *ALPHA_RANGE)
+        magnitude = E0_RANGE[0] * (E0_RANGE[1] / E0_RANGE[0]) ** rng.random()
+        e0 = tuple(fixed(magnitude * c, 24) for c in direction(rng))
+        w = fixed(uniform(rng, *W_RANGE), 15)
+        alphas.append(alpha)
+        atoms.append(Atom(index, e0, fixed(math.sqrt(alpha), 24), w))
+
+    # Neighbor list, trimmed to its exact length
+    near = []
+    for i in range(ATOMS):
+        for j in range(i + 1, ATOMS):
+            d = separation(positions[i], positions[j])
+            r = math.sqrt(sum(c * c for c in d))
+            if r < CUTOFF:
+                near.append((r, i, j, d))
+    if len(near) < WORKLOAD_PAIRS:
+        raise RuntimeError(f"cutoff {CUTOFF} gives only {len(near)} pairs")
+    near.sort()
+    kept = sorted(near[:WORKLOAD_PAIRS], key=lambda item: (item[1], item[2]))
+
+    pairs = []
+    for _, i, j, d in kept:
+        scale = (alphas[i] * alphas[j]) ** (1 / 6)
+        v = tuple(fixed(c / scale, 14) for c in d)
+        assert u2_of(v) < model.REACH
+        pairs.append(Pair(i, j, v))
+    return System(side, positions, alphas, atoms, pairs)
+
+
+def sample_pairs(pairs, count, seed):
+    """Ordered random subset of a list (selection sampling)."""
+    rng = random.Random(seed)
+    chosen = []
+    for number, pair in enumerate(pairs):
+        if rng.random() * (len(pairs) - number) < count - len(chosen):
+            chosen.append(pair)
+    return chosen
+
+
+def with_e0(atoms, changes):
+    """Copy of the atoms with some E0' values replaced."""
+    return [Atom(a.index, changes.get(a.index, a.e0), a.sqrt_alpha, a.w) for a in atoms]
+
+
+# ====================================================================
+# Cases
+# ====================================================================
+
+@dataclass
+class Case:
+    name: str
+    atoms: list
+    slots: list
+    pair_count: int
+    iter_limit: int
+    tol: int
+
+
+def slots_of(pairs):
+    return [model.encode_slot(p.i, p.j, p.v) for p in pairs]
+
+
+def run(case, tables, **options):
+    return model.solve(case.atoms, model.pack_beats(case.slots), tables,
+                       case.pair_count, case.iter_limit, case.tol, **options)
+
+
+def workload_case(system):
+    slots = slots_of(system.pairs) + [model.end_slot()]
+    return Case("workload", system.atoms, slots, WORKLOAD_PAIRS, 2, 0)
+
+
+def small_cases(system, tables):
+    pairs = sample_pairs(system.pairs, 400, SEED + 1)
+    slots = slots_of(pairs) + [model.end_slot()]
+    count = len(pairs)
+    cases = [Case("small", system.atoms, slots, count, 2, 0),
+             Case("count_short", system.atoms, slots, count - 1, 2, 0),
+             Case("count_long", system.atoms, slots, count + 1, 2, 0)]
+
+    # Converge exactly at the tolerance, in the third iteration
+    probe = run(Case("converge", system.atoms, slots, count, 8, 0), tables)
+    convs = [step.conv for step in probe.iterations]
+    tol = convs[2]
+    assert convs[0] > tol and convs[1] > tol
+    cases.append(Case("converge", system.atoms, slots, count, 8, tol))
+    return cases
+
+
+def odd_case(system):
+    """Odd pair count, assorted empty slots, end mark in slot 1, atoms out of order."""
+    pairs = sample_pairs(system.pairs, 301, SEED + 2)
+    empties = [model.encode_slot(0, 0, (0, 0, 0)),
+               model.encode_slot(37, 37, (5, 0, 0)),
+               model.encode_slot(255, 255, (-1, 0, 0)),
+               model.encode_slot(12, 12, (0, 1, 0)),
+               model.encode_slot(90, 90, (2, 0, 0)),
+               model.encode_slot(0, 0, (0, 0, 1))]
+    slots = slots_of(pairs)
+
+    # Whole empty beat at slot 40, single empties elsewhere
+    for position, empty in zip((40, 41, 97, 150, 233, 288), empties):
+        slots.insert(position, empty)
+    slots.append(model.end_slot(0x5A))
+    assert len(slots) % 2 == 0 and len(pairs) % 2 == 1
+
+    rng = random.Random(SEED + 3)
+    order = list(system.atoms)
+    for n in range(len(order) - 1, 0, -1):
+        m = below(rng, n + 1)
+        order[n], order[m] = order[m], order[n]
+    return Case("odd", order, slots, len(pairs), 2, 0)
+
+
+def end_slot0_case(system, tables):
+    """End mark in slot 0, with a real-looking record after it that must be ignored."""
+    pairs = sample_pairs(system.pairs, 250, SEED + 4)
+    ignored = Pair(pairs[-1].i, pairs[-1].i ^ 1, (fixed(1.5, 14), fixed(0.5, 14), 0))
+    slots = slots_of(pairs) + [model.end_slot(), model.encode_slot(ignored.i, ignored.j, ignored.v)]
+    case = Case("end_slot0", system.atoms, slots, len(pairs), 2, 0)
+
+    dealt = Case("dealt", system.atoms, slots_of(pairs + [ignored]) + [model.end_slot()],
+                 len(pairs) + 1, 2, 0)
+    assert run(case, tables).dipoles != run(dealt, tables).dipoles
+    return case
+
+
+def forward_case(system):
+    """Same j, both halves of a bank entry and flush-meets-j within each tile."""
+    rng = random.Random(SEED + 5)
+    steps = 75
+    history = [[] for _ in range(TILES)]
+    seen = [dict() for _ in range(TILES)]
+    pairs = []
+    i = 2
+
+    for step in range(steps):
+        if step:
+            i += choose(rng, (0, 0, 1, 1, 2, 3))
+        last = step == steps - 1
+        for tile in range(TILES):
+            past = history[tile]
+            options = ["random"]
+            if past:
+                options += ["repeat", "partner"]
+            if len(past) >= 2:
+                options += ["gap"]
+            if past and past[-1][0] != i:
+                options += ["flush", "flush", "flush_partner", "flush_partner"]
+            pattern = "end_partner" if last else choose(rng, options)
+
+            if pattern == "repeat":
+                j = past[-1][1]
+            elif pattern == "partner":
+                j = past[-1][1] ^ 1
+            elif pattern == "gap":
+                j = past[-2][1]
+            elif pattern == "flush":
+                j = past[-1][0]
+            elif pattern == "flush_partner":
+                j = past[-1][0] ^ 1
+            elif pattern == "end_partner":
+                j = i ^ 1
+            else:
+                j = i
+            while j == i:
+                pattern = "random"
+                j = below(rng, ATOMS)
+
+            # A few pairs beyond the tables' reach
+            if rng.random() < 0.03:
+                v = random_v(rng, 130.0, 180.0)
+            else:
+                v = random_v(rng, 1.0, 40.0)
+            past.append((i, j))
+            seen[tile][pattern] = seen[tile].get(pattern, 0) + 1
+            pairs.append(Pair(i, j, v))
+
+    for tile in range(TILES):
+        for pattern in ("repeat", "partner", "gap", "flush", "flush_partner"):
+            assert seen[tile].get(pattern, 0) >= 3, (tile, pattern)
+    return Case("forward", system.atoms, slots_of(pairs) + [model.end_slot()], len(pairs), 2, 0)
+
+
+def overflow_case(system, tables):
+    """Saturating j-side, i-side, flush and gather sums in one iteration."""
+    g3_table, g5_table = tables[:KNOTS], tables[KNOTS:]
+    zero = (0, 0, 0)
+
+    def field(nu_x, v):
+        return model.pair_fields(v, (nu_x, 0, 0), zero, g3_table, g5_table)[1]
+
+    strong = fixed(15.0, 16)
+    target, gather_target, negative_target = 200, 220, 230
+    v_along = (fixed(2.0, 14), 0, 0)
+    v_across = (0, fixed(1.2, 14), 0)
+    v_far = (fixed(12.0, 14), 0, 0)
+    x = field(strong, v_along)[0]
+
+    # Tile 1 and 2 geometry: each tile stays below full scale, their sum does not
+    v_gather = None
+    for tenth in range(20, 60):
+        candidate = (fixed(tenth / 10, 14), 0, 0)
+        if 0.55 * x < field(strong, candidate)[0] < 0.75 * x:
+            v_gather = candidate
+            break
+    assert v_gather is not None
+
+    # Build-up to 1.5 x below full scale, then +x, +x, -x
+    goal = FIELD_MAX - (3 * x) // 2
+    count = goal // x
+    remainder = goal - count * x
+    low, high = 0, strong
+    while low < high:
+        middle = (low + high + 1) // 2
+        if field(middle, v_along)[0] <= remainder:
+            low = middle
+        else:
+            high = middle - 1
+    source_nu = [strong] * count + [low, strong, strong, -strong]
+    sources = list(range(1, len(source_nu) + 1))
+
+    built = count * x + field(low, v_along)[0]
+    assert built + x <= FIELD_MAX < built + 2 * x
+    after_three = model.saturate(model.saturate(built + x, 32) + x, 32) + field(-strong, v_along)[0]
+    reordered = built + x + field(-strong, v_along)[0] + x
+    assert after_three != reordered
+
+    changes = {atom: (nu << 8, 0, 0) for atom, nu in zip(sources, source_nu)}
+    for atom in (target, gather_target, negative_target):
+        changes[atom] = zero
+    atoms = with_e0(system.atoms, changes)
+    atoms = [Atom(a.index, a.e0, fixed(1.4, 24), a.w) if a.index in sources else a for a in atoms]
+
+    # Steps of four pairs, one a tile
+    pairs = []
+    for source in sources:
+        pairs += [Pair(source, target, v_along),
+                  Pair(source, gather_target, v_gather),
+                  Pair(source, gather_target, v_gather),
+                  Pair(source, negative_target, v_across)]
+    for source in sources:
+        pairs += [Pair(target, source, v_along),
+                  Pair(target, source, v_across),
+                  Pair(target, source, v_far),
+                  Pair(target, source, v_far)]
+
+    case = Case("overflow", atoms, slots_of(pairs) + [model.end_slot()], len(pairs), 1, 0)
+
+    # Saturation where intended
+    nu = [model.load_dipole(a.e0) for a in atoms]
+    results = [model.accumulate_tile(stream, nu, g3_table, g5_table)
+               for stream in model.deal(pairs)]
+    banks = [bank for bank, _ in results]
+    events = [result[1] for result in results]
+    across = field(-strong, v_across)[0]
+    assert events[0] >= 1 and events[1] == 0 and events[2] == 0 and events[3] >= 1
+    assert banks[0][target][0] == FIELD_MAX
+    assert banks[1][target][0] == -FIELD_MAX - 1 + across
+    assert banks[3][negative_target][0] == -FIELD_MAX - 1 + across
+    assert abs(banks[1][gather_target][0]) < FIELD_MAX
+    assert model.gather(banks, gather_target)[0] == FIELD_MAX
+    return case
+
+
+def bigchange_case(system, tables):
+    """First-iteration change just over 2^16 LSB, so d2 passes 2^32."""
+    g3_table, g5_table = tables[:KNOTS], tables[KNOTS:]
+    zero = (0, 0, 0)
+    source, target = 0, 1
+    v = (fixed(2.0, 14), 0, 0)
+    w = system.atoms[target].w
+
+    def change(nu_x):
+        e_j = model.pair_fields(v, (nu_x, 0, 0), zero, g3_table, g5_table)[1]
+        return model.mix(zero, zero, e_j, w)[0][0]
+
+    low, high = 0, (1 << 20) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if change(middle) > 1 << 16:
+            high = middle
+        else:
+            low = middle + 1
+    assert (1 << 16) < change(low) < (1 << 16) + 16
+
+    changes = {index: zero for index in range(ATOMS)}
+    changes[source] = (low << 8, 0, 0)
+    atoms = with_e0(system.atoms, changes)
+    slots = slots_of([Pair(source, target, v)]) + [model.end_slot()]
+    case = Case("bigchange", atoms, slots, 1, 8, 1 << 20)
+
+    full = run(case, tables)
+    truncated = run(case, tables, conv_bits=32)
+    assert full.iterations[0].conv > 1 << 32
+    assert full.iterations[0].lane3[target] == model.LANE_MAX
+    assert truncated.iter_count == 1 and full.iter_count > 1
+    assert full.iter_count < case.iter_limit
+    return case
+
+
+# ====================================================================
+# Files
+# ====================================================================
+
+def case_files(case, tables):
+    """Text of every file of one case."""
+    beats = model.pack_beats(case.slots)
+    result = run(case, tables)
+    config = [len(beats), case.pair_count, case.iter_limit, case.tol]
+    return {
+        "atoms.hex": model.hex_lines([model.encode_atom(a) for a in case.atoms], model.ATOM_BITS),
+        "pairs.hex": model.hex_lines(beats, model.BEAT_BITS),
+        "tables.hex": model.hex_lines(tables, 28),
+        "config.hex": model.hex_lines(config, model.CONV_BITS),
+        "expect_dipoles.hex": model.hex_lines(model.dipole_records(result), model.DIPOLE_BITS),
+        "expect.hex": model.hex_lines(model.expectation(result), model.CONV_BITS),
+    }
+
+
+def all_cases():
+    """Every case, in a fixed order."""
+    tables = kernel_tables()
+    system = make_system()
+    cases = [workload_case(system)]
+    cases += small_cases(system, tables)
+    cases += [odd_case(system),
+              end_slot0_case(system, tables),
+              forward_case(system),
+              overflow_case(system, tables),
+              bigchange_case(system, tables)]
+    return tables, cases
+
+
+def all_files():
+    """File texts of every case, by case name."""
+    tables, cases = all_cases()
+    return {case.name: case_files(case, tables) for case in cases}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write every test case.")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the case folders")
+    arguments = parser.parse_args()
+
+    for name, files in all_files().items():
+        folder = arguments.out / name
+        folder.mkdir(parents=True, exist_ok=True)
+        for file_name, text in files.items():
+            (folder / file_name).write_text(text)
+        print(f"{name:12s} written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
