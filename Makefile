@@ -1,0 +1,268 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Synthesis, layout stages and checks of the slice
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL      := /bin/bash
+PARTITIONS := ids_tile ids_update
+LEVELS     := $(PARTITIONS) ids_slice
+STAGES     := floorplan scan global stitched spares placed
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early \
+        signoff model clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates,
+# because a new checkout lays every file anew. While the makefile is read,
+# each stamp takes a hash of its files and words and is rewritten only
+# when that hash changes; each stage hashes the stamp of the one before.
+content_stamp = $(shell mkdir -p $(dir $(1)) && \
+  hash=$$( { cat $(2) 2>&1; echo '$(3)'; } | sha256sum ) && \
+  { [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); })
+
+define level_stamps
+$$(call content_stamp,build/$(1)/synth.stamp,rtl/*.sv designs/$(1).json constraints/$(1)_func.sdc \
+  tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth)
+$$(call content_stamp,build/$(1)/floorplan.stamp,flow/common.tcl flow/$(1).tcl flow/$(1)_plan.tcl \
+  flow/floorplan.tcl flow/power.tcl build/$(1)/synth.stamp,floorplan)
+$$(call content_stamp,build/$(1)/scan.stamp,flow/common.tcl flow/$(1).tcl flow/scan_swap.tcl \
+  build/$(1)/floorplan.stamp,scan)
+$$(call content_stamp,build/$(1)/global.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/global_place.tcl build/$(1)/scan.stamp,global)
+$$(call content_stamp,build/$(1)/stitched.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/scan_stitch.tcl build/$(1)/global.stamp,stitched)
+$$(call content_stamp,build/$(1)/spares.stamp,flow/common.tcl flow/$(1).tcl flow/spares.tcl \
+  build/$(1)/stitched.stamp,spares)
+$$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/place.tcl build/$(1)/spares.stamp,placed)
+$$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/report.tcl build/$(1)/placed.stamp,report)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call level_stamps,$(level))))
+$(eval $$(call content_stamp,build/ids_slice/synth.stamp,rtl/*.sv designs/ids_slice.json \
+  constraints/ids_slice_func.sdc tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth))
+
+# The top's stages hash its own scripts and the partitions' views
+define slice_stamp
+$$(call content_stamp,build/ids_slice/$(1).stamp,flow/slice/common.tcl flow/slice/$(2).tcl \
+  constraints/ids_slice_func.sdc $(3),$(1))
+endef
+$(foreach level,$(PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp,flow/slice/views.tcl \
+  constraints/$(level)_func.sdc build/$(level)/placed.stamp,views)))
+$(eval $(call slice_stamp,floorplan,floorplan,build/ids_slice/synth.stamp $(PARTITIONS:%=build/%/views.stamp)))
+$(eval $(call slice_stamp,scan,scan_swap,build/ids_slice/floorplan.stamp))
+$(eval $(call slice_stamp,global,global_place,build/ids_slice/scan.stamp))
+$(eval $(call slice_stamp,spares,spares,build/ids_slice/global.stamp))
+$(eval $(call slice_stamp,stitched,scan_stitch,build/ids_slice/spares.stamp))
+$(eval $(call slice_stamp,placed,place,build/ids_slice/stitched.stamp))
+$(eval $(call slice_stamp,report,report,build/ids_slice/placed.stamp))
+
+# $(call layout,LEVEL,SCRIPT) runs one flow script and keeps its log
+define layout
+@start=$$SECONDS; \
+FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_NETLIST=build/$(1)/synth.v \
+FLOW_SDC=constraints/$(1)_func.sdc FLOW_STAGE=placed \
+$(PNR) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
+  || { tail -25 build/$(1)/$(2).log; echo "$(1) $(2): FAILED, see build/$(1)/$(2).log"; exit 1; }; \
+echo "$(1) $(2): $$((SECONDS - start)) s"
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+build/%/synth.v: build/%/synth.stamp
+	@start=$$SECONDS; $(SYNTH) $* build/$* > /dev/null \
+	  || { tail -25 build/$*/synth.log; echo "$* synth: FAILED"; exit 1; }; \
+	echo "$* synth: $$((SECONDS - start)) s"
+
+synth: $(LEVELS:%=build/%/synth.v)
+$(LEVELS:%=synth-%): synth-%: build/%/synth.v
+
+# ----------------------------------------------------------------------
+# Layout stages, one database each
+# ----------------------------------------------------------------------
+
+build/%/floorplan.odb: build/%/floorplan.stamp build/%/synth.v
+	$(call layout,$*,floorplan)
+
+build/%/scan.odb: build/%/scan.stamp build/%/floorplan.odb
+	$(call layout,$*,scan_swap)
+
+build/%/global.odb: build/%/global.stamp build/%/scan.odb
+	$(call layout,$*,global_place)
+
+build/%/stitched.odb: build/%/stitched.stamp build/%/global.odb
+	$(call layout,$*,scan_stitch)
+
+build/%/spares.odb: build/%/spares.stamp build/%/stitched.odb
+	$(call layout,$*,spares)
+
+build/%/placed.odb: build/%/placed.stamp build/%/spares.odb
+	$(call layout,$*,place)
+
+build/%/placed_summary.txt: build/%/report.stamp build/%/placed.odb
+	$(call layout,$*,report)
+
+floorplan: $(PARTITIONS:%=build/%/floorplan.odb)
+place: $(PARTITIONS:%=build/%/placed.odb)
+reports: $(PARTITIONS:%=build/%/placed_summary.txt)
+
+$(PARTITIONS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
+$(PARTITIONS:%=scan-%): scan-%: build/%/scan.odb
+$(PARTITIONS:%=global-%): global-%: build/%/global.odb
+$(PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
+$(PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
+$(PARTITIONS:%=place-%): place-%: build/%/placed.odb
+$(PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+# Each partition's abstract and slow timing view, from its placed database
+build/%/views.done: build/%/views.stamp build/%/placed.odb
+	@start=$$SECONDS; FLOW_LEVEL=$* FLOW_OUT=build/$* VIEW_DIR=build/$* VIEW_CORNER=slow \
+	FLOW_SDC=constraints/$*_func.sdc $(PNR) flow/slice/views.tcl > build/$*/views.log 2>&1 \
+	  || { tail -25 build/$*/views.log; echo "$* views: FAILED"; exit 1; }; \
+	touch $@; echo "$* views: $$((SECONDS - start)) s"
+
+# $(call slice_layout,SCRIPT) runs one of the top's flow scripts
+define slice_layout
+@mkdir -p build/ids_slice; start=$$SECONDS; \
+FLOW_LEVEL=ids_slice FLOW_OUT=build/ids_slice FLOW_NETLIST=build/ids_slice/synth.v \
+FLOW_SDC=constraints/ids_slice_func.sdc FLOW_STAGE=placed \
+$(PNR) flow/slice/$(1).tcl > build/ids_slice/$(1).log 2>&1 \
+  || { tail -25 build/ids_slice/$(1).log; echo "ids_slice $(1): FAILED"; exit 1; }; \
+echo "ids_slice $(1): $$((SECONDS - start)) s"
+endef
+
+build/ids_slice/floorplan.odb: build/ids_slice/floorplan.stamp build/ids_slice/synth.v \
+    $(PARTITIONS:%=build/%/views.done)
+	$(call slice_layout,floorplan)
+build/ids_slice/scan.odb: build/ids_slice/scan.stamp build/ids_slice/floorplan.odb
+	$(call slice_layout,scan_swap)
+build/ids_slice/global.odb: build/ids_slice/global.stamp build/ids_slice/scan.odb
+	$(call slice_layout,global_place)
+build/ids_slice/spares.odb: build/ids_slice/spares.stamp build/ids_slice/global.odb
+	$(call slice_layout,spares)
+build/ids_slice/stitched.odb: build/ids_slice/stitched.stamp build/ids_slice/spares.odb
+	$(call slice_layout,scan_stitch)
+build/ids_slice/placed.odb: build/ids_slice/placed.stamp build/ids_slice/stitched.odb
+	$(call slice_layout,place)
+build/ids_slice/placed_summary.txt: build/ids_slice/report.stamp build/ids_slice/placed.odb
+	$(call slice_layout,report)
+
+floorplan-ids_slice: build/ids_slice/floorplan.odb
+place-ids_slice: build/ids_slice/placed.odb
+report-ids_slice: build/ids_slice/placed_summary.txt
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# The viewer reads the DEF, since it cannot open the router's database
+build/%/placed.png: build/%/placed.odb flow/picture.tcl
+	PICTURE_DEF=build/$*/placed.def PICTURE_PNG=$(abspath $@) PICTURE_SCALE=4 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > build/$*/picture.log 2>&1
+	@test -s $@
+
+pictures: $(PARTITIONS:%=build/%/placed.png)
+$(PARTITIONS:%=picture-%): picture-%: build/%/placed.png
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+
+# $(call check,LEVEL,SCRIPT,DESIGN) runs a check of scripts/ on a design
+define check
+@CHECK_LEVEL=$(1) CHECK_DESIGN=$(3) $(PNR) scripts/$(2).tcl > build/$(1)/$(2).log 2>&1; \
+status=$$?; grep -E '^(ok|FAIL) ' build/$(1)/$(2).log; tail -1 build/$(1)/$(2).log; exit $$status
+endef
+
+$(PARTITIONS:%=check-%): check-%: build/%/placed.odb
+	$(call check,$*,check_floorplan,build/$*/placed.odb)
+	$(call check,$*,check_spares,build/$*/placed.odb)
+
+checks: $(PARTITIONS:%=check-%)
+
+# The floorplan check must reject a wrong design: the update partition
+# held to the tile's plan, and the tile before its chains are stitched.
+check-demo: build/ids_update/placed.odb build/ids_tile/global.odb
+	@for case in "ids_tile build/ids_update/placed.odb" "ids_tile build/ids_tile/global.odb"; do \
+	  set -- $$case; \
+	  if CHECK_LEVEL=$$1 CHECK_DESIGN=$$2 $(PNR) scripts/check_floorplan.tcl > build/check_demo.log 2>&1; then \
+	    echo "check-demo: $$2 passed as $$1, but must fail"; exit 1; \
+	  fi; \
+	  echo "check-demo: $$2 held to $$1 fails, as it must: $$(grep -c '^FAIL' build/check_demo.log) findings"; \
+	done
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+SIGNOFF = signoff run -j $(TOOL_THREADS) signoff/$(1).toml
+
+ci-bench:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-bench-$$level || failed=1; done; exit $$failed
+$(LEVELS:%=ci-bench-%): ci-bench-%:
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
+	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
+	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench: $$((SECONDS - start)) s"
+
+ci-equiv: build/ids_tile/placed.odb
+	@mkdir -p build/ci; start=$$SECONDS; $(call equiv,ids_tile,build/ids_tile/placed.v,build/ci/equiv/ids_tile,build/ids_tile) \
+	  > build/ci/equiv.log 2>&1 || { tail -30 build/ci/equiv.log; exit 1; }; \
+	tail -1 build/ci/equiv.log; echo "ids_tile equivalence: $$((SECONDS - start)) s"
+
+ci-early: $(PARTITIONS:%=ci-early-%) ci-early-ids_slice
+$(PARTITIONS:%=ci-early-%): ci-early-%: build/%/placed.odb
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --early build/$*/placed.def --out build/ci/early/$* \
+	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
+	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
+ci-early-ids_slice: build/ids_slice/synth.v
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,ids_slice) --early build/ids_slice/synth.v --out build/ci/early/ids_slice \
+	  > build/ci/early-ids_slice.log 2>&1 || { tail -30 build/ci/early-ids_slice.log; exit 1; }; \
+	tail -1 build/ci/early-ids_slice.log; echo "ids_slice early: $$((SECONDS - start)) s"
+
+# Every step runs, so one failure does not hide the next; the verdict
+# comes at the end with the time of each step.
+CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo
+
+ci:
+	@mkdir -p build/ci; failed=""; total=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done; \
+	echo "ci: $$((SECONDS - total)) s in all"; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: PASSED"
+
+# ----------------------------------------------------------------------
+# Outside CI
+# ----------------------------------------------------------------------
+
+signoff:
+	@echo "signoff: the routed flow and the hand-off views are not part of the project yet"; exit 1
+
+model:
+	@echo "model: the protocol models are not part of the project yet"; exit 1
+
+clean-layout:
+	rm -f $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),build/$(level)/$(stage).*))
+

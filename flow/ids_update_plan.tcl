@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# ids_update_plan.tcl
+# Update partition macro and pin placement
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+set fields  [macros_of fakeram_256x128]
+set dipoles [macros_of fakeram_256x64]
+set alpha   [macros_of fakeram7_256x32]
+if {[llength $fields] != 2 || [llength $dipoles] != 1 || [llength $alpha] != 1} {
+  error "update partition needs 2 field memories, 1 dipole and 1 polarizability memory: $fields $dipoles $alpha"
+}
+lassign [macro_size fakeram_256x128] field_width field_height
+lassign [macro_size fakeram_256x64] dipole_width dipole_height
+lassign [macro_size fakeram7_256x32] alpha_width alpha_height
+
+# The field memories stand in a column, flush south, pins west towards
+# the mix logic, with the reduction of the western tiles on that side and
+# of the eastern ones behind the column. The polarizability memory backs
+# onto the column's upper end, pins east towards the dipole output, so
+# both strips keep rows wide enough for taps.
+set side_strip [expr {($core_width - $field_width - $alpha_width) / 2}]
+set column_x   $side_strip
+lassign [put_macro [lindex $fields 0] $column_x 0.0 R0] x y
+set x [expr {$x - $core_margin}]
+set y [expr {$y - $core_margin + $field_height}]
+put_macro [lindex $fields 1] $x $y R0
+set y [expr {$y + $field_height}]
+put_macro $alpha [expr {$x + $field_width}] [expr {$y - $alpha_height}] MY
+
+# Dipoles in the north-west corner, pins facing the mix logic above the
+# column
+put_macro $dipoles 0.0 [expr {$core_height - $dipole_height}] MY
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Atom and dipole records on the north edge east of the dipole memory,
+# in the order of the slice's own north pins
+set north_from [expr {$dipole_width + $halo_x + 0.5}]
+set north_to   [expr {$core_width - 0.5}]
+set split      [expr {$north_from + ($north_to - $north_from) * 154.0 / 228.0}]
+put_pins [concat atom_valid atom_ready [bits atom_data 152]] north $north_from $split
+put_pins [concat dipole_valid dipole_ready [bits dipole_data 72]] north [expr {$split + 0.2}] $north_to
+
+# Tile fields at the heights of the tiles' own gather pins: tiles 2 and
+# 3 level with this partition's south end, tiles 0 and 1 a tile and a
+# channel higher
+put_pins [bits gather_field2 96] west 5.0 46.0
+put_pins [bits gather_field3 96] east 5.0 46.0
+put_pins [bits gather_field0 96] west [expr {$tile_pitch + 5.0}] [expr {$tile_pitch + 46.0}]
+put_pins [bits gather_field1 96] east [expr {$tile_pitch + 5.0}] [expr {$tile_pitch + 46.0}]
+
+# Broadcast and gather reads leave from the west edge between the two
+# western tiles; the slice carries them over this partition to the
+# eastern ones. Clock and scan face the channel that brings the clock.
+put_pins [concat bcast_valid [bits bcast_atom 8] [bits bcast_nu 63] gather_valid [bits gather_atom 8]] \
+  west 50.0 96.0
+put_pins [concat clk rst_n scan_en [bits scan_in 2] [bits scan_out 2]] west 100.0 106.0
+
+# Register bus and sequencer towards the band
+put_pins [concat reg_req reg_we [bits reg_addr 7] [bits reg_wdata 16] reg_ack [bits reg_rdata 16] \
+  [bits seq_phase 3] seq_done seq_converged] west [expr {$tile_pitch + 48.0}] [expr {$core_height - $dipole_height - $halo_y - 1.0}]
