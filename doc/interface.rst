@@ -156,10 +156,12 @@ Bit    Meaning
 4      sticky: a frame was rejected since the last fetch (cleared by fetch)
 =====  =============================================================
 
-The queue holds four accesses. A slice takes up to four write or read
-frames back to back. After that, frames to one slice must be at least 12
-ring cycles apart, header to header, which covers one handshake with the
-core domain. A frame that finds the queue full is rejected. Read data is
+The queue holds four accesses waiting, besides the one being handed to the
+core domain. A slice therefore takes at least four write or read frames
+back to back, and five when the first has already entered the handshake.
+After that, frames to one slice must be at least 12 ring cycles apart,
+header to header, which covers one handshake with the core domain. A frame
+that finds the queue full is rejected. Read data is
 returned by a later fetch frame, once the status shows the slice not busy.
 
 Accesses cross to the core domain through a four-phase request and
