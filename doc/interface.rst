@@ -177,7 +177,9 @@ Each reset is synchronized in the top: asserted asynchronously, released
 synchronously by a two-flop synchronizer, then passed through two more
 flops without asynchronous reset. The output of those flops drives every
 synchronous reset and every clock-gate enable of its domain, so assertion
-too reaches them in step with the clock.
+too reaches them in step with the clock. Each partition registers its
+reset input once more, so the partitions enter and leave reset one cycle
+after the top's own logic.
 
 The following table states what each reset alone does.
 

@@ -126,14 +126,30 @@ module ids_slice_fifo #(
     end
   end
 
+  // --------------------------------------------------------------------
   // Checks
+  // --------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(pop && !head_valid))
         else $error("ids_slice_fifo: pop while empty");
       assert (!(push && !pop && (int'(count) == DEPTH)))
         else $error("ids_slice_fifo: push while full");
     end
   end
+
+`endif
 
 endmodule

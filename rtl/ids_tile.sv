@@ -36,6 +36,19 @@ module ids_tile
   assign seq_overflow = 1'b0;
 
   // --------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------
+
+  // The port reset arrives late in the cycle, so it is registered once
+  // before it fans out. Every register, clock-gate enable and memory
+  // enable takes this copy, and the tile leaves reset one cycle after
+  // its port does.
+  logic rst_n_q;
+
+  always_ff @(posedge clk)
+    rst_n_q <= rst_n;
+
+  // --------------------------------------------------------------------
   // Pair port
   // --------------------------------------------------------------------
 
@@ -54,7 +67,7 @@ module ids_tile
 
   // Empty control slots are taken and dropped
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n_q)
       pair_loaded <= 1'b0;
     else
       pair_loaded <= pair_accept & (~pair_control | pair_end_mark);
@@ -77,7 +90,7 @@ module ids_tile
   end
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       interval_count <= '0;
       pair_ready     <= 1'b0;
     end else begin
@@ -94,7 +107,7 @@ module ids_tile
   logic [NU_VEC-1:0]    bcast_write_nu;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n_q)
       bcast_write <= 1'b0;
     else
       bcast_write <= bcast_valid;
@@ -111,8 +124,8 @@ module ids_tile
 
   ids_ram_256x64 u_dipole (
     .clk   (clk),
-    .read  (rst_n & dipole_read & ~bcast_write),
-    .write (rst_n & bcast_write),
+    .read  (rst_n_q & dipole_read & ~bcast_write),
+    .write (rst_n_q & bcast_write),
     .addr  (bcast_write ? bcast_write_atom : dipole_atom),
     .wdata ({1'b0, bcast_write_nu}),
     .rdata (dipole_rdata)
@@ -126,7 +139,7 @@ module ids_tile
   assign nu_i_fetch = pair_loaded & ~pair_end & ~(nu_cached & (nu_cached_atom == pair_record[7:0]));
 
   always_ff @(posedge clk)
-    if (!rst_n || bcast_write)
+    if (!rst_n_q || bcast_write)
       nu_cached <= 1'b0;
     else if (nu_i_fetch)
       nu_cached <= 1'b1;
@@ -155,14 +168,14 @@ module ids_tile
   // Reset opens the gate so that the engine's resets take effect
   ids_clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (~rst_n | pair_loaded | engine_busy),
+    .enable      (~rst_n_q | pair_loaded | engine_busy),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );
 
   ids_tile_engine u_engine (
     .clk          (engine_clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
     .pair_loaded  (pair_loaded),
     .pair_end     (pair_end),
     .pair_record  (pair_record),
@@ -195,12 +208,12 @@ module ids_tile
   logic        g5_write;
 
   // A write waits for a cycle without an engine read
-  assign g3_write = rst_n & table_write & ~table_select & ~table_read;
-  assign g5_write = rst_n & table_write &  table_select & ~table_read;
+  assign g3_write = rst_n_q & table_write & ~table_select & ~table_read;
+  assign g5_write = rst_n_q & table_write &  table_select & ~table_read;
 
   ids_ram_64x28 u_g3_table (
     .clk   (clk),
-    .read  (rst_n & table_read),
+    .read  (rst_n_q & table_read),
     .write (g3_write),
     .addr  (table_read ? table_knot : table_write_knot),
     .wdata (table_entry),
@@ -209,7 +222,7 @@ module ids_tile
 
   ids_ram_64x28 u_g5_table (
     .clk   (clk),
-    .read  (rst_n & table_read),
+    .read  (rst_n_q & table_read),
     .write (g5_write),
     .addr  (table_read ? table_knot : table_write_knot),
     .wdata (table_entry),
@@ -218,7 +231,7 @@ module ids_tile
 
   ids_tile_registers u_registers (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),
@@ -239,7 +252,7 @@ module ids_tile
   logic [6:0] clear_count;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       clear_count    <= '0;
       seq_clear_done <= 1'b0;
     end else if (!seq_clear_done) begin
@@ -258,7 +271,7 @@ module ids_tile
   logic                 gather_out_half;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       gather_read <= 1'b0;
       gather_out  <= 1'b0;
     end else begin
@@ -290,7 +303,7 @@ module ids_tile
   // returns the old word.
   ids_tile_jacc u_jacc (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .add_valid     (add_valid),
     .add_jside     (add_jside),
     .add_entry     (add_entry),
@@ -333,7 +346,7 @@ module ids_tile
   // --------------------------------------------------------------------
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n_q)
       seq_idle <= 1'b0;
     else
       seq_idle <= ~(pair_accept | pair_loaded | engine_busy | isum_held);
@@ -342,12 +355,25 @@ module ids_tile
   // Assertions
   // --------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n_q === 1'b0)
+      reset_seen <= 1'b1;
+
   dipole_port_shared : assert property (
-    @(posedge clk) disable iff (!rst_n) !(bcast_write && dipole_read)
+    @(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1) !(bcast_write && dipole_read)
   ) else $error("dipole broadcast during a pair read");
 
   gather_after_clear : assert property (
-    @(posedge clk) disable iff (!rst_n) gather_valid |-> seq_clear_done
+    @(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1) gather_valid |-> seq_clear_done
   ) else $error("gather before the bank clear is complete");
+
+`endif
 
 endmodule

@@ -488,11 +488,24 @@ module ids_tile_engine
     $error("pair write latency %0d exceeds %0d cycles", WRITE_LATENCY, MAX_WRITE_LATENCY);
   end
 
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // Every j-side write belongs to the real pair that entered exactly
   // FIELD_SUM cycles before, so its latency is WRITE_LATENCY.
   pair_write_latency : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     add_valid && add_jside |-> $past(pair_loaded && !pair_end, FIELD_SUM)
   ) else $error("j-side write without a pair %0d cycles before", FIELD_SUM);
+
+`endif
 
 endmodule

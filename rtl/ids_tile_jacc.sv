@@ -117,12 +117,25 @@ module ids_tile_jacc (
   // Assertions
   // --------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   read_port_shared : assert property (
-    @(posedge clk) disable iff (!rst_n) !(add_valid && fetch_valid)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(add_valid && fetch_valid)
   ) else $error("bank read by an accumulate and a gather in one cycle");
 
   write_port_shared : assert property (
-    @(posedge clk) disable iff (!rst_n) !(pending_valid && clear_valid)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(pending_valid && clear_valid)
   ) else $error("bank write by an accumulate and a clear in one cycle");
+
+`endif
 
 endmodule

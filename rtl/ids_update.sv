@@ -53,6 +53,19 @@ module ids_update
   assign scan_out = 2'b00;
 
   // ------------------------------------------------------------------
+  // Reset
+  // ------------------------------------------------------------------
+
+  // The port reset arrives late in the cycle, so it is registered once
+  // before it fans out. Every register, clock-gate enable and memory
+  // enable takes this copy, and the partition leaves reset one cycle
+  // after its port does.
+  logic rst_n_q;
+
+  always_ff @(posedge clk)
+    rst_n_q <= rst_n;
+
+  // ------------------------------------------------------------------
   // Phase
   // ------------------------------------------------------------------
 
@@ -67,7 +80,7 @@ module ids_update
   logic       output_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       phase      <= PHASE_LOAD;
       phase_last <= PHASE_LOAD;
       seq_done   <= 1'b0;
@@ -125,7 +138,7 @@ module ids_update
 
   ids_update_mix u_mix (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
     .scan_en           (scan_en),
     .load_phase        (load_phase),
     .gather_phase      (gather_phase),
@@ -171,7 +184,7 @@ module ids_update
 
   ids_update_output u_output (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .output_phase (output_phase),
     .output_start (output_start),
@@ -188,7 +201,7 @@ module ids_update
 
   ids_update_regs u_regs (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
@@ -207,12 +220,33 @@ module ids_update
   // Memories
   // ------------------------------------------------------------------
 
+  logic nu_read;
+  logic nu_write;
+  logic permanent_read_enable;
+  logic permanent_write_enable;
+  logic summed_read;
+  logic summed_write_enable;
+  logic alpha_read;
+  logic alpha_write_enable;
+
+  // Reset holds every enable low, and a write masks a read, because the
+  // flops behind them power up at random until the reset reaches them.
+  // The checks below show that the two never meet once out of reset.
+  assign nu_write               = rst_n_q & mix_nu_write;
+  assign nu_read                = rst_n_q & (mix_nu_read | out_nu_read) & ~mix_nu_write;
+  assign permanent_write_enable = rst_n_q & permanent_write;
+  assign permanent_read_enable  = rst_n_q & permanent_read & ~permanent_write;
+  assign summed_write_enable    = rst_n_q & summed_write;
+  assign summed_read            = rst_n_q & field_read & ~summed_write;
+  assign alpha_write_enable     = rst_n_q & alpha_write;
+  assign alpha_read             = rst_n_q & out_alpha_read & ~alpha_write;
+
   // Load and gather never overlap the output phase, so the output
   // reads share the dipole and polarizability ports without arbitration.
   ids_ram_256x64 u_nu_ram (
     .clk   (clk),
-    .read  (mix_nu_read | out_nu_read),
-    .write (mix_nu_write),
+    .read  (nu_read),
+    .write (nu_write),
     .addr  (out_nu_read ? out_addr : mix_nu_addr),
     .wdata (nu_wdata),
     .rdata (nu_rdata)
@@ -220,8 +254,8 @@ module ids_update
 
   ids_ram_256x128 u_permanent_ram (
     .clk   (clk),
-    .read  (permanent_read),
-    .write (permanent_write),
+    .read  (permanent_read_enable),
+    .write (permanent_write_enable),
     .addr  (permanent_addr),
     .wdata (permanent_wdata),
     .rdata (permanent_rdata)
@@ -229,8 +263,8 @@ module ids_update
 
   ids_ram_256x128 u_summed_ram (
     .clk   (clk),
-    .read  (field_read),
-    .write (summed_write),
+    .read  (summed_read),
+    .write (summed_write_enable),
     .addr  (field_read ? field_atom : summed_walk_addr),
     .wdata (summed_wdata),
     .rdata (summed_rdata)
@@ -238,11 +272,44 @@ module ids_update
 
   ids_ram_256x32 u_alpha_ram (
     .clk   (clk),
-    .read  (out_alpha_read),
-    .write (alpha_write),
+    .read  (alpha_read),
+    .write (alpha_write_enable),
     .addr  (out_alpha_read ? out_addr : alpha_load_addr),
     .wdata (alpha_wdata),
     .rdata (alpha_rdata)
   );
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n_q === 1'b0)
+      reset_seen <= 1'b1;
+
+  nu_port_shared: assert property (@(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1)
+    !((mix_nu_read || out_nu_read) && mix_nu_write))
+    else $error("dipole memory read and write in the same cycle");
+
+  permanent_port_shared: assert property (@(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1)
+    !(permanent_read && permanent_write))
+    else $error("permanent field memory read and write in the same cycle");
+
+  summed_port_shared: assert property (@(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1)
+    !(field_read && summed_write))
+    else $error("summed field memory read and write in the same cycle");
+
+  alpha_port_shared: assert property (@(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1)
+    !(out_alpha_read && alpha_write))
+    else $error("polarizability memory read and write in the same cycle");
+
+`endif
 
 endmodule

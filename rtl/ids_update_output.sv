@@ -28,9 +28,9 @@ module ids_update_output (
   input  logic [161:0] scale_product
 );
 
-  // Seven entries cover the loop from a read decision to the pop that
+  // Eight entries cover the loop from a read decision to the pop that
   // returns its credit, so the stream keeps one record a cycle.
-  localparam int SKID_DEPTH = 7;
+  localparam int SKID_DEPTH = 8;
 
   // ------------------------------------------------------------------
   // Read issue
@@ -38,25 +38,25 @@ module ids_update_output (
 
   logic       stream_active;
   logic [8:0] issue_count;
-  logic [2:0] credit;
+  logic [3:0] credit;
   logic       issue;
   logic       read_q;
-  logic [5:2] flight;
+  logic [6:2] flight;
   logic       push;
   logic       pop;
   logic       head_valid;
   logic [2:0] ring_count;
   logic       head_last;
 
-  assign issue = stream_active & ~issue_count[8] & (credit != 3'd0);
-  assign push  = flight[5];
+  assign issue = stream_active & ~issue_count[8] & (credit != 4'd0);
+  assign push  = flight[6];
   assign pop   = dipole_valid & dipole_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
       issue_count   <= 9'd0;
-      credit        <= 3'(SKID_DEPTH);
+      credit        <= 4'(SKID_DEPTH);
       read_q        <= 1'b0;
       flight        <= '0;
       done          <= 1'b0;
@@ -71,9 +71,9 @@ module ids_update_output (
           issue_count <= issue_count + 9'd1;
       end
 
-      credit <= credit - {2'd0, issue} + {2'd0, pop};
+      credit <= credit - {3'd0, issue} + {3'd0, pop};
       read_q <= issue;
-      flight <= {flight[4:2], read_q};
+      flight <= {flight[5:2], read_q};
       done   <= pop & head_last;
     end
   end
@@ -112,7 +112,9 @@ module ids_update_output (
   // ------------------------------------------------------------------
 
   // The multipliers of the mix take the memory read data two cycles
-  // after the read and return sqrt_alpha * nu two cycles later.
+  // after the read and return sqrt_alpha * nu two cycles later. The
+  // products are registered here before the rounding, because the
+  // multipliers sit with the mix datapath.
   assign scale_active = stream_active | read_q | (|flight);
 
   logic [62:0] scaled;
@@ -121,15 +123,23 @@ module ids_update_output (
 
     logic [53:0] product;
     logic [29:0] quotient;
+    logic        guard;
+    logic        sticky;
     logic        increment;
     logic [30:0] rounded;
     logic [20:0] saturated;
 
     assign product = scale_product[54*c +: 54];
 
+    // Product register
+    always_ff @(posedge out_clk) begin
+      quotient <= product[53:24];
+      guard    <= product[23];
+      sticky   <= |product[22:0];
+    end
+
     // Half away from zero, then saturate to 21 bits
-    assign quotient  = product[53:24];
-    assign increment = product[23] & (~product[53] | (|product[22:0]));
+    assign increment = guard & (~quotient[29] | sticky);
     assign rounded   = {quotient[29], quotient} + {30'd0, increment};
 
     always_comb begin
@@ -223,8 +233,21 @@ module ids_update_output (
   // Checks
   // ------------------------------------------------------------------
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // The reset chain's last flops power up at random in a two-state
+  // simulation, so the checks also wait for the first reset. The flag
+  // is a bit, which starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     keep_push |-> (ring_count != 3'(RING_DEPTH)) || take_ring)
     else $error("skid buffer overflow");
+
+`endif
 
 endmodule
