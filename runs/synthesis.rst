@@ -37,34 +37,34 @@ exclude the macros except where stated.
 Figure                          Tile         Update       Top
 ==============================  ===========  ===========  ===========
 Planned cells                   24,000       19,000       10,000
-All cells                       19,447       15,405       7,850
-Logic cells                     19,437       15,398       7,841
-Registers                       3,571        3,183        2,687
-SLVT share of cells (%)         17.4         14.4         0.7
-Standard-cell area (um2)        2,745.3      2,287.6      1,336.8
+All cells                       21,519       15,959       7,850
+Logic cells                     21,509       15,952       7,841
+Registers                       4,339        3,345        2,687
+SLVT share of cells (%)         12.5         16.1         0.7
+Standard-cell area (um2)        3,215.2      2,349.8      1,336.8
 Macro area (um2)                1,664.0      3,783.8      none
-Estimated slack (ps)            1            18           15
-Unrepaired slack (ps)           -120.5       -96.9        -35.3
+Estimated slack (ps)            3            6            15
+Unrepaired slack (ps)           -11.0        -17.6        -35.3
 ==============================  ===========  ===========  ===========
 
-The slice comes to 4 x 19,447 + 15,405 + 7,850 = 101,043 cells before
+The slice comes to 4 x 21,519 + 15,959 + 7,850 = 109,885 cells before
 scan, clock tree and repair, against the planned 125,000. Every level
 stays under the SLVT cap of 35%.
 
 3. Worst Paths
 ==============
 
-The estimated critical path of the tile runs through the scaling
-multiplier of the pair engine (``u_engine.u_scale``), and that of the
-update partition through the rounding of the mix. The worst unrepaired
-paths start at ports with a large fan-out that layout will buffer:
-``pair_valid`` in the tile, the synchronous ``rst_n`` in the update
-partition and ``dipole_ready`` at the top.
+The estimated and the worst unrepaired paths of both partitions run
+through the shared multipliers, the dot-product unit of the tile's pair
+engine (``u_engine.u_dot``) and the mix of the update partition
+(``u_mix.g_component[0].u_mult``). At the top the worst unrepaired path
+starts at ``dipole_ready``, a port with a large fan-out that layout will
+buffer:
 
 ::
 
-    Endpoint interval_count[2]$_SDFF_PP0_/D, slack -120.5
-    Startpoint pair_valid, rising edge of clk
+    Endpoint u_dipole_path.u_record_fifo.head_data[0]$_DFFE_PP_/D, slack -35.3
+    Startpoint dipole_ready, rising edge of clk
 
 The first run of the update partition had the atom and dipole ports at
 550 ps, and its worst unrepaired path started at ``dipole_ready``, which
@@ -80,7 +80,9 @@ The budget of these ports was then lowered to 450 ps, because their top
 registers sit in the band against the partition edge (Partition Port
 Budgets, section 3). The RTL of the update partition changed between
 the two runs, so the figures of section 2 are not a before-and-after
-comparison of that change alone.
+comparison of that change alone. The figures of section 2 come from the
+RTL as it stood at the end of this work, after further edits to the
+tile, update and top sources.
 
 4. Equivalence and Constraints
 ==============================
@@ -90,12 +92,30 @@ Each netlist was proved equal to its RTL with ``scan_en`` held at 0 and
 three ended with exit code 0 (equivalent), the top with its two
 partitions and the tiles' and update's memories compared at their pins.
 
+The placed tile netlist with stitched chains, taken from the layout
+flow, was first checked against the RTL in one job guided by the
+synthesis stages. That job had not ended after 31 minutes and was
+stopped. The proof was then split into the RTL against the synthesized
+netlist and the synthesized netlist against the placed one with
+registers paired by name, and both steps ended with exit code 0 in
+under 10 seconds together.
+
 The early sign-off run on each synthesized netlist
 (``signoff run signoff/LEVEL.toml --early build/synth/LEVEL/synth.v``)
 passed lock, sdc, constrained and exceptions in both modes at all three
 corners, ending in SIGNOFF PARTIAL. At the top the partitions had no
 Liberty yet, so paths into and out of them were not judged, and the ten
-partition scan outputs had no driver.
+partition scan outputs had no driver. Once the layout flow had written
+the slow view of the tile alone, the top's early run stopped with an
+error at the typical corner:
+
+::
+
+    ERROR sdc          0 of 1 items passed, 0 s
+            error run: corner TT: there is no file build/ids_tile/ids_tile_typical.lib
+
+The top's early checks therefore need all three views of each partition,
+or none. With the views pointed at an empty folder the run passed again.
 
 5. Not Checked
 ==============

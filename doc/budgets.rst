@@ -1,0 +1,78 @@
+.. --------------------------------------------------------------------
+.. budgets.rst
+.. Partition port budgets from the top floorplan
+.. --------------------------------------------------------------------
+
+=====================================
+Lacerta-IDS Partition Port Budgets
+=====================================
+
+1. Budget Model
+===============
+
+Every port of the tile and update partitions is driven by a register or
+goes straight to one, so a path between two levels is split at the
+partition pin. The budget of a port is the time that the path spends
+outside the partition, counted from the mean clock arrival at the
+partition's registers. It is written as the port's input or output delay
+in the partition constraints. The time left inside is the 1000 ps period
+less the 30 ps setup uncertainty and the budget.
+
+The outside time is derived at the slow corner (SS, 0.63 V, 100 C) from
+the top floorplan: tiles face the update partition across channels of at
+most 12 um, the update partition's atom and dipole pins face the top's
+north band, and the pair wires to ``u_tile2`` and ``u_tile3`` run about
+120 um on M6 and M7 from that band.
+
+2. Path Components
+==================
+
+The following table gives the delay of each part of the outside path, as
+timed with the kit's SS Liberty. The register is a DFFHQNx1 driving
+4.5 fF and the port buffers are BUFx4 cells. The M7 wire is 12.5 ohm and
+0.147 fF per um, so 120 um adds 1.5 kohm and 18 fF to its BUFx4 driver.
+The insertion mismatch allows for the top's clock tree reaching its own
+registers at a different time from the partition's tree.
+
+==================================  =============  =============  =============
+Component (ps)                      Channel        Pair route     North band
+==================================  =============  =============  =============
+Register clock to output            100            100            100
+Port buffers on both sides          60             60             60
+Wire                                10             105            10
+Insertion mismatch between levels   100            100            100
+Sum with 5% late derate             284            383            284
+==================================  =============  =============  =============
+
+3. Budgets by Interface
+=======================
+
+The following table lists the budget of each port group and the time
+that it leaves on both sides. Registered ports take 55% of the period
+outside. The pair ports take 60% because of the long route over the
+upper tiles. The update partition's atom and dipole handshakes take 45%,
+because their top registers sit in the band against the partition edge
+and ``dipole_ready`` fans out to the whole output skid buffer inside.
+
+============  ==========================================  ============  ===========  ===========
+Partition     Ports                                       Budget (ps)   Margin (ps)  Inside (ps)
+============  ==========================================  ============  ===========  ===========
+Tile          ``pair_*``                                  600           217          370
+Tile          ``bcast_*``, ``gather_*``                   550           266          420
+Tile          ``reg_*``, ``rst_n``, ``seq_*``             550           266          420
+Update        ``atom_*``, ``dipole_*``                    450           166          520
+Update        ``bcast_*``, ``gather_*``                   550           266          420
+Update        ``reg_*``, ``rst_n``, ``seq_*``             550           266          420
+Both          ``scan_in``, ``scan_out`` (functional)      550           266          420
+============  ==========================================  ============  ===========  ===========
+
+Minimum delays are zero on every port, so hold at a partition pin is met
+against the mean clock arrival, as at the top.
+
+4. Scan Shift
+=============
+
+In shift mode ``clk`` has a period of 10 ns and ``scan_en`` is held at 1.
+The scan ports take 4000 ps outside (40% of the shift period). Functional
+ports keep the budgets of section 3 in picoseconds, so every endpoint
+stays constrained while the chains shift.
