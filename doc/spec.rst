@@ -511,6 +511,22 @@ and 1 mW for each other macro.
 =============
 
 ``PAIR_INTERVAL`` (package ``ids_pkg``) is the number of cycles between
-pairs in one tile, 4 to 8. The tile shares its multipliers over that many
-cycles. The bound on one iteration for interval N is 1,500 + 3,250 N
-cycles.
+pairs in one tile, 4 to 8. The tile shares ceil(25 / N) multipliers over
+that many cycles, plus two small ones for the table interpolation. The
+bound on one iteration for interval N is 1,500 + 3,250 N cycles.
+
+The interval was set after the first synthesis of the tile, which gave
+the following cell counts at the slow corner.
+
+==========  ========  ==============  ======================
+Interval    Cells     Multipliers     Bound (cycles)
+==========  ========  ==============  ======================
+4           21,558    7               14,500
+6           19,223    5               21,000
+8           17,499    4               27,500
+==========  ========  ==============  ======================
+
+Interval 4 comes nearest the tile's estimate of 24,000 cells, so the
+slice is built at interval 4. Its cycle budget is then 12,800 cycles of
+pairs plus the same 626 cycles of fill, gather and turnaround as in
+section 6.1, 13,426 in all against the bound of 14,500.

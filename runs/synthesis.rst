@@ -11,7 +11,7 @@ First Synthesis of the Three Levels
 ======
 
 Each level was synthesized at the slow corner (SS, 0.63 V, 100 C) against
-its functional constraints at 1000 ps, with ``PAIR_INTERVAL`` at 6, by
+its functional constraints at 1000 ps, with ``PAIR_INTERVAL`` at 4, by
 the synthesis command of ``tools/tools.mk``:
 
 ::
@@ -123,3 +123,25 @@ or none. With the views pointed at an empty folder the run passed again.
 Slack after placement, clock tree and routing, crossings, scan, and the
 netlists' simulation were not run. The memory timing rests on their
 typical-only views, so the macro figures are estimates.
+
+6. Choice of the Pair Interval
+==============================
+
+The tile's size follows the pair interval, and the plan sets the
+interval, within 4 to 8, to come nearest the estimates. The tile was
+synthesized alone at three settings with the same script and
+constraints, before the reset and assertion changes that took the tile
+at interval 4 from 21,558 to 21,519 cells. The following table gives the
+figures.
+
+==========  ========  ==========  ===========  ==============  ==============
+Interval    Cells     Registers   SLVT (%)     Multipliers     Bound (cycles)
+==========  ========  ==========  ===========  ==============  ==============
+4           21,558    4,338       11.4         7               14,500
+6           19,223    3,888       10.1         5               21,000
+8           17,499    3,580       8.7          4               27,500
+==========  ========  ==========  ===========  ==============  ==============
+
+Interval 4 comes nearest the tile's estimate of 24,000 cells, and the
+update partition and the top do not depend on it, so the package sets
+``PAIR_INTERVAL`` to 4.
