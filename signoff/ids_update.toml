@@ -39,6 +39,16 @@ model = ["models/fakeram_256x128.v"]
 name  = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# Used only by the other partitions, which the top-level bench
+# simulates around this one
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
 # ----------------------------------------------------------------------
 # Port budgets, drivers and loads
 # ----------------------------------------------------------------------
