@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early \
-        signoff model clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
+        signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -219,9 +219,9 @@ SIGNOFF = signoff run -j $(TOOL_THREADS) signoff/$(1).toml
 ci-bench:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-bench-$$level || failed=1; done; exit $$failed
 $(LEVELS:%=ci-bench-%): ci-bench-%:
-	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench,mutants --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
-	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench: $$((SECONDS - start)) s"
+	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench, mutants: $$((SECONDS - start)) s"
 
 ci-equiv: build/ids_tile/placed.odb
 	@mkdir -p build/ci; start=$$SECONDS; $(call equiv,ids_tile,build/ids_tile/placed.v,build/ci/equiv/ids_tile,build/ids_tile) \
@@ -260,9 +260,10 @@ ci:
 signoff:
 	@echo "signoff: the routed flow and the hand-off views are not part of the project yet"; exit 1
 
-model:
-	@echo "model: the protocol models are not part of the project yet"; exit 1
 
 clean-layout:
 	rm -f $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),build/$(level)/$(stage).*))
 
+
+# Four-state and scan shift checks
+include scripts/checks.mk

@@ -154,3 +154,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ids_slice_bus_master"
+text   = ["default: state <= UNARMED"]
+reason = "the state register holds only the named codes, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "ids_slice_ring_node"
+text   = ["default: begin"]
+reason = "the handshake state register holds only the named codes, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "ids_slice_sequencer"
+text   = ["default: phase_next = PHASE_LOAD"]
+reason = "the phase register holds only the five phase codes, so no input reaches the default arm"

@@ -179,7 +179,7 @@ module ids_slice_tb;
       if (output_open)
         fail("atom record taken before the last dipole was accepted");
     end
-    if (quiet)
+    if (quiet || !rst_n)
       output_open = 1'b0;
     else if (dipole_valid === 1'b1)
       output_open = !(dipole_ready === 1'b1 && dipole_data[71] === 1'b1);
@@ -265,6 +265,14 @@ module ids_slice_tb;
     u_ring.write(REG_TABLE_ADDR, 16'h0000);
     for (int index = 0; index < TABLE_ENTRIES; index++) begin
       u_ring.write(REG_TABLE_LO, tables[index][15:0]);
+
+      // Reads between the two halves of an entry change nothing
+      if (index == 1) begin
+        u_ring.check(REG_TABLE_ADDR, 16'h0001, 16'hFFFF, "TABLE_ADDR between TABLE_LO and TABLE_HI");
+        u_ring.check(REG_TABLE_LO, tables[index][15:0], 16'hFFFF,
+                     "TABLE_LO between TABLE_LO and TABLE_HI");
+      end
+
       u_ring.write(REG_TABLE_HI, {4'h0, tables[index][27:16]});
     end
     u_ring.write(REG_PAIR_COUNT, pair_count);
@@ -512,29 +520,22 @@ module ids_slice_tb;
     return 1'b0;
   endfunction
 
+  function automatic int first_isolated();
+    for (int index = 0; index < ATOMS; index++)
+      if (!touched(index))
+        return index;
+    return -1;
+  endfunction
+
   // With no pair, the field is zero in every iteration, so the mix can be
-  // followed from the atom record alone. The dipole that this gives is
-  // checked against the case before the field registers are read.
-  task automatic check_isolated_field();
+  // followed from the atom record alone
+  task automatic follow_isolated(input int atom, output longint mu [3], output longint square);
     logic [ATOM_REC-1:0] record;
     longint              e0     [3];
     longint              nu     [3];
     longint              change [3];
     longint              weight;
     longint              alpha;
-    longint              mu;
-    longint              square;
-    logic [31:0]         lane_value [4];
-    int                  atom;
-
-    atom = -1;
-    for (int index = 0; index < ATOMS && atom < 0; index++)
-      if (!touched(index))
-        atom = index;
-    if (atom < 0) begin
-      note($sformatf("case %s: every atom has a pair, summed field not read", case_name));
-      return;
-    end
 
     for (int index = 0; index < ATOMS; index++)
       if (u_atoms.records[index][7:0] == atom[7:0])
@@ -555,11 +556,29 @@ module ids_slice_tb;
         square       = square + change[axis] * change[axis];
       end
     end
+    for (int axis = 0; axis < 3; axis++)
+      mu[axis] = round_dipole(alpha * nu[axis], 24);
+  endtask
+
+  // The dipole that this gives is checked against the expected record
+  // before the field registers are read
+  task automatic check_isolated_field();
+    longint      mu [3];
+    longint      square;
+    logic [31:0] lane_value [4];
+    int          atom;
+
+    atom = first_isolated();
+    if (atom < 0) begin
+      note($sformatf("case %s: every atom has a pair, summed field not read", case_name));
+      return;
+    end
+
+    follow_isolated(atom, mu, square);
     for (int axis = 0; axis < 3; axis++) begin
-      mu = round_dipole(alpha * nu[axis], 24);
-      if (mu[20:0] !== u_dipoles.expected[atom][8 + 21 * axis +: 21]) begin
+      if (mu[axis][20:0] !== u_dipoles.expected[atom][8 + 21 * axis +: 21]) begin
         fail($sformatf("case %s atom %0d: mix without field gives mu %0d, the case gives %0d",
-                       case_name, atom, mu,
+                       case_name, atom, mu[axis],
                        $signed(u_dipoles.expected[atom][8 + 21 * axis +: 21])));
         return;
       end
@@ -570,6 +589,38 @@ module ids_slice_tb;
     lane_value[2] = '0;
     lane_value[3] = (square > 64'sh0000_0000_FFFF_FFFF) ? 32'hFFFF_FFFF : square[31:0];
     check_field_lanes(atom, lane_value);
+  endtask
+
+  // Drives the permanent field of the first atom without pairs to the ends
+  // of its range, so that every dipole component saturates at the load and
+  // in every mix. Its dipole and its share of the last convergence sum
+  // follow from the record.
+  task automatic saturate_isolated();
+    longint mu [3];
+    longint square;
+    int     atom;
+
+    atom = first_isolated();
+    if (atom < 0) begin
+      fail($sformatf("case %s: no atom without pairs to saturate", case_name));
+      return;
+    end
+
+    follow_isolated(atom, mu, square);
+    expect_conv = expect_conv - 56'(square);
+    for (int index = 0; index < ATOMS; index++)
+      if (u_atoms.records[index][7:0] == atom[7:0]) begin
+        u_atoms.records[index][8 +: 32]  = 32'h8000_0000;
+        u_atoms.records[index][40 +: 32] = 32'h7FFF_FFFF;
+        u_atoms.records[index][72 +: 32] = 32'h1234_5678;
+      end
+
+    follow_isolated(atom, mu, square);
+    expect_conv = expect_conv + 56'(square);
+    for (int axis = 0; axis < 3; axis++)
+      u_dipoles.expected[atom][8 + 21 * axis +: 21] = mu[axis][20:0];
+    note($sformatf("case %s atom %0d: permanent field at the ends of its range, mu (%0d, %0d, %0d)",
+                   case_name, atom, mu[0], mu[1], mu[2]));
   endtask
 
   // ------------------------------------------------------------------
@@ -678,8 +729,9 @@ module ids_slice_tb;
     int          knot;
     int          target;
     int          half;
+    int          lists;
 
-    watchdog_cycles = 250_000;
+    watchdog_cycles = 400_000;
     read_case("small");
     expect_dipoles("small");
 
@@ -769,7 +821,55 @@ module ids_slice_tb;
     target = u_dipoles.solves_done + 1;
     wait_solves(target);
     check_results();
+
+    // A short core reset in the gather of another case, then a full solve.
+    // The next load is offered from before the release, with gaps.
+    read_case("forward");
+    lists = u_neighbor.lists_completed;
+    start_solve();
+    while (u_neighbor.lists_completed == lists || pair_phase === 1'b1)
+      @(posedge clk);
+    wait_cycles(150);
+    assert_core_reset();
+    read_case("small");
+    expect_dipoles("small");
+    target = u_dipoles.solves_done + 1;
+    u_atoms.stall_percent = 50;
+    u_atoms.stall_state   = 32'h0bad_cafe;
+    u_atoms.hold_last     = 1'b1;
+    u_atoms.release_last  = 1'b0;
+    fork
+      u_atoms.send();
+      begin
+        wait_cycles(3);
+        release_core_reset();
+        repeat (8)
+          @(posedge ring_clk);
+        configure();
+        u_atoms.release_last = 1'b1;
+      end
+    join
+    u_atoms.stall_percent = 0;
+    wait_solves(target);
+    check_results();
+
+    // A short core reset while the dipoles stream out, then a full solve
+    start_solve();
+    // Records taken before the reset acts still count, so the stream is
+    // abandoned only once the reset has ended.
+    wait_for_dipoles(100);
+    assert_core_reset();
+    wait_cycles(2);
+    release_core_reset();
+    u_dipoles.abandon();
+    repeat (8)
+      @(posedge ring_clk);
+    target = u_dipoles.solves_done + 1;
+    start_solve();
+    wait_solves(target);
+    check_results();
   endtask
+
 
   // Ring reset alone in mid-solve
   task automatic run_ring_reset();
@@ -1011,6 +1111,7 @@ module ids_slice_tb;
     // Solve with the first list held after its first beat
     read_case("small");
     expect_dipoles("small");
+    saturate_isolated();
     target = u_dipoles.solves_done + 1;
     u_neighbor.hold_beat = 1;
     start_solve();
@@ -1182,3 +1283,4 @@ module ids_slice_tb;
   end
 
 endmodule
+
