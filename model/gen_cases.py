@@ -439,6 +439,56 @@ def bigchange_case(system, tables):
     return case
 
 
+def clamp_case(system, tables):
+    """Dot products and gathered fields clamped at both ends, each shown in a dipole."""
+    full = 1 << 28
+    scale = fixed(0.75, 24)
+    weak = fixed(0.1, 15)
+    changes = {}
+
+    # Gathered field: six sources, one pair a tile each, so no tile clamps
+    gather_targets = {70: (range(60, 66), 1), 90: (range(80, 86), -1)}
+    unit = fixed(1.0, 14)
+    across = [(0, unit, 0), (0, 0, unit), (0, -unit, 0), (0, 0, -unit)]
+    pairs = []
+    for target, (sources, sign) in gather_targets.items():
+        for source in sources:
+            changes[source] = (sign * full, 0, 0)
+            pairs += [Pair(source, target, v) for v in across]
+        changes[target] = (0, 0, 0)
+
+    # Dot products: saturated dipoles of opposite sign along the diagonal
+    diagonal = (fixed(3.0, 14),) * 3
+    negative, positive = (-full,) * 3, (full,) * 3
+    changes.update({100: negative, 101: positive, 102: positive, 103: negative})
+    pairs += [Pair(100, 101, diagonal), Pair(102, 103, diagonal)]
+
+    atoms = []
+    for atom in system.atoms:
+        if atom.index in changes:
+            w = weak if atom.index in gather_targets else atom.w
+            atom = Atom(atom.index, changes[atom.index], scale, w)
+        atoms.append(atom)
+    case = Case("clamp", atoms, slots_of(pairs) + [model.end_slot()], len(pairs), 1, 0)
+
+    # Exactly one clamp of each kind, none in the banks
+    result = run(case, tables)
+    assert result.clamps == {f"{name} {side}": 1 for name in ("a_i", "a_j", "gather")
+                             for side in ("negative", "positive")}, result.clamps
+    assert result.events == [0, 0, 0, 0]
+
+    # Every clamp changes the dipole of the atom that receives its field
+    wide_dot = run(case, tables, dot_bits=model.DOT_BITS + 2)
+    wide_gather = run(case, tables, gather_bits=model.FIELD_BITS + 2)
+    for atom in (100, 101, 102, 103):
+        assert result.dipoles[atom] != wide_dot.dipoles[atom], atom
+        assert result.dipoles[atom] == wide_gather.dipoles[atom], atom
+    for atom in gather_targets:
+        assert result.dipoles[atom] != wide_gather.dipoles[atom], atom
+        assert max(abs(mu) for mu in result.dipoles[atom]) < 1 << 20
+    return case
+
+
 # ====================================================================
 # Files
 # ====================================================================
@@ -468,7 +518,8 @@ def all_cases():
               end_slot0_case(system, tables),
               forward_case(system),
               overflow_case(system, tables),
-              bigchange_case(system, tables)]
+              bigchange_case(system, tables),
+              clamp_case(system, tables)]
     return tables, cases
 
 

@@ -6,6 +6,7 @@
 
 import argparse
 import sys
+from collections import Counter
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -32,6 +33,7 @@ PAIR_BITS    = 76
 BEAT_BITS    = 152
 ATOM_BITS    = 152
 DIPOLE_BITS  = 72
+DOT_BITS     = 24
 END_CODE     = 1
 REACH        = 1 << 35
 
@@ -46,6 +48,15 @@ def saturate(value, bits):
     """Clamp to the range of a signed number of the given width (satN)."""
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
+
+
+def clamp(value, bits, clamps, name):
+    """satN that also counts the values it clamps, by name and side."""
+    result = saturate(value, bits)
+    if clamps is not None and result != value:
+        side = "negative" if value < 0 else "positive"
+        clamps[f"{name} {side}"] += 1
+    return result
 
 
 def signed(value, bits):
@@ -188,8 +199,13 @@ def interpolate(table, u2):
     return g
 
 
-def pair_fields(v, nu_i, nu_j, g3_table, g5_table):
-    """Fields (e_i, e_j) of one pair: nu_j seen at i and nu_i seen at j."""
+def pair_fields(v, nu_i, nu_j, g3_table, g5_table, clamps=None, dot_bits=DOT_BITS):
+    """Fields (e_i, e_j) of one pair: nu_j seen at i and nu_i seen at j.
+
+    Clamped values are counted into clamps when it is given. dot_bits
+    widens the clamp of a_i and a_j, and serves only to show that a case
+    tells a clamped dot product from an unclamped one.
+    """
     u2 = v[0] * v[0] + v[1] * v[1] + v[2] * v[2]
     g3 = interpolate(g3_table, u2)
     g5 = interpolate(g5_table, u2)
@@ -197,14 +213,14 @@ def pair_fields(v, nu_i, nu_j, g3_table, g5_table):
     p_j = v[0] * nu_j[0] + v[1] * nu_j[1] + v[2] * nu_j[2]
     p_i = v[0] * nu_i[0] + v[1] * nu_i[1] + v[2] * nu_i[2]
     assert fits(p_j, 43) and fits(p_i, 43)
-    a_j = saturate(p_j >> 14, 24)
-    a_i = saturate(p_i >> 14, 24)
-    s_j = saturate((3 * g5 * a_j) >> 20, 24)
-    s_i = saturate((3 * g5 * a_i) >> 20, 24)
+    a_j = clamp(p_j >> 14, dot_bits, clamps, "a_j")
+    a_i = clamp(p_i >> 14, dot_bits, clamps, "a_i")
+    s_j = clamp((3 * g5 * a_j) >> 20, 24, clamps, "s_j")
+    s_i = clamp((3 * g5 * a_i) >> 20, 24, clamps, "s_i")
 
-    e_i = tuple(saturate(((s_j * v[c]) >> 6) - ((g3 * nu_j[c]) >> 12), FIELD_BITS)
+    e_i = tuple(clamp(((s_j * v[c]) >> 6) - ((g3 * nu_j[c]) >> 12), FIELD_BITS, clamps, "e_i")
                 for c in range(3))
-    e_j = tuple(saturate(((s_i * v[c]) >> 6) - ((g3 * nu_i[c]) >> 12), FIELD_BITS)
+    e_j = tuple(clamp(((s_i * v[c]) >> 6) - ((g3 * nu_i[c]) >> 12), FIELD_BITS, clamps, "e_j")
                 for c in range(3))
     return e_i, e_j
 
@@ -231,7 +247,7 @@ def add_field(entry, field):
     return clamped
 
 
-def accumulate_tile(stream, nu, g3_table, g5_table):
+def accumulate_tile(stream, nu, g3_table, g5_table, clamps=None, dot_bits=DOT_BITS):
     """Field banks of one tile after its stream, and its j-side saturation events.
 
     An event is one j-side add in which at least one component clamped.
@@ -247,7 +263,8 @@ def accumulate_tile(stream, nu, g3_table, g5_table):
             isum = [0, 0, 0]
         current = pair.i
 
-        e_i, e_j = pair_fields(pair.v, nu[pair.i], nu[pair.j], g3_table, g5_table)
+        e_i, e_j = pair_fields(pair.v, nu[pair.i], nu[pair.j], g3_table, g5_table,
+                               clamps, dot_bits)
         if add_field(bank[pair.j], e_j):
             events += 1
         add_field(isum, e_i)
@@ -258,9 +275,13 @@ def accumulate_tile(stream, nu, g3_table, g5_table):
     return bank, events
 
 
-def gather(banks, atom):
-    """Summed field of one atom: exact four-way sum, then sat32."""
-    return tuple(saturate(sum(bank[atom][c] for bank in banks), FIELD_BITS)
+def gather(banks, atom, clamps=None, gather_bits=FIELD_BITS):
+    """Summed field of one atom: exact four-way sum, then sat32.
+
+    gather_bits widens the clamp, and serves only to show that a case
+    tells a clamped sum from an unclamped one.
+    """
+    return tuple(clamp(sum(bank[atom][c] for bank in banks), gather_bits, clamps, "gather")
                  for c in range(3))
 
 
@@ -301,6 +322,7 @@ class Iteration:
     field: list
     lane3: list
     events: list
+    clamps: Counter
 
 
 @dataclass
@@ -322,6 +344,10 @@ class Solve:
     def events(self):
         return [sum(step.events[tile] for step in self.iterations) for tile in range(TILES)]
 
+    @property
+    def clamps(self):
+        return sum((step.clamps for step in self.iterations), Counter())
+
 
 def load_atoms(records):
     """Atoms by index from 256 records in any order, each index exactly once."""
@@ -337,14 +363,16 @@ def load_atoms(records):
 
 
 def solve(atom_records, beats, tables, pair_count, iter_limit, tol,
-          ties_even=False, output_ties_even=False, conv_bits=CONV_BITS):
+          ties_even=False, output_ties_even=False, conv_bits=CONV_BITS,
+          dot_bits=DOT_BITS, gather_bits=FIELD_BITS):
     """One solve from load to output.
 
     ties_even switches the common rounding unit (load and mix) to ties to
     even, as the metal-only revision does. output_ties_even does the same
     for the output scaling, which no revision changes. conv_bits narrows
     the convergence sum and serves only to show that a case tells a
-    truncated sum from a full one.
+    truncated sum from a full one. dot_bits and gather_bits widen the
+    clamps of a_i and a_j and of the gathered field, for the same purpose.
     """
     atoms = load_atoms(atom_records)
     g3_table = tables[:KNOTS]
@@ -358,20 +386,23 @@ def solve(atom_records, beats, tables, pair_count, iter_limit, tol,
     iterations = []
 
     while True:
-        results = [accumulate_tile(stream, nu, g3_table, g5_table) for stream in streams]
+        clamps = Counter()
+        results = [accumulate_tile(stream, nu, g3_table, g5_table, clamps, dot_bits)
+                   for stream in streams]
         banks = [bank for bank, _ in results]
 
         conv = 0
         new_nu, fields, lane3 = [], [], []
         for atom in atoms:
-            field = gather(banks, atom.index)
+            field = gather(banks, atom.index, clamps, gather_bits)
             new, d2 = mix(nu[atom.index], atom.e0, field, atom.w, ties_even)
             conv = (conv + d2) & conv_mask
             new_nu.append(new)
             fields.append(field)
             lane3.append(min(d2, LANE_MAX))
         nu = new_nu
-        iterations.append(Iteration(conv, nu, fields, lane3, [events for _, events in results]))
+        iterations.append(Iteration(conv, nu, fields, lane3, [events for _, events in results],
+                                    clamps))
 
         if conv <= tol or len(iterations) >= limit:
             break
@@ -438,6 +469,8 @@ def main():
     for number, step in enumerate(result.iterations, 1):
         events = " ".join(str(count) for count in step.events)
         print(f"iteration {number:3d}  conv {step.conv:#016x}  j-side events {events}")
+        for name, count in sorted(step.clamps.items()):
+            print(f"              clamped {name:18s} {count}")
     print(f"iter_count  {result.iter_count}")
     return 0
 

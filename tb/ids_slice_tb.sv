@@ -704,6 +704,9 @@ module ids_slice_tb;
       check_results();
     end
     u_neighbor.stall_percent = 0;
+
+    // Dot products and gathered fields clamped at both ends
+    run_solve("clamp");
   endtask
 
   // Random stalls on every port, atom records in random order
