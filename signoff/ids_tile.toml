@@ -72,6 +72,15 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["seq_overflow"]
+reason = "reserved status bit, tied low in this revision; the metal-only revision drives it from a spare flop"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
