@@ -267,3 +267,6 @@ clean-layout:
 
 # Four-state and scan shift checks
 include scripts/checks.mk
+
+# Flat timing and top-level target checks
+include scripts/targets.mk
