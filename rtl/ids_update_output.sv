@@ -235,13 +235,21 @@ module ids_update_output (
 
 `ifndef SYNTHESIS
 
-  // The reset chain's last flops power up at random in a two-state
-  // simulation, so the checks also wait for the first reset. The flag
-  // is a bit, which starts at zero in every simulator.
-  bit reset_seen;
+  // The reset chain's last flops power up at random, so the checks wait
+  // until the reset has been low for six cycles in a row, which a random
+  // start alone cannot give. Both flags have initial values, since a
+  // simulator may otherwise start them at random too.
+  bit [2:0] reset_low  = 3'd0;
+  bit       reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (rst_n === 1'b0)
+    if (rst_n !== 1'b0)
+      reset_low <= 3'd0;
+    else if (reset_low != 3'd6)
+      reset_low <= reset_low + 3'd1;
+
+  always_ff @(posedge clk)
+    if (reset_low == 3'd6)
       reset_seen <= 1'b1;
 
   no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
