@@ -8,13 +8,13 @@ include tools/tools.mk
 SHELL      := /bin/bash
 PARTITIONS := ids_tile ids_update
 LEVELS     := $(PARTITIONS) ids_slice
-STAGES     := floorplan scan global stitched spares placed
+STAGES     := floorplan scan global stitched spares placed cts grouted final
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early \
-        signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
+        cts route gds views signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -49,6 +49,15 @@ $$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl flow/$(1).tcl cons
   flow/place.tcl build/$(1)/spares.stamp,placed)
 $$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
   flow/report.tcl build/$(1)/placed.stamp,report)
+$$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/cts.tcl build/$(1)/placed.stamp,cts)
+$$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/global_route.tcl build/$(1)/cts.stamp,grouted)
+$$(call content_stamp,build/$(1)/final.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/route.tcl build/$(1)/grouted.stamp,final)
+$$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/final.stamp,gds)
+$$(foreach stage,cts grouted final,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
+  flow/$(1).tcl constraints/$(1)_func.sdc flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_stamps,$(level))))
@@ -61,7 +70,7 @@ $$(call content_stamp,build/ids_slice/$(1).stamp,flow/slice/common.tcl flow/slic
   constraints/ids_slice_func.sdc $(3),$(1))
 endef
 $(foreach level,$(PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp,flow/slice/views.tcl \
-  constraints/$(level)_func.sdc build/$(level)/placed.stamp,views)))
+  constraints/$(level)_func.sdc build/$(level)/final.stamp,views)))
 $(eval $(call slice_stamp,floorplan,floorplan,build/ids_slice/synth.stamp $(PARTITIONS:%=build/%/views.stamp)))
 $(eval $(call slice_stamp,scan,scan_swap,build/ids_slice/floorplan.stamp))
 $(eval $(call slice_stamp,global,global_place,build/ids_slice/scan.stamp))
@@ -70,14 +79,14 @@ $(eval $(call slice_stamp,stitched,scan_stitch,build/ids_slice/spares.stamp))
 $(eval $(call slice_stamp,placed,place,build/ids_slice/stitched.stamp))
 $(eval $(call slice_stamp,report,report,build/ids_slice/placed.stamp))
 
-# $(call layout,LEVEL,SCRIPT) runs one flow script and keeps its log
+# $(call layout,LEVEL,SCRIPT[,STAGE]) runs one flow script and keeps its log
 define layout
 @start=$$SECONDS; \
 FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_NETLIST=build/$(1)/synth.v \
-FLOW_SDC=constraints/$(1)_func.sdc FLOW_STAGE=placed \
-$(PNR) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
-  || { tail -25 build/$(1)/$(2).log; echo "$(1) $(2): FAILED, see build/$(1)/$(2).log"; exit 1; }; \
-echo "$(1) $(2): $$((SECONDS - start)) s"
+FLOW_SDC=constraints/$(1)_func.sdc FLOW_STAGE=$(or $(3),placed) \
+$(PNR) flow/$(2).tcl > build/$(1)/$(2)$(if $(3),_$(3)).log 2>&1 \
+  || { tail -25 build/$(1)/$(2)$(if $(3),_$(3)).log; echo "$(1) $(strip $(2) $(3)): FAILED, see build/$(1)/$(2)$(if $(3),_$(3)).log"; exit 1; }; \
+echo "$(1) $(strip $(2) $(3)): $$((SECONDS - start)) s"
 endef
 
 # ----------------------------------------------------------------------
@@ -117,6 +126,22 @@ build/%/placed.odb: build/%/placed.stamp build/%/spares.odb
 build/%/placed_summary.txt: build/%/report.stamp build/%/placed.odb
 	$(call layout,$*,report)
 
+build/%/cts.odb: build/%/cts.stamp build/%/placed.odb
+	$(call layout,$*,cts)
+
+build/%/grouted.odb: build/%/grouted.stamp build/%/cts.odb
+	$(call layout,$*,global_route)
+
+build/%/final.odb: build/%/final.stamp build/%/grouted.odb
+	$(call layout,$*,route)
+
+build/%/cts_summary.txt: build/%/cts_report.stamp build/%/cts.odb
+	$(call layout,$*,report,cts)
+build/%/grouted_summary.txt: build/%/grouted_report.stamp build/%/grouted.odb
+	$(call layout,$*,report,grouted)
+build/%/final_summary.txt: build/%/final_report.stamp build/%/final.odb
+	$(call layout,$*,report,final)
+
 floorplan: $(PARTITIONS:%=build/%/floorplan.odb)
 place: $(PARTITIONS:%=build/%/placed.odb)
 reports: $(PARTITIONS:%=build/%/placed_summary.txt)
@@ -128,17 +153,41 @@ $(PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
 $(PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
 $(PARTITIONS:%=place-%): place-%: build/%/placed.odb
 $(PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
+$(PARTITIONS:%=cts-%): cts-%: build/%/cts_summary.txt
+$(PARTITIONS:%=route-%): route-%: build/%/grouted_summary.txt build/%/final_summary.txt
+
+cts: $(PARTITIONS:%=cts-%)
+route: $(PARTITIONS:%=route-%)
+
+# ----------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------
+
+# The layout viewer merges the kit's cell layouts into the final DEF
+build/%/final.gds: build/%/gds.stamp build/%/final.odb
+	@start=$$SECONDS; klayout -zz -rd def_in=build/$*/final.def -rd gds_out=$@ -rd top=$* \
+	  -r flow/gds.py > build/$*/gds.log 2>&1 \
+	  || { tail -25 build/$*/gds.log; echo "$* gds: FAILED"; rm -f $@; exit 1; }; \
+	echo "$* gds: $$((SECONDS - start)) s"
+
+gds: $(PARTITIONS:%=build/%/final.gds)
+$(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
 # ----------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------
 
-# Each partition's abstract and slow timing view, from its placed database
-build/%/views.done: build/%/views.stamp build/%/placed.odb
-	@start=$$SECONDS; FLOW_LEVEL=$* FLOW_OUT=build/$* VIEW_DIR=build/$* VIEW_CORNER=slow \
-	FLOW_SDC=constraints/$*_func.sdc $(PNR) flow/slice/views.tcl > build/$*/views.log 2>&1 \
-	  || { tail -25 build/$*/views.log; echo "$* views: FAILED"; exit 1; }; \
-	touch $@; echo "$* views: $$((SECONDS - start)) s"
+# Each partition's abstract and timing views, from its final database,
+# one session a corner
+build/%/views.done: build/%/views.stamp build/%/final.odb
+	@start=$$SECONDS; for corner in slow typical fast; do \
+	  FLOW_LEVEL=$* FLOW_OUT=build/$* VIEW_DIR=build/$* VIEW_CORNER=$$corner \
+	  FLOW_SDC=constraints/$*_func.sdc $(PNR) flow/slice/views.tcl > build/$*/views_$$corner.log 2>&1 \
+	    || { tail -25 build/$*/views_$$corner.log; echo "$* views $$corner: FAILED"; exit 1; }; \
+	done; touch $@; echo "$* views: $$((SECONDS - start)) s"
+
+views: $(PARTITIONS:%=build/%/views.done)
+$(PARTITIONS:%=views-%): views-%: build/%/views.done
 
 # $(call slice_layout,SCRIPT) runs one of the top's flow scripts
 define slice_layout
@@ -257,8 +306,19 @@ ci:
 # Outside CI
 # ----------------------------------------------------------------------
 
+# One whole run at a time, since each takes many gigabytes; the top
+# follows once its routed flow exists
+$(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
+	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,$*) --record --out build/signoff/$* \
+	  > build/signoff/$*.log 2>&1; status=$$?; tail -1 build/signoff/$*.log; \
+	echo "$* signoff: $$((SECONDS - start)) s"; exit $$status
+
 signoff:
-	@echo "signoff: the routed flow and the hand-off views are not part of the project yet"; exit 1
+	@failed=""; for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	done; \
+	echo "signoff: the top level is not yet routed, so it is not judged"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi
 
 
 clean-layout:

@@ -125,10 +125,10 @@ put_macro [lindex $banks 2] $column_x $bank_y R0
 # it, all pin edges in one line facing the pair engine
 set column_right [expr {$column_x + $copy_width}]
 set y [lindex [put_macro $copy $column_x 0.0 MY] 1]
-set y [expr {$y - $core_margin + $copy_height}]
+set y [expr {$y - $core_margin + $copy_height + $macro_gap}]
 foreach name $tables {
   put_macro $name [expr {$column_right - $table_width}] $y MY
-  set y [expr {$y + $table_height}]
+  set y [expr {$y + $table_height + $macro_gap}]
 }
 
 # ----------------------------------------------------------------------

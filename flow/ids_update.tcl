@@ -27,6 +27,19 @@ set power_pin_layer      M5
 set halo_x 1.08
 set halo_y 0.54
 
+# The field column stands 4.32 um west of the middle, so that the pins
+# of the dipole memory in the north-east corner face 14 um of rows. It is
+# split by channels at its foot and between the field memories, in which
+# M2 and M4 cross it. Unbroken, it left about 1,000 nets to leave the
+# western strip northwards over 750 tracks, and global routing overflowed.
+set column_shift  -4.32
+set field_base    15.12
+set field_channel 15.12
+
+# Stacked memories stand this far apart. Abutted, the supply bars
+# along their edges break the M4 spacing rule.
+set macro_gap 0.54
+
 # Tile die height and one 12 um channel, for the gather pins
 set tile_pitch 116.76
 
@@ -37,7 +50,18 @@ set tap_distance 20
 # Placement and scan
 # ----------------------------------------------------------------------
 
-set place_density 0.62
+# Lower than the tile's, so that the logic spreads along both strips and
+# into the column's channels rather than packing beside the gather pins
+set place_density 0.45
+
+# Eight-input gates whose pins crowd one narrow cell. Next to each
+# other or under an M3 strap the router shorts their wires on M2, so
+# two sites are kept free on both sides.
+set padded_cells {AO331x* AO332x* OA331x* OA332x*}
+
+# The update partition routes clean with padding alone; moving these
+# gates from under the straps cost it 60 ps of setup on global routes.
+set gates_off_straps 0
 
 # Height of the bands that a chain walks, turning at each edge
 set scan_band 5.4
@@ -51,3 +75,49 @@ set scan_band 5.4
 # must still make 2 % of the final cell area.
 set spare_share  0.025
 set spare_reach  15.0
+
+# ----------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------
+
+set clock_root_cell    BUFx12_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_memory_cell  BUFx4_ASAP7_75t_L
+
+# Slew aim of the tree at SS, against the 60 ps limit on clock pins at
+# TT, where four of the update partition's pins read 60.5 ps
+set clock_slew 80
+
+# Hold is aimed past zero at FF, since timing inside the slice reads a
+# few picoseconds worse than the partition alone
+set hold_margin  15
+set setup_margin 5
+
+# Outputs cross the top on wires of up to about 150 um of M4 and M5,
+# 30 fF with the receiving pin. Their drivers are sized for that load
+# and a sharp edge here, because the SDC's own load is that of a buffer
+# beside the pin.
+set top_wire_load  30
+set top_wire_slew  100
+
+# Width of the strip over each memory's pin edge that M5 keeps off
+set pin_edge_strip 0.3
+
+# Detailed routing calls at most, while markers are left
+set route_passes 2
+
+# Global routing capacity kept back on each layer, less than in the
+# tile, since the strips beside the field column need nearly every track
+set routing_adjustment 0.10
+
+# Global routing stops before detailed routing on a larger setup miss
+set setup_stop 10
+
+# Fillers in every threshold flavour, so that each gap takes the
+# implant of its neighbours
+set filler_cells {}
+foreach tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$tag
+  }
+}

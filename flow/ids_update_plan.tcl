@@ -20,27 +20,30 @@ lassign [macro_size fakeram7_256x32] alpha_width alpha_height
 # The field memories stand in a column, flush south, pins west towards
 # the mix logic, with the reduction of the western tiles on that side and
 # of the eastern ones behind the column. The polarizability memory backs
-# onto the column's upper end, pins east towards the dipole output, so
-# both strips keep rows wide enough for taps.
-set side_strip [expr {($core_width - $field_width - $alpha_width) / 2}]
-set column_x   $side_strip
-lassign [put_macro [lindex $fields 0] $column_x 0.0 R0] x y
+# onto the lower end of the upper field memory, pins east towards the
+# dipole output, so both strips keep rows wide enough for taps and the
+# way past the dipole memory stays open.
+set side_strip [expr {($core_width - $field_width - $macro_gap - $alpha_width) / 2}]
+set column_x   [expr {$side_strip + $column_shift}]
+lassign [put_macro [lindex $fields 0] $column_x $field_base R0] x y
 set x [expr {$x - $core_margin}]
-set y [expr {$y - $core_margin + $field_height}]
+set y [expr {$y - $core_margin + $field_height + $field_channel}]
 put_macro [lindex $fields 1] $x $y R0
-set y [expr {$y + $field_height}]
-put_macro $alpha [expr {$x + $field_width}] [expr {$y - $alpha_height}] MY
+put_macro $alpha [expr {$x + $field_width + $macro_gap}] $y MY
 
-# Dipoles in the north-west corner, pins facing the mix logic above the
-# column
-put_macro $dipoles 0.0 [expr {$core_height - $dipole_height}] MY
+# Dipoles in the north-east corner, pins facing the mix logic above the
+# column. In the north-west corner the memory closed the western strip
+# from above, and the global router could not lead its 870 nets out.
+set dipole_x [expr {floor(($core_width - $dipole_width) / $site_width) * $site_width}]
+put_macro $dipoles $dipole_x [expr {$core_height - $dipole_height}] R0
 
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
-# Atom and dipole records on the north edge east of the dipole memory,
-# in the order of the slice's own north pins
+# Atom and dipole records on the north edge, in the order of the
+# slice's own north pins. The dipole records' pins lie over the dipole
+# memory and are reached on M5, which crosses it.
 set north_from [expr {$dipole_width + $halo_x + 0.5}]
 set north_to   [expr {$core_width - 0.5}]
 set split      [expr {$north_from + ($north_to - $north_from) * 154.0 / 228.0}]

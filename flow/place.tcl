@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage spares
 read_constraints
+pad_dense_cells
 
 # Starts from the first placement, so the chains keep their order
 global_placement -timing_driven -incremental -density $place_density

@@ -3,18 +3,39 @@
 # Timing, area and cell reports of a stage
 # ----------------------------------------------------------------------
 
+# Behind the tree both corners are timed, with the tree's own delays
+set stage $::env(FLOW_STAGE)
+if {$stage in {cts grouted final}} {
+  set corners {slow fast}
+  set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] common.tcl]
 
-set stage $::env(FLOW_STAGE)
 load_stage $stage
 read_constraints
-estimate_parasitics -placement
+
+# Wires as the stage has them
+switch $stage {
+  grouted {
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+  }
+  final {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/final.spef
+    read_spef $out_dir/final.spef
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# Timing at SS
+# Timing
 # ----------------------------------------------------------------------
 
 set timing $out_dir/${stage}_timing.rpt
@@ -28,7 +49,7 @@ report_tns -digits 1 >> $timing
 # Cells and area
 # ----------------------------------------------------------------------
 
-set counts [dict create cells 0 flops 0 slvt 0 lvt 0 rvt 0 buffers 0 spares 0 taps 0 macros 0]
+set counts [dict create cells 0 flops 0 slvt 0 lvt 0 rvt 0 buffers 0 spares 0 taps 0 fillers 0 macros 0]
 set cell_area  0.0
 set macro_area 0.0
 set tap_area   0.0
@@ -44,6 +65,10 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP"} {
     dict incr counts taps
     set tap_area [expr {$tap_area + $area}]
+    continue
+  }
+  if {$name in $filler_cells} {
+    dict incr counts fillers
     continue
   }
   dict incr counts cells
@@ -64,10 +89,14 @@ set summary $out_dir/${stage}_summary.txt
 set file [open $summary w]
 puts $file [format "%-22s %s" level $level]
 puts $file [format "%-22s %s" stage $stage]
-puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
-puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
-puts $file [format "%-22s %.1f" hold_wns_ps  [sta::worst_slack -min]]
-foreach key {cells flops buffers spares taps macros} {
+if {[llength $corners] > 1} {
+  puts $file [join [report_corners] \n]
+} else {
+  puts $file [format "%-22s %.1f" setup_wns_ps [sta::worst_slack -max]]
+  puts $file [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
+  puts $file [format "%-22s %.1f" hold_wns_ps  [sta::worst_slack -min]]
+}
+foreach key {cells flops buffers spares taps fillers macros} {
   puts $file [format "%-22s %d" $key [dict get $counts $key]]
 }
 puts $file [format "%-22s %.1f" slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]

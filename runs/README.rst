@@ -8,10 +8,12 @@ Partition Layout Runs
 =====================================
 
 Each run below decided something in the partition flow, and each has a
-record of its own. Slack is at SS with the functional constraints and
-ideal clocks, from placement estimates of the wires; no run has a clock
-tree or routing yet, so routing overflow and DRC count stand as not run.
-Area is standard cells over the core, and utilization adds the macros.
+record of its own. Setup slack is at SS with the functional constraints.
+Up to placement, clocks are ideal, wires are placement estimates and
+hold is at SS. From the clock tree on, clocks are propagated, hold is at
+FF, and routed figures rest on extracted wires. Overflow counts gcell
+edges short of free tracks, and DRC counts the router's markers. Area
+is standard cells over the core, and utilization adds the macros.
 
 The following table lists the runs in order.
 
@@ -31,7 +33,15 @@ Update Placement, pins east           update      placed     +1.7       0       
 Update Placement, pins west           update      placed     +50.2      0          -8.5      not run    2,728 / 50.4%
 Partition Placement                   tile        placed     +34.2      0          -9.7      not run    3,726 / 51.7%
 Partition Placement                   update      placed     -12.8      -12.8      -8.7      not run    2,727 / 50.4%
+Tile Routing, abutted memories        tile        routed     +17.1      0          +12.0     0, 4       3,948 / 53.8%
+Tile Routing, final                   tile        routed     +17.3      0          +6.9      0, 0       3,952 / 53.9%
+Update Routing, unbroken column       update      global     not run    not run    not run   12,170     not saved
+Update Routing, two channels          update      routed     +13.0      0          +1.3      0, 0       3,231 / 54.2%
+Update Routing, port buffers          update      global     -185.6     -1,987.8   +15.1     0          not saved
+Update Routing, column west           update      routed     -16.6      -53.2      +10.4     0, 0       3,289 / 54.7%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
-The placed pictures of the last two runs are ``ids_tile_placed.png`` and
-``ids_update_placed.png``.
+The placed pictures of the partitions are ``ids_tile_placed.png`` and
+``ids_update_placed.png``. The sign-off run of the final tile is kept in
+``signoff_ids_tile.txt``, and that of the update partition's routed
+layout in ``signoff_ids_update.txt``.
