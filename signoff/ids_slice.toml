@@ -138,6 +138,12 @@ scheme = "qualified"
 from   = ["u_ring_node.u_queue.head_data*", "u_bus_master.cross_error*", "u_bus_master.cross_read_data*"]
 reason = "access and answer words are held from request to acknowledge"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_tile*.seq_overflow"]
+to     = ["u_sequencer.tile_overflow_seen*"]
+reason = "reserved tile status output, tied low in this revision, so the tile's timing view gives it no arc"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
