@@ -268,9 +268,9 @@ SIGNOFF = signoff run -j $(TOOL_THREADS) signoff/$(1).toml
 ci-bench:
 	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-bench-$$level || failed=1; done; exit $$failed
 $(LEVELS:%=ci-bench-%): ci-bench-%:
-	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench,mutants --out build/ci/bench/$* \
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench,coverage,mutants --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
-	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench, mutants: $$((SECONDS - start)) s"
+	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench, coverage, mutants: $$((SECONDS - start)) s"
 
 ci-equiv: build/ids_tile/placed.odb
 	@mkdir -p build/ci; start=$$SECONDS; $(call equiv,ids_tile,build/ids_tile/placed.v,build/ci/equiv/ids_tile,build/ids_tile) \
