@@ -248,6 +248,12 @@ $(PARTITIONS:%=check-%): check-%: build/%/placed.odb
 
 checks: $(PARTITIONS:%=check-%)
 
+# The same checks on the routed partitions, where utilization must come
+# within one point of its target
+$(PARTITIONS:%=check-final-%): check-final-%: build/%/final.odb
+	$(call check,$*,check_floorplan,build/$*/final.odb)
+	$(call check,$*,check_spares,build/$*/final.odb)
+
 # The floorplan check must reject a wrong design: the update partition
 # held to the tile's plan, and the tile before its chains are stitched.
 check-demo: build/ids_update/placed.odb build/ids_tile/global.odb
@@ -313,12 +319,17 @@ $(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/
 	  > build/signoff/$*.log 2>&1; status=$$?; tail -1 build/signoff/$*.log; \
 	echo "$* signoff: $$((SECONDS - start)) s"; exit $$status
 
+# Every level, then the project's own checks; each runs whatever the one
+# before gave, and the verdict comes at the end
+SIGNOFF_STEPS := signoff-ids_tile signoff-ids_update signoff-ids_slice flat-timing flat-timing-demo \
+                 check-final-ids_tile check-final-ids_update check-slice check-slice-demo xcheck scan-shift
+
 signoff:
-	@failed=""; for level in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: the top level is not yet routed, so it is not judged"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 
 clean-layout:
@@ -327,6 +338,9 @@ clean-layout:
 
 # Four-state and scan shift checks
 include scripts/checks.mk
+
+# The top's clock tree, routing and stream-out
+include flow/slice/slice.mk
 
 # Flat timing and top-level target checks
 include scripts/targets.mk

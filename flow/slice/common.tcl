@@ -27,16 +27,31 @@ foreach partition $partitions {
   read_lef $view_root/$partition/$partition.lef
 }
 
-# Slow corner: setup is judged at SS before the clock tree
-set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] end]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Placement stages time SS alone. The clock tree and later stages set
+# corners to {slow fast} before they source this file, so that hold is
+# repaired at FF in the same session.
+if {![info exists corners]} {
+  set corners slow
 }
-foreach partition $partitions {
-  read_liberty $view_root/$partition/${partition}_slow.lib
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+# Where the kit has two issues of one group, the first is read, as the
+# timing sign-off reads it
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set tag   [dict get $corner_tags $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$scope [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach partition $partitions {
+    read_liberty {*}$scope $view_root/$partition/${partition}_$corner.lib
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -95,10 +110,48 @@ set cut_pitch 0.078
 
 set place_density 0.60
 
+# Eight-input gates crowd their pins into one narrow cell. Side by side
+# the router shorts their M2 wires, so two sites stay free on each side.
+set padded_cells {AO331x* AO332x* OA331x* OA332x*}
+
 set spare_share 0.02
 set spare_reach 15.0
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DFFASRHQN* DHL* DLL* TIEHI* TIELO*}
+
+# ----------------------------------------------------------------------
+# Clock tree and routing settings
+# ----------------------------------------------------------------------
+
+set clock_root_cell    BUFx12_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# A partition whose registers' middle comes earlier than the top's own
+# by more than the allowance at SS gets buffers before its clock pin
+set balance_allowance   15
+set balance_buffers_max 3
+set balance_buffer_cell BUFx2_ASAP7_75t_R
+set balance_reach       3.0
+
+# Hold is aimed past zero at FF, since the partitions' views leave out
+# a few picoseconds that flat timing finds at their boundaries
+set setup_margin 5
+set hold_margin  10
+
+set routing_adjustment 0.15
+set route_passes       2
+
+# Global routing stops before detailed routing on a larger setup miss
+set setup_stop 10
+
+# Fillers in every threshold flavour, so that each gap takes the
+# implant of its neighbours
+set filler_cells {}
+foreach tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # ----------------------------------------------------------------------
 # Stage procedures
@@ -111,7 +164,7 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db  $::out_dir/$name.odb
   write_def $::out_dir/$name.def
-  write_verilog -remove_cells [list $::tap_cell] $::out_dir/$name.v
+  write_verilog -remove_cells [concat $::tap_cell $::filler_cells] $::out_dir/$name.v
 }
 
 # A query in the SDC that finds nothing stops the stage, so that a
@@ -160,4 +213,115 @@ proc blocks_of {master} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Room for the router beside the densest gates, kept by every later
+# legalization
+proc pad_dense_cells {} {
+  set masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach pattern $::padded_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend masters [$master getName]
+        }
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left 2 -right 2
+}
+
+# Scan enable is left free while timing is repaired, so that the chains'
+# short paths get hold repair too; the shift constraints time them at
+# sign-off.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Worst setup and hold slack at each corner over all path groups, and
+# the totals
+proc report_corners {} {
+  set lines {}
+  foreach corner $::corners {
+    set scope [expr {[llength $::corners] > 1 ? [list -scenes $corner] : {}}]
+    foreach {kind delay} {setup max hold min} {
+      with_output_to_variable text {report_checks -path_delay $delay {*}$scope -format slack_only}
+      set slack [tcl::mathfunc::min {*}[regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]]
+      lappend lines [format "%-24s %.1f" ${kind}_wns_${corner}_ps $slack]
+    }
+  }
+  lappend lines [format "%-24s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
+  lappend lines [format "%-24s %.1f" hold_tns_ps  [sta::total_negative_slack -min]]
+  puts [join $lines \n]
+  return $lines
+}
+
+# ----------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------
+
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  set scope [expr {[llength $::corners] > 1 ? [list -scene $corner] : {}}]
+  with_output_to_variable text {report_arrival {*}$scope -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+# Earliest and latest insertion delay inside a partition, from its view
+proc view_insertion {partition corner} {
+  set file [open $::view_root/$partition/${partition}_$corner.lib]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\[^v\]*values\\(\"(\[0-9.\]+)"
+    if {![regexp $pattern $text -> value]} {
+      error "no ${kind}_clock_tree_path in the $corner view of $partition"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# The top's own registers of each clock, and each partition's clock pin
+# with the middle of its insertion range, against the registers' mean
+proc report_clock_balance {file_name} {
+  set lines {}
+  foreach corner $::corners {
+    foreach clock {clk ring_clk} {
+      set times {}
+      foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} {
+          continue
+        }
+        set time [clock_arrival $pin $corner]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set ::register_mean($clock,$corner) $mean
+      lappend lines [format "%-6s %-9s registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" \
+        $corner $clock [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::block getInsts]] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        continue
+      }
+      set pin_time [clock_arrival [get_pins [$inst getName]/clk] $corner]
+      lassign [view_insertion [$master getName] $corner] early late
+      set middle [expr {$pin_time + ($early + $late) / 2.0}]
+      lappend lines [format "%-6s %-9s pin %6.1f  insertion %6.1f to %6.1f  registers %6.1f to %6.1f, middle %+6.1f ps from the top's mean" \
+        $corner [$inst getName] $pin_time $early $late [expr {$pin_time + $early}] [expr {$pin_time + $late}] \
+        [expr {$middle - $::register_mean(clk,$corner)}]]
+    }
+  }
+  set file [open $file_name w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
 }

@@ -18,16 +18,27 @@ foreach partition {ids_tile ids_update} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Partitions by name and the top's cells as a density map, since cells
-# are too small to draw one by one at this size
+# Partitions by name. A placed slice shows the top's cells as a density
+# map, since they are too small to draw one by one at this size; a
+# routed one shows the wires of the layers asked for.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement GridX 4
-gui::set_heatmap Placement GridY 4
-gui::set_heatmap Placement rebuild
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
+  gui::set_heatmap Placement rebuild
+}
 
 # The offscreen viewer has no window to fit, so the area is given
 set block [ord::get_db_block]

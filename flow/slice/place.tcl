@@ -7,9 +7,13 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage stitched
 read_constraints
+pad_dense_cells
 
 # Goes on from the first placement, so the chains keep their order
 global_placement -timing_driven -incremental -density $place_density
+
+# Every switching port meets a buffer of its own first
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

@@ -3,21 +3,46 @@
 # Slice timing, cells and band and channel use
 # ----------------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
-
 set stage placed
 if {[info exists ::env(FLOW_STAGE)]} {
   set stage $::env(FLOW_STAGE)
 }
+
+# From the clock tree on, hold is judged at FF as well
+if {$stage in {cts grouted final}} {
+  set corners {slow fast}
+  set ::clock_tree_built 1
+}
+source [file join [file dirname [info script]] common.tcl]
+
 load_stage $stage
 read_constraints
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Wires as far as the stage has them: the global routes are made again,
+# since the database keeps no guides
+switch $stage {
+  grouted {
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+  }
+  final {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/final.spef
+    foreach corner $corners {
+      read_spef -corner $corner $out_dir/final.spef
+    }
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
+
 # ----------------------------------------------------------------------
-# Timing at SS
+# Timing
 # ----------------------------------------------------------------------
 
 set timing $out_dir/${stage}_timing.rpt
@@ -27,6 +52,10 @@ report_worst_slack -max -digits 1 >> $timing
 report_worst_slack -min -digits 1 >> $timing
 report_tns -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+set slack_figures [report_corners]
+if {[info exists ::clock_tree_built]} {
+  report_clock_balance $out_dir/${stage}_balance.rpt
+}
 
 # ----------------------------------------------------------------------
 # Regions
@@ -80,7 +109,7 @@ foreach row [$block getRows] {
 # Cells
 # ----------------------------------------------------------------------
 
-set counts [dict create cells 0 flops 0 buffers 0 spares 0 taps 0 blocks 0 slvt 0 lvt 0 rvt 0]
+set counts [dict create cells 0 flops 0 buffers 0 spares 0 taps 0 fillers 0 blocks 0 slvt 0 lvt 0 rvt 0]
 set cell_area  [dict create]
 foreach region $regions {
   dict set cell_area $region 0.0
@@ -92,6 +121,10 @@ foreach inst [$block getInsts] {
   set name   [$master getName]
   if {[$master isBlock]} {
     dict incr counts blocks
+    continue
+  }
+  if {$name in $filler_cells} {
+    dict incr counts fillers
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -123,10 +156,8 @@ set summary $out_dir/${stage}_summary.txt
 set file [open $summary w]
 puts $file [format "%-24s %s" level $level]
 puts $file [format "%-24s %s" stage $stage]
-puts $file [format "%-24s %.1f" setup_wns_ps [sta::worst_slack -max]]
-puts $file [format "%-24s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
-puts $file [format "%-24s %.1f" hold_wns_ps  [sta::worst_slack -min]]
-foreach key {cells flops buffers spares taps blocks} {
+puts $file [join $slack_figures \n]
+foreach key {cells flops buffers spares taps fillers blocks} {
   puts $file [format "%-24s %d" $key [dict get $counts $key]]
 }
 foreach key {slvt lvt} {

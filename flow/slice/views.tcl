@@ -24,12 +24,13 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 
-# Where the kit has two issues of one group, the later one is read
+# Where the kit has two issues of one group, the first is read, as the
+# partition's own flow and the timing sign-off read it
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set issues [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
-    read_liberty [lindex $issues end]
+    read_liberty [lindex $issues 0]
   }
 }
 
