@@ -60,8 +60,10 @@ report_corners
 # Repair on global routes
 # ----------------------------------------------------------------------
 
+# Slew and load are repaired with a margin, since the detailed routes of
+# nets that skirt a memory run longer than their global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

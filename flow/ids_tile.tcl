@@ -99,6 +99,9 @@ set route_passes 2
 # Global routing capacity kept back on each layer
 set routing_adjustment 0.25
 
+# Share of the slew and load limits kept free on global routes
+set slew_margin 10
+
 # Global routing stops before detailed routing on a larger setup miss
 set setup_stop 10
 

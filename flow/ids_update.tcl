@@ -8,11 +8,12 @@
 # ----------------------------------------------------------------------
 
 # From the first synthesis: 15,398 cells, placed with scan and spares
-# in about 2,780 um2 (0.181 um2 a cell), plus 3,862 um2 of macros. A core
-# of 1130 sites by 794 rows puts the placed partition at 50.8 %, which the
-# clock tree and hold buffers take to about 52 %. The height holds the
-# field column (168 um) and the dipole memory (42 um) one above the other.
-set core_width   61.02
+# in about 2,780 um2 (0.181 um2 a cell), plus 3,862 um2 of macros. Port,
+# repair and hold buffers took the routed cells to 3,289 um2, so a core
+# of 1190 sites by 794 rows puts the routed partition at about 52 %. The
+# height holds the field column (168 um) and the dipole memory (42 um)
+# one above the other.
+set core_width   64.26
 set core_height  214.38
 set core_margin  1.08
 
@@ -109,6 +110,9 @@ set route_passes 2
 # Global routing capacity kept back on each layer, less than in the
 # tile, since the strips beside the field column need nearly every track
 set routing_adjustment 0.10
+
+# Share of the slew and load limits kept free on global routes
+set slew_margin 20
 
 # Global routing stops before detailed routing on a larger setup miss
 set setup_stop 10

@@ -97,6 +97,13 @@ proc drive_port {port net} {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $old
+    return
+  }
+
+  # A tie net that also feeds logic keeps the port's name, which the
+  # netlist would join to the chain's last flop: give it a name of its own
+  if {[$old getName] eq $port} {
+    $old rename "[string map {[ _ ] {}} $port]_tie"
   }
 }
 

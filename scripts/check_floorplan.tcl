@@ -11,9 +11,11 @@ set root   [file dirname [file dirname [file normalize [info script]]]]
 # Targets
 # ----------------------------------------------------------------------
 
-# Utilization counts standard cells and macros over the core. A placed
-# partition may sit up to three points under the target, which the
-# clock tree and hold repair take up, and one point over it.
+# Utilization counts standard cells and macros over the core. A routed
+# partition must come within one point of the target. A placed one may
+# sit lower by what the clock tree, port and hold buffers add afterwards
+# (3.5 points in the update partition's first routed run), and one point
+# over it.
 set targets {
   ids_tile {
     utilization 53
@@ -24,6 +26,7 @@ set targets {
       north {pair_*}
       east  {gather_* bcast_* reg_* seq_* clk rst_n scan_*}
     }
+    growth      3.0
   }
   ids_update {
     utilization 52
@@ -35,9 +38,9 @@ set targets {
       west  {gather_field0* gather_field2* gather_valid gather_atom* bcast_* reg_* seq_* clk rst_n scan_*}
       east  {gather_field1* gather_field3*}
     }
+    growth      4.0
   }
 }
-set below_target 3.0
 set above_target 1.0
 
 # Keep-out around each macro, open rows in front of its pins, and how far
@@ -55,6 +58,11 @@ if {![dict exists $targets $level]} {
   error "no targets for $level"
 }
 set target [dict get $targets $level]
+if {[string match *final.* $design]} {
+  set below_target 1.0
+} else {
+  set below_target [dict get $target growth]
+}
 
 # ----------------------------------------------------------------------
 # Design and settings
@@ -106,7 +114,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}
+             && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }

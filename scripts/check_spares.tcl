@@ -60,7 +60,8 @@ set spare_area 0.0
 set groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [regexp {^(DECAP|FILLER)} [$master getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -85,6 +86,32 @@ if {$share < $least_share} {
 # ----------------------------------------------------------------------
 
 set clock_net [[$block findBTerm clk] getNet]
+
+# A flop's clock is ungated where buffers and inverters of the clock tree
+# alone lie between it and the clock port
+proc ungated {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {$net eq $::clock_net} {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          return 0
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
 set mark [llength $failures]
 set boxes {}
 dict for {group members} $groups {
@@ -114,7 +141,7 @@ dict for {group members} $groups {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[string match SDFH* $master] && $pin in {CLK SE SI}} {
-        if {$pin eq "CLK" && $net ne $clock_net} {
+        if {$pin eq "CLK" && ![ungated $net]} {
           fail "[$inst getName] not clocked from the ungated clock"
         }
         continue
