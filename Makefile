@@ -8,7 +8,7 @@ include tools/tools.mk
 SHELL      := /bin/bash
 PARTITIONS := ids_tile ids_update
 LEVELS     := $(PARTITIONS) ids_slice
-STAGES     := floorplan scan global stitched spares placed cts grouted final
+STAGES     := floorplan scan global stitched spares placed cts grouted routed final
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -53,11 +53,15 @@ $$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl flow/$(1).tcl constra
   flow/cts.tcl build/$(1)/placed.stamp,cts)
 $$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
   flow/global_route.tcl build/$(1)/cts.stamp,grouted)
-$$(call content_stamp,build/$(1)/final.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
-  flow/route.tcl build/$(1)/grouted.stamp,final)
-$$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/final.stamp,gds)
-$$(foreach stage,cts grouted final,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
+$$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/route.tcl build/$(1)/grouted.stamp,routed)
+$$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/eco.tcl build/$(1)/routed.stamp,eco)
+$$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/eco.stamp,gds)
+$$(foreach stage,cts grouted,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
   flow/$(1).tcl constraints/$(1)_func.sdc flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))
+$$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
+  flow/report.tcl build/$(1)/eco.stamp,final_report)
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_stamps,$(level))))
@@ -70,7 +74,7 @@ $$(call content_stamp,build/ids_slice/$(1).stamp,flow/slice/common.tcl flow/slic
   constraints/ids_slice_func.sdc $(3),$(1))
 endef
 $(foreach level,$(PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp,flow/slice/views.tcl \
-  constraints/$(level)_func.sdc build/$(level)/final.stamp,views)))
+  constraints/$(level)_func.sdc build/$(level)/eco.stamp,views)))
 $(eval $(call slice_stamp,floorplan,floorplan,build/ids_slice/synth.stamp $(PARTITIONS:%=build/%/views.stamp)))
 $(eval $(call slice_stamp,scan,scan_swap,build/ids_slice/floorplan.stamp))
 $(eval $(call slice_stamp,global,global_place,build/ids_slice/scan.stamp))
@@ -132,8 +136,11 @@ build/%/cts.odb: build/%/cts.stamp build/%/placed.odb
 build/%/grouted.odb: build/%/grouted.stamp build/%/cts.odb
 	$(call layout,$*,global_route)
 
-build/%/final.odb: build/%/final.stamp build/%/grouted.odb
+build/%/routed.odb: build/%/routed.stamp build/%/grouted.odb
 	$(call layout,$*,route)
+
+build/%/final.odb: build/%/eco.stamp build/%/routed.odb
+	$(call layout,$*,eco)
 
 build/%/cts_summary.txt: build/%/cts_report.stamp build/%/cts.odb
 	$(call layout,$*,report,cts)

@@ -49,7 +49,11 @@ puts "clock: [llength $memory_pins] memory pins held back, [llength $ungated_flo
 
 set_wire_rc -clock -layer M5
 set_max_transition -clock_path $clock_slew [all_clocks]
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells
+set tree_options {}
+if {[info exists clock_max_skew]} {
+  lappend tree_options -max_skew $clock_max_skew
+}
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------

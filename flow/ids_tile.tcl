@@ -78,6 +78,9 @@ set clock_memory_cell  BUFx4_ASAP7_75t_L
 # TT, where the tile's pins read 33 ps
 set clock_slew 80
 
+# Hold repair on extracted wires after routing aims this far past zero
+set eco_hold_margin 5
+
 # Hold is aimed past zero at FF, since timing inside the slice reads a
 # few picoseconds worse than the partition alone
 set hold_margin  15

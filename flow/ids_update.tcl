@@ -89,6 +89,15 @@ set clock_memory_cell  BUFx4_ASAP7_75t_L
 # TT, where four of the update partition's pins read 60.5 ps
 set clock_slew 80
 
+# The tree builder spends skew on setup unless bounded. Unbounded, a
+# leaf east of the field column hung on a branch west of it, and its
+# routed detour clocked bcast_atom[5] 52 ps after the port registers'
+# mean, over the 50 ps port skew limit, and missed hold by 16 ps.
+set clock_max_skew 25
+
+# Hold repair on extracted wires after routing aims this far past zero
+set eco_hold_margin 5
+
 # Hold is aimed past zero at FF, since timing inside the slice reads a
 # few picoseconds worse than the partition alone
 set hold_margin  15

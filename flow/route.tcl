@@ -73,6 +73,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $out_dir/final_legal.rpt
 
-# The DEF is written before any extraction, which would drop the
-# router's patches
-save_stage final
+# The database is saved before extraction, which drops the router's
+# patches; the repair stage reads the extracted wires from SPEF
+save_stage routed
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/routed.spef

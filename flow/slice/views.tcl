@@ -105,8 +105,11 @@ foreach net [$block getNets] {
     break
   }
 }
+# The timer sees extracted wires only once they are read back from SPEF
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $view_dir/${level}_$corner.spef
+  read_spef $view_dir/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
