@@ -329,7 +329,8 @@ $(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/
 # Every level, then the project's own checks; each runs whatever the one
 # before gave, and the verdict comes at the end
 SIGNOFF_STEPS := signoff-ids_tile signoff-ids_update signoff-ids_slice flat-timing flat-timing-demo \
-                 check-final-ids_tile check-final-ids_update check-slice check-slice-demo xcheck scan-shift
+                 check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
+                 xcheck xcheck-demo scan-shift scan-shift-demo
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

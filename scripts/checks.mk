@@ -28,17 +28,17 @@ xcheck-demo:
 # Scan shift simulation
 # ----------------------------------------------------------------------
 
-$(SCAN_LEVELS:%=scan-shift-%): scan-shift-%:
-	@SIM="$(SIM)" scripts/scan_shift.sh $* build/$*/stitched.v $(CHECKS_DIR)/scan/$*
+$(SCAN_LEVELS:%=scan-shift-%): scan-shift-%: build/%/final.odb
+	@SIM="$(SIM)" scripts/scan_shift.sh $* build/$*/final.v $(CHECKS_DIR)/scan/$*
 
 scan-shift: $(SCAN_LEVELS:%=scan-shift-%)
 
 # Copies of the tile netlist with the first scan flop's SI cut, then its
 # SE cut, must fail: the first breaks the chain, the second its shift
-scan-shift-demo:
+scan-shift-demo: build/ids_tile/final.odb
 	@mkdir -p $(CHECKS_DIR)/scan_demo
-	@sed '0,/\.SI([^)]*)/s//.SI(scan_cut)/' build/ids_tile/stitched.v > $(CHECKS_DIR)/scan_demo/si_cut.v
-	@sed '0,/\.SE([^)]*)/s//.SE(scan_cut)/' build/ids_tile/stitched.v > $(CHECKS_DIR)/scan_demo/se_cut.v
+	@sed '0,/\.SI([^)]*)/s//.SI(scan_cut)/' build/ids_tile/final.v > $(CHECKS_DIR)/scan_demo/si_cut.v
+	@sed '0,/\.SE([^)]*)/s//.SE(scan_cut)/' build/ids_tile/final.v > $(CHECKS_DIR)/scan_demo/se_cut.v
 	@for netlist in si_cut se_cut; do \
 	  if SIM="$(SIM)" scripts/scan_shift.sh ids_tile $(CHECKS_DIR)/scan_demo/$$netlist.v \
 	       $(CHECKS_DIR)/scan_demo/$$netlist; then \
