@@ -331,5 +331,11 @@ foreach delay {max min} {
   puts $file $text
   close $file
 }
+foreach delay {max min} {
+  with_output_to_variable text {report_checks -path_delay $delay -fields {slew capacitance fanout} -digits 1}
+  set file [open $report a]
+  puts $file $text
+  close $file
+}
 
 verdict
