@@ -265,7 +265,7 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M3 -width $m3_width -pitch $m3_pitch \
   -spacing [expr {$m3_pitch / 2 - $m3_width}] -offset 1.35
 add_pdn_stripe -grid slice -layer M6 -width $m6_width -pitch $m6_pitch \
-  -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset 2.7
+  -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $m6_offset
 add_pdn_stripe -grid slice -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 2.7
 add_pdn_connect -grid slice -layers {M1 M2}
