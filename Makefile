@@ -13,7 +13,7 @@ STAGES     := floorplan scan global stitched spares placed cts grouted routed fi
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early \
+.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early handoff \
         cts route gds views signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -196,6 +196,23 @@ build/%/views.done: build/%/views.stamp build/%/final.odb
 views: $(PARTITIONS:%=build/%/views.done)
 $(PARTITIONS:%=views-%): views-%: build/%/views.done
 
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# GDS, netlist, DEF, SPEF, abstract, Liberty of each corner and the SDC
+# of each mode, for every level, in build/handoff/LEVEL
+HANDOFF_FILES = final.gds final.v final.def final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
+
+handoff: $(LEVELS:%=handoff-%)
+$(LEVELS:%=handoff-%): handoff-%: build/%/views.done build/%/final.gds build/%/final_summary.txt
+	@mkdir -p build/handoff/$*; \
+	for file in $(call HANDOFF_FILES,$*); do \
+	  cp build/$*/$$file build/handoff/$*/ || exit 1; \
+	done; \
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/; \
+	echo "$* hand-off: $$(ls build/handoff/$* | wc -l) files in build/handoff/$*"
+
 # $(call slice_layout,SCRIPT) runs one of the top's flow scripts
 define slice_layout
 @mkdir -p build/ids_slice; start=$$SECONDS; \
@@ -328,7 +345,7 @@ $(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/
 
 # Every level, then the project's own checks; each runs whatever the one
 # before gave, and the verdict comes at the end
-SIGNOFF_STEPS := signoff-ids_tile signoff-ids_update signoff-ids_slice flat-timing flat-timing-demo \
+SIGNOFF_STEPS := signoff-ids_tile signoff-ids_update signoff-ids_slice handoff flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                  xcheck xcheck-demo scan-shift scan-shift-demo
 

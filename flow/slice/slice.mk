@@ -18,6 +18,8 @@ $(foreach stage,cts grouted final,$(eval $$(call content_stamp,build/ids_slice/$
   flow/slice/common.tcl flow/slice/report.tcl constraints/ids_slice_func.sdc build/ids_slice/$(stage).stamp,$(stage)_report)))
 $(eval $$(call content_stamp,build/ids_slice/gds.stamp,flow/slice/gds.py build/ids_slice/final.stamp \
   $(PARTITIONS:%=build/%/gds.stamp),gds))
+$(eval $$(call content_stamp,build/ids_slice/views.stamp,flow/slice/views.tcl constraints/ids_slice_func.sdc \
+  build/ids_slice/final.stamp $(PARTITIONS:%=build/%/views.stamp),views))
 
 # $(call slice_report,STAGE) times and counts one of the top's stages
 define slice_report

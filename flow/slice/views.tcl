@@ -39,6 +39,14 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fak
   read_liberty $lib_dir/$macro.lib
 }
 
+# The slice's own view takes in its partitions' views of the same corner
+if {$level eq "ids_slice"} {
+  set partition_dir [file dirname $from_dir]
+  foreach partition {ids_tile ids_update} {
+    read_liberty $partition_dir/$partition/${partition}_$corner.lib
+  }
+}
+
 # ----------------------------------------------------------------------
 # Latest database
 # ----------------------------------------------------------------------
@@ -120,8 +128,9 @@ if {$routed} {
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
-# Every layer that the partition uses is closed over its whole area, so
-# the top routes across it only above M5.
+# Every layer that the level uses is closed over its whole area, so a
+# partition is crossed at the top only above M5, and the slice in the
+# chip only above M7.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }
