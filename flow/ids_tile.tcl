@@ -81,6 +81,12 @@ set clock_slew 80
 # Hold repair on extracted wires after routing aims this far past zero
 set eco_hold_margin 5
 
+# Setup repair on extracted wires keeps this margin. Timed flat inside
+# the slice, the carry chains of the multipliers read up to 42 ps slower
+# than in the tile alone, because the timer counts the inputs of their
+# majority gates as switching together there.
+set eco_setup_margin 45
+
 # Hold is aimed past zero at FF, since timing inside the slice reads a
 # few picoseconds worse than the partition alone
 set hold_margin  15

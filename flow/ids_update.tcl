@@ -95,8 +95,9 @@ set clock_slew 80
 # mean, over the 50 ps port skew limit, and missed hold by 16 ps.
 set clock_max_skew 25
 
-# Hold repair on extracted wires after routing aims this far past zero
-set eco_hold_margin 5
+# Hold and setup repair on extracted wires aim this far past zero
+set eco_hold_margin  5
+set eco_setup_margin 5
 
 # Hold is aimed past zero at FF, since timing inside the slice reads a
 # few picoseconds worse than the partition alone

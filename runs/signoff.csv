@@ -1,18 +1,34 @@
 name,figure,value
+ids_slice,bench_cycles,13370
+ids_slice,bench_pair_interval,4
+ids_slice,cell_area_um2,2159.63
+ids_slice,core_area_um2,69478.5
+ids_slice,die_area_um2,70631.4
+ids_slice,excepted_endpoints,192
+ids_slice,exceptions,14
+ids_slice,hold_slack_ns,0.012258
+ids_slice,iteration_bound_ratio,0.922069
+ids_slice,max_delays_ns,1.5
+ids_slice,period_ns,1
+ids_slice,power_mw,183.161
+ids_slice,setup_slack_ns,0.040505
+ids_slice,synth_cells,7845
+ids_slice,timed_endpoints,13630
+ids_slice,wire_length_um,150245
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
-ids_tile,cell_area_um2,3953.78
+ids_tile,cell_area_um2,3954.93
 ids_tile,core_area_um2,10526.8
 ids_tile,die_area_um2,10974.7
 ids_tile,excepted_endpoints,0
 ids_tile,exceptions,2
-ids_tile,hold_slack_ns,0.013594
+ids_tile,hold_slack_ns,0.013586
 ids_tile,period_ns,1
-ids_tile,power_mw,38.6029
-ids_tile,setup_slack_ns,0.02777
+ids_tile,power_mw,38.6072
+ids_tile,setup_slack_ns,0.045223
 ids_tile,synth_cells,21513
 ids_tile,timed_endpoints,18904
-ids_tile,wire_length_um,155706
+ids_tile,wire_length_um,155719
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
 ids_update,cell_area_um2,3290.59
