@@ -170,11 +170,50 @@ if {[llength $failures] == $mark} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# Port budgets count from the built tree's mean arrival. Flat, that mean
-# takes in the partitions' registers too, so port paths can differ from
-# the top's own timing by the partitions' later insertion.
+# Port budgets count from the built tree's mean arrival at the top's own
+# registers, as in the top's timing, where the partitions are blocks.
+# Flat, the sign-off helper's mean would take in the partitions' 20,000
+# registers, which the tree reaches about 50 ps before the port
+# registers, and move every port budget by that much. A run-time copy of
+# the SDC asks this procedure for the reference register instead.
+proc top_mean_arrival {clock} {
+  set gaps {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set top_pins [dict filter $pins script {pin time} {
+      expr {[string first / [get_full_name [$pin instance]]] < 0}
+    }]
+    if {[dict size $top_pins] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $top_pins]] / [dict size $top_pins]}]
+    dict for {pin time} $top_pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  if {[dict size $gaps] == 0} {
+    fail "no register of the top on $clock"
+    return [list -clock $clock]
+  }
+  set ranked [lmap {pin values} $gaps {
+    list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin
+  }]
+  return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
+set sdc_file [open $constraints]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set replaced [regsub -all {\mat_mean_arrival\M} $sdc_text top_mean_arrival sdc_text]
+if {$replaced == 0} {
+  fail "no port budget on the mean clock arrival found in [file tail $constraints]"
+}
+set sdc_copy $out_dir/[file tail $constraints]
+set sdc_file [open $sdc_copy w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+
 set ::clock_tree_built 1
-read_sdc $constraints
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # The top's constraints name no memory, so the partitions' 10 % derate
