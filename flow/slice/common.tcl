@@ -94,14 +94,14 @@ set m3_width  0.234
 set m3_pitch  5.4
 
 # Each tile draws 55 mA through the V6 and V5 cuts where M6 crosses the
-# M7 straps and the partitions' M5 pins. With M6 0.288 um wide every
-# 10.8 um and M7 0.544 um wide, the drop at the partitions read 2.46%
-# on VDD and 3.16% on VSS against 1.5%; four times the M6 cuts gave
-# 1.54%, and wider M7 straps as well 1.40% and 1.46%.
-set m6_width  0.72
+# M7 straps and the partitions' M5 pins. With M6 and M7 every 10.8 um,
+# the drop at the partitions read 2.46% on VDD and 3.16% on VSS against
+# 1.5%. Both layers now run every 5.4 um at 0.544 um, the widest that
+# the deck's maximum width of 0.64 um and the grid's width table allow.
+set m6_width  0.544
 set m6_pitch  5.4
-set m7_width  1.088
-set m7_pitch  10.8
+set m7_width  0.544
+set m7_pitch  5.4
 
 # M6 straps keep clear of the partitions' edges (at 0.56, 1.04 to 1.20
 # and 1.74 um above a multiple of 2.7 um), where the cuts onto the M5

@@ -270,7 +270,10 @@ add_pdn_stripe -grid slice -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 2.7
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M3}
-add_pdn_connect -grid slice -layers {M3 M6}
+# The M4 and M5 pads of the stacks from M3 to M6 stay at minimum width.
+# As wide as the M6 strap, they broke M4's maximum width of 0.48 um and
+# its rule against even multiples of the minimum width.
+add_pdn_connect -grid slice -layers {M3 M6} -min_width_layers {M4 M5}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $cut_pitch
 
 define_pdn_grid -name partitions -macro -cells {ids_tile ids_update} -voltage_domains CORE
