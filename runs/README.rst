@@ -1,13 +1,13 @@
 .. --------------------------------------------------------------------
 .. README.rst
-.. Partition layout runs and their figures
+.. Layout runs and their figures
 .. --------------------------------------------------------------------
 
 =====================================
-Partition Layout Runs
+Layout Runs
 =====================================
 
-Each run below decided something in the partition flow, and each has a
+Each run below decided something in the layout flow, and each has a
 record of its own. Setup slack is at SS with the functional constraints.
 Up to placement, clocks are ideal, wires are placement estimates and
 hold is at SS. From the clock tree on, clocks are propagated, hold is at
@@ -39,9 +39,19 @@ Update Routing, unbroken column       update      global     not run    not run 
 Update Routing, two channels          update      routed     +13.0      0          +1.3      0, 0       3,231 / 54.2%
 Update Routing, port buffers          update      global     -185.6     -1,987.8   +15.1     0          not saved
 Update Routing, column west           update      routed     -16.6      -53.2      +10.4     0, 0       3,289 / 54.7%
+Sign-off Pass, tile                   tile        signoff    +27.8 s    0          +13.6 s   0, 0       3,954 / 53.9%
+Sign-off Pass, update unbounded tree  update      signoff    +10.4      0          -16.0 s   0, 0       3,266 / 51.7%
+Sign-off Pass, update                 update      signoff    +11.2 s    0          +14.2 s   0, 0       3,291 / 51.9%
+Sign-off Pass, top first grid         top         signoff    +103.3     0          +8.4      0, 0       2,128 / band 43%
+Sign-off Pass, top final grid         top         signoff    +72.7 s    0          +9.2 s    0, 0       2,137 / band 43%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
+Rows named Sign-off Pass come from ``signoff_pass.rst``. Their setup
+and hold figures are the router's on extracted wires, except those
+marked s, which are sign-off's. The top's area is that of its own
+cells, with the share of the band that they fill.
+
 The placed pictures of the partitions are ``ids_tile_placed.png`` and
-``ids_update_placed.png``. The sign-off run of the final tile is kept in
+``ids_update_placed.png``, and the routed slice is ``ids_slice_routed.png``. The sign-off run of the final tile is kept in
 ``signoff_ids_tile.txt``, and that of the update partition's routed
 layout in ``signoff_ids_update.txt``.

@@ -1,20 +1,20 @@
 name,figure,value
 ids_slice,bench_cycles,13370
 ids_slice,bench_pair_interval,4
-ids_slice,cell_area_um2,2159.63
+ids_slice,cell_area_um2,2137.27
 ids_slice,core_area_um2,69478.5
 ids_slice,die_area_um2,70631.4
 ids_slice,excepted_endpoints,192
 ids_slice,exceptions,14
-ids_slice,hold_slack_ns,0.012258
+ids_slice,hold_slack_ns,0.009199
 ids_slice,iteration_bound_ratio,0.922069
 ids_slice,max_delays_ns,1.5
 ids_slice,period_ns,1
-ids_slice,power_mw,183.161
-ids_slice,setup_slack_ns,0.040505
+ids_slice,power_mw,183.257
+ids_slice,setup_slack_ns,0.072727
 ids_slice,synth_cells,7845
 ids_slice,timed_endpoints,13630
-ids_slice,wire_length_um,150245
+ids_slice,wire_length_um,152933
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
 ids_tile,cell_area_um2,3954.93
