@@ -419,7 +419,8 @@ partition's chains out unchanged.
 5. Floorplan
 ============
 
-The slice is a rectangle of about 288 x 230 um (aspect 1.25). The
+The slice is a rectangle of 302.1 x 233.8 um (aspect 1.29), derived in
+section 8. The
 neighbor-list block abuts the north edge, so the pair, atom and dipole
 pins sit there in the order that the Lacerta-IDS Integration Notes give.
 Clock, reset, ring and scan pins sit on the west edge.
@@ -431,7 +432,7 @@ Clock, reset, ring and scan pins sit on the west edge.
     | band: port registers, distributor, sequencer (about 15 um)   |
     +-------------+----+----------------+----+---------------------+
     | u_tile0  R0 | ch | u_update       | ch | u_tile1  MY         |
-    | 101 x 101   |    | 61 x 215       |    | 101 x 101           |
+    | 103 x 103   |    | 64 x 214       |    | 103 x 103           |
     +-------------+    |                |    +---------------------+
     | channel     |    |                |    | channel             |
     +-------------+    |                |    +---------------------+
@@ -530,3 +531,37 @@ Interval 4 comes nearest the tile's estimate of 24,000 cells, so the
 slice is built at interval 4. Its cycle budget is then 12,800 cycles of
 pairs plus the same 626 cycles of fill, gather and turnaround as in
 section 6.1, 13,426 in all against the bound of 14,500.
+
+8. Implementation and RTL Freeze
+================================
+
+The RTL is frozen as of the commit that added this section. Every level
+was synthesized from it, taken to GDS and signed off with it, and a
+later change to it needs a reason from a report, a review finding or a
+failing test.
+
+The following table gives the routed areas of each partition from its
+sign-off run, with the core that the target utilization alone would
+give.
+
+==============  ==========  ==========  ==============  ======  ===================
+Partition       Cell area   Macro area  Core, as built  Util.   Core at the target
+==============  ==========  ==========  ==============  ======  ===================
+``ids_tile``    3,954 um2   1,721 um2   102.6 x 102.6   53.9%   103.5 x 103.5 (53%)
+``ids_update``  3,291 um2   3,862 um2   64.3 x 214.4    51.9%   64.2 x 214.4 (52%)
+==============  ==========  ==========  ==============  ======  ===================
+
+Cell area counts every standard cell but taps, fillers and decaps, and
+utilization adds the macros over the core. The update partition's height
+is set by its column of two field memories and the dipole memory, so
+only its width follows the utilization. Each partition's die adds a
+1.08 um margin on every side.
+
+The slice's width is two tile dies, the update die and two channels of
+just under 12 um, plus the top's own margins. Its height is the update
+die and the 15.1 um band above it. As built this gives a core of
+299.9 x 231.7 um and a die of 302.1 x 233.8 um (70,630 um2). With the
+tile core at exactly 53% the die would be 303.8 x 233.8 um (71,040 um2).
+The top's own cells (2,128 um2) fill 43% of the band and at most 27% of
+a channel.
+
