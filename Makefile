@@ -54,9 +54,9 @@ $$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl flow/$(1).tcl constra
 $$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
   flow/global_route.tcl build/$(1)/cts.stamp,grouted)
 $$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
-  flow/route.tcl build/$(1)/grouted.stamp,routed)
+  flow/route.tcl flow/detailed_route.tcl build/$(1)/grouted.stamp,routed)
 $$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl flow/$(1).tcl constraints/$(1)_func.sdc \
-  flow/eco.tcl build/$(1)/routed.stamp,eco)
+  flow/eco.tcl flow/detailed_route.tcl build/$(1)/routed.stamp,eco)
 $$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/eco.stamp,gds)
 $$(foreach stage,cts grouted,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
   flow/$(1).tcl constraints/$(1)_func.sdc flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))

@@ -73,18 +73,8 @@ global_route -end_incremental
 # Detailed routes
 # ----------------------------------------------------------------------
 
-lassign [split $signal_layers -] bottom_layer top_layer
-set drc_report $out_dir/eco_drc.rpt
-file delete $drc_report
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $drc_report -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all {violation type} [read $file]]
-  close $file
-}
-puts "eco detailed route: $markers markers"
+source [file join [file dirname [info script]] detailed_route.tcl]
+route_in_passes $out_dir/eco_drc.rpt $route_passes
 
 filler_placement $filler_cells
 global_connect

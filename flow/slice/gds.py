@@ -105,8 +105,10 @@ for index in top_cell.called_cells():
 if missing:
     sys.exit("gds: cells without a layout: " + " ".join(sorted(missing)))
 
+# No time stamps, so that the same inputs stream to the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(top_cell.cell_index())
 layout.write(gds_file, save)

@@ -13,7 +13,7 @@
 # delays it balances against
 $(eval $(call slice_stamp,cts,cts,build/ids_slice/placed.stamp $(PARTITIONS:%=build/%/views.stamp)))
 $(eval $(call slice_stamp,grouted,global_route,build/ids_slice/cts.stamp))
-$(eval $(call slice_stamp,final,route,build/ids_slice/grouted.stamp))
+$(eval $(call slice_stamp,final,route,flow/detailed_route.tcl build/ids_slice/grouted.stamp))
 $(foreach stage,cts grouted final,$(eval $$(call content_stamp,build/ids_slice/$(stage)_report.stamp, \
   flow/slice/common.tcl flow/slice/report.tcl constraints/ids_slice_func.sdc build/ids_slice/$(stage).stamp,$(stage)_report)))
 $(eval $$(call content_stamp,build/ids_slice/gds.stamp,flow/slice/gds.py build/ids_slice/final.stamp \
