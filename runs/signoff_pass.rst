@@ -16,8 +16,9 @@ in both modes (``make signoff-ids_tile``, ``make signoff-ids_update``
 and ``make signoff-ids_slice``). The layout of all three levels takes
 about six minutes, most of it the update partition's detailed routing
 (about two minutes). A partition's sign-off run takes 11 to 14 minutes
-and the top's about an hour, most of it the DRC deck on the merged
-stream.
+on four threads, and the top's about 15 minutes on eight
+(``TOOL_THREADS=8``), most of it the mutants and the DRC deck on the
+merged stream.
 
 2. Update Partition
 ===================

@@ -89,8 +89,8 @@ partitions' utilization and spare checks, the slice's channel, pin,
 layer, threshold and spare check, the four-state simulation of the
 control outputs, and the scan shift simulation through every chain of
 the routed netlists. Each own check is also run once on a wrong input
-and must fail there. The whole run takes about an hour and a half,
-mostly the top's sign-off run.
+and must fail there. The whole run takes about an hour on four threads,
+mostly the three sign-off runs.
 
 | Target | What it builds |
 |---|---|
