@@ -44,6 +44,8 @@ figures. Each figure names the run that gave it; the run records are in
 | Update cells (synthesis) | about 19,000 | 15,955 | `make signoff-ids_update` |
 | Cells of the whole slice, routed | about 125,000 | 142,518 (top 14,499, tiles 4 x 26,047, update 23,831) | `make signoff` |
 | Top cells of its own (synthesis) | about 10,000 | 7,850 | `runs/synthesis.rst` |
+| Setup WNS / TNS at SS, placed, tile / update / top | no worse than -50 ps | +49.8 / 0, +23.4 / 0, +122.4 / 0 ps | `make reports report-ids_slice` |
+| Utilization and SLVT share, placed, tile / update | 53% / 52%, at most 35% | 51.8% and 16.9% / 48.2% and 9.5% | `make reports` |
 | Tile setup / hold, routed | met at SS / FF | +45.2 ps / +13.6 ps | `make signoff-ids_tile` |
 | Update setup / hold, routed | met at SS / FF | +11.2 ps / +14.2 ps | `make signoff-ids_update` |
 | Top setup / hold, routed | met at SS / FF | +72.7 ps / +9.2 ps | `make signoff-ids_slice` |
