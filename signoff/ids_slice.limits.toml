@@ -63,3 +63,9 @@ output_ns = [0.0, 4.0]
 figure = "iteration_bound_ratio"
 value = "bench_cycles / (1500 + 3250 * bench_pair_interval)"
 max = 1.0
+
+# Outline from the partitions at their utilization and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 69600
+max = 72450

@@ -29,3 +29,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.3]
+
+# Outline at 52% utilization, within one point
+[[goal]]
+figure = "die_area_um2"
+min = 14080
+max = 14660
