@@ -95,8 +95,11 @@ set clock_slew 80
 # mean, over the 50 ps port skew limit, and missed hold by 16 ps.
 set clock_max_skew 25
 
-# Hold and setup repair on extracted wires aim this far past zero
-set eco_hold_margin  5
+# Hold and setup repair on extracted wires aim this far past zero. The
+# sign-off run references the gather ports to a port register of its own
+# choosing, whose tree arrival lay 13 ps off the flow's mean, so hold at
+# those ports is aimed 15 ps past zero.
+set eco_hold_margin  15
 set eco_setup_margin 5
 
 # Hold is aimed past zero at FF, since timing inside the slice reads a

@@ -46,3 +46,89 @@ define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen -failed_via_report $out_dir/failed_vias.rpt
+
+# ----------------------------------------------------------------------
+# Memory supply landings
+# ----------------------------------------------------------------------
+
+# The generated V4 arrays fill the whole 0.096 um height of a memory's M4
+# supply pin, and an M4 shape may not be an even multiple of the minimum
+# width high (M4.W.3). Where the memory's own drawing does not cover the
+# landing, as at the top, that breaks the rule. Each such via is redrawn
+# with an M4 landing of the largest odd multiple that fits inside the pin,
+# centred on it, and as many cuts as that height holds.
+set m4           [[[ord::get_db] getTech] findLayer M4]
+set m4_width     [$m4 getWidth]
+set v4_enclosure 11
+
+proc landing_via {block old height} {
+  set name "[$old getName]_h$height"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set params  [$old getViaParams]
+  set cut     [$params getYCutSize]
+  set spacing [$params getYCutSpacing]
+  set rows    [expr {max(1, ($height - 2 * $::v4_enclosure + $spacing) / ($cut + $spacing))}]
+  $params setNumCutRows $rows
+  $params setYBottomEnclosure [expr {($height - $rows * $cut - ($rows - 1) * $spacing) / 2}]
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$old getViaGenerateRule]
+  $via setViaParams $params
+  return $via
+}
+
+set landings 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      continue
+    }
+
+    # Supply pin bars on M4, in the partition's coordinates
+    set pins {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m4} {
+          set rect [$box getBox]
+          $transform apply $rect
+          lappend pins $rect
+        }
+      }
+    }
+
+    # Vias of the same net that land inside a bar
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set old [$sbox getBlockVia]
+        if {$old eq "NULL" || [$old getBottomLayer] ne $m4} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        foreach rect $pins {
+          if {$x > [$rect xMin] && $x < [$rect xMax] && $y > [$rect yMin] && $y < [$rect yMax]} {
+            set height [$rect dy]
+            if {($height / $m4_width) % 2 == 0} {
+              set height [expr {($height / $m4_width - 1) * $m4_width}]
+            }
+            set via [landing_via [ord::get_db_block] $old $height]
+            odb::dbSBox_create $swire $via $x $y [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            incr landings
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "Memory supply landings redrawn: $landings"

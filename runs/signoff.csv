@@ -1,45 +1,45 @@
 name,figure,value
 ids_slice,bench_cycles,13370
 ids_slice,bench_pair_interval,4
-ids_slice,cell_area_um2,2137.27
+ids_slice,cell_area_um2,2144.72
 ids_slice,core_area_um2,69478.5
 ids_slice,die_area_um2,70631.4
 ids_slice,excepted_endpoints,192
 ids_slice,exceptions,14
-ids_slice,hold_slack_ns,0.009199
+ids_slice,hold_slack_ns,0.010342
 ids_slice,iteration_bound_ratio,0.922069
 ids_slice,max_delays_ns,1.5
 ids_slice,period_ns,1
-ids_slice,power_mw,183.257
-ids_slice,setup_slack_ns,0.072727
+ids_slice,power_mw,159.44
+ids_slice,setup_slack_ns,0.08889
 ids_slice,synth_cells,7845
 ids_slice,timed_endpoints,13630
-ids_slice,wire_length_um,152933
+ids_slice,wire_length_um,151247
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
-ids_tile,cell_area_um2,3954.93
+ids_tile,cell_area_um2,3960.98
 ids_tile,core_area_um2,10526.8
 ids_tile,die_area_um2,10974.7
 ids_tile,excepted_endpoints,0
 ids_tile,exceptions,2
-ids_tile,hold_slack_ns,0.013586
+ids_tile,hold_slack_ns,0.013677
 ids_tile,period_ns,1
-ids_tile,power_mw,38.6072
-ids_tile,setup_slack_ns,0.045223
+ids_tile,power_mw,38.5042
+ids_tile,setup_slack_ns,0.046948
 ids_tile,synth_cells,21513
 ids_tile,timed_endpoints,18904
-ids_tile,wire_length_um,155719
+ids_tile,wire_length_um,155063
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
-ids_update,cell_area_um2,3290.59
+ids_update,cell_area_um2,3283.52
 ids_update,core_area_um2,13776.1
 ids_update,die_area_um2,14382.6
 ids_update,excepted_endpoints,0
 ids_update,exceptions,2
-ids_update,hold_slack_ns,0.01418
+ids_update,hold_slack_ns,0.003897
 ids_update,period_ns,1
-ids_update,power_mw,23.345
-ids_update,setup_slack_ns,0.011245
+ids_update,power_mw,23.3324
+ids_update,setup_slack_ns,0.02734
 ids_update,synth_cells,15955
 ids_update,timed_endpoints,14600
-ids_update,wire_length_um,232891
+ids_update,wire_length_um,234097
