@@ -856,6 +856,35 @@ module ids_slice_tb;
     wait_solves(target);
     check_results();
 
+    // A reset of one cycle in the gather, 151 cycles after the list ends.
+    // The next load is offered from before the release without gaps, with
+    // atoms 2, 1 and 0 first, so that its first records reach the dipole
+    // memories while the walk that the reset cut off would still be
+    // writing them.
+    lists = u_neighbor.lists_completed;
+    start_solve();
+    while (u_neighbor.lists_completed == lists || pair_phase === 1'b1)
+      @(posedge clk);
+    wait_cycles(151);
+    assert_core_reset();
+    target = u_dipoles.solves_done + 1;
+    u_atoms.lead         = 3;
+    u_atoms.hold_last    = 1'b1;
+    u_atoms.release_last = 1'b0;
+    fork
+      u_atoms.send();
+      begin
+        release_core_reset();
+        repeat (8)
+          @(posedge ring_clk);
+        configure();
+        u_atoms.release_last = 1'b1;
+      end
+    join
+    u_atoms.lead = 0;
+    wait_solves(target);
+    check_results();
+
     // A short core reset while the dipoles stream out, then a full solve
     start_solve();
     // Records taken before the reset acts still count, so the stream is
@@ -1076,13 +1105,27 @@ module ids_slice_tb;
     u_ring.write(REG_FIELD_SEL, 16'hFFFF);
     u_ring.write(REG_TABLE_ADDR, 16'hFFFF);
     u_ring.write(REG_PAIR_COUNT, 16'hFFFF);
+
+    // Partition registers with address bit 5 or 6 added are unmapped
+    u_ring.write(REG_TOL0 | 7'h20,         16'h1234);
+    u_ring.write((REG_TOL0 + 3) | 7'h20,   16'h00AB);
+    u_ring.write(REG_FIELD_SEL | 7'h20,    16'h0155);
+    u_ring.write(REG_TABLE_ADDR | 7'h40,   16'h0011);
+    u_ring.write(REG_TABLE_LO | 7'h40,     16'h2222);
+    u_ring.write(REG_TABLE_HI | 7'h40,     16'h0333);
     foreach (address[index])
       address[index] = 7'h00;
-    address[0] = 7'h0A;
-    address[1] = 7'h1B;
-    address[2] = 7'h23;
-    address[3] = 7'h7F;
-    for (int index = 0; index < 4; index++)
+    address[0]  = 7'h0A;
+    address[1]  = 7'h1B;
+    address[2]  = 7'h23;
+    address[3]  = 7'h7F;
+    address[4]  = REG_TOL0 | 7'h20;
+    address[5]  = (REG_TOL0 + 3) | 7'h20;
+    address[6]  = REG_FIELD_SEL | 7'h20;
+    address[7]  = REG_TABLE_ADDR | 7'h40;
+    address[8]  = REG_TABLE_LO | 7'h40;
+    address[9]  = REG_TABLE_HI | 7'h40;
+    for (int index = 0; index < 10; index++)
       u_ring.check(address[index], 16'h0000, 16'hFFFF,
                    $sformatf("unmapped address %h", address[index]));
     u_ring.check(REG_ID,         ID_VALUE, 16'hFFFF, "ID after a write");
@@ -1095,6 +1138,8 @@ module ids_slice_tb;
     u_ring.check(REG_FIELD_SEL,  16'h03FF, 16'hFFFF, "FIELD_SEL unused bits");
     u_ring.check(REG_TABLE_ADDR, 16'h007F, 16'hFFFF, "TABLE_ADDR unused bits");
     u_ring.check(REG_PAIR_COUNT, 16'hFFFF, 16'hFFFF, "PAIR_COUNT all bits");
+    u_ring.check(REG_TOL0,       16'h0000, 16'hFFFF, "TOL0 after writes to unmapped addresses");
+    u_ring.check(REG_TABLE_LO,   16'h0000, 16'hFFFF, "TABLE_LO after writes to unmapped addresses");
 
     // Frames for other slices and frames already done pass through
     u_ring.pass({1'b0, OP_WRITE, 6'd1, REG_PAIR_COUNT}, 16'h1111);

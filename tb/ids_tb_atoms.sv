@@ -22,6 +22,7 @@ module ids_tb_atoms
   int                  stall_percent = 0;
   int unsigned         stall_state   = 32'h0000_0001;
   bit                  shuffle       = 1'b0;
+  int                  lead          = 0;
   bit                  hold_last     = 1'b0;
   bit                  release_last  = 1'b0;
   bit                  abort         = 1'b0;
@@ -73,8 +74,9 @@ module ids_tb_atoms
     int          swap;
     int unsigned draw;
 
+    // The first lead records go in reverse order
     for (int index = 0; index < ATOMS; index++)
-      order[index] = index;
+      order[index] = (index < lead) ? lead - 1 - index : index;
     if (shuffle) begin
       draw = stall_state ^ 32'h5a5a_0f0f;
       for (int index = ATOMS - 1; index > 0; index--) begin
