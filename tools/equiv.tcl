@@ -86,6 +86,81 @@ if {$two_steps} {
 }
 
 # ----------------------------------------------------------------------
+# Registers of a metal-only change
+# ----------------------------------------------------------------------
+
+# A metal-only change gives RTL registers to spare or freed flops, whose
+# instance names stay. Each line 'register RTL_NAME INSTANCE [inverted]'
+# of the change's record renames the instance, in the proof's copy of the
+# netlist, to the synthesized register of that RTL name, so that the two
+# pair one to one. Its scan input is tied low in the copy: scan_en is
+# held at 0 here, and the chains are proved by the scan shift simulation.
+set inverted 0
+if {[info exists ::env(EQUIV_REGISTER_MAP)] && $::env(EQUIV_REGISTER_MAP) ne ""} {
+  set channel [open $::env(EQUIV_REGISTER_MAP)]
+  set records [read $channel]
+  close $channel
+  set channel [open $work/in/synth.v]
+  set golden [read $channel]
+  close $channel
+  set channel [open $work/in/net.v]
+  set candidate [read $channel]
+  close $channel
+
+  set mapped 0
+  foreach line [split $records \n] {
+    if {[lindex $line 0] ne "register"} {
+      continue
+    }
+    lassign $line -> rtl_name instance sense
+
+    # The layout database keeps a backslash before each bracket
+    set instance [string map {\\ {}} $instance]
+
+    # The synthesized register is named RTL_NAME$KIND, escaped where the
+    # name holds a dot or a bracket
+    set at [string first "\\$rtl_name\$" $golden]
+    if {$at < 0} {
+      set at [string first " $rtl_name\$" $golden]
+      if {$at >= 0} {
+        incr at
+      }
+    }
+    if {$at < 0 || ![regexp {^\S+} [string range $golden $at [expr {$at + 300}]] golden_name]} {
+      puts stderr "equivalence: no synthesized register of $rtl_name"
+      exit 5
+    }
+
+    # The flop's declaration, from its name to the closing semicolon
+    set token " $instance "
+    if {[string first $token $candidate] < 0} {
+      set token " \\$instance "
+    }
+    set at [string first $token $candidate]
+    if {$at < 0} {
+      puts stderr "equivalence: no flop $instance in the netlist"
+      exit 5
+    }
+    set stop [string first ";" $candidate $at]
+    set cell [string range $candidate $at $stop]
+    if {![regsub {\.SI\([^)]*\)} $cell {.SI(1'b0)} cell]} {
+      puts stderr "equivalence: flop $instance has no scan input"
+      exit 5
+    }
+    set cell " $golden_name [string range $cell [string length $token] end]"
+    set candidate [string replace $candidate $at $stop $cell]
+    if {$sense eq "inverted"} {
+      set inverted 1
+    }
+    incr mapped
+  }
+  set channel [open $work/in/net.v w]
+  puts -nonewline $channel $candidate
+  close $channel
+  puts "equivalence: $mapped registers of the change named as synthesized"
+}
+
+# ----------------------------------------------------------------------
 # Reference
 # ----------------------------------------------------------------------
 
@@ -130,6 +205,14 @@ set several_clocks [expr {[llength $clocks] > 1}]
 write_job $root/tools/equiv.yaml $work/job.yaml $fill $several_clocks
 if {$two_steps} {
   write_job $root/tools/equiv_netlist.yaml $work/job_netlist.yaml $fill $several_clocks
+
+  # A flop that holds the complement of its RTL register pairs with it
+  if {$inverted} {
+    set channel [open $work/job_netlist.yaml a]
+    puts $channel "polarity: either"
+    puts $channel "controls: plain"
+    close $channel
+  }
 }
 
 # ----------------------------------------------------------------------

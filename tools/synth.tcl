@@ -102,7 +102,9 @@ set_design_rules -same_polarity
 set_reset_inputs {*}$resets
 
 link_design $top
-read_sdc -read_dir /opt/signoff $root/constraints/${level}_func.sdc
+# A revision's description names its own sources but shares the
+# constraints of its top
+read_sdc -read_dir /opt/signoff $root/constraints/${top}_func.sdc
 
 # Instantiated clock gates must survive an enable that is tied high.
 set clock_gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICGx*}]
