@@ -3,73 +3,13 @@
 # Pair tile sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/ids_tile.limits.toml"
+include = ["signoff/ids_tile.limits.toml", "signoff/ids_tile_setup.toml"]
 design  = "designs/ids_tile.json"
 
 [files]
 synth = "build/ids_tile/synth.v"
 def   = "build/ids_tile/final.def"
 gds   = "build/ids_tile/final.gds"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ids_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ids_tile_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.v"]
-
-# Used only by the other partitions, which the top-level bench
-# simulates around this one
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
-
-# ----------------------------------------------------------------------
-# Port budgets, drivers and loads
-# ----------------------------------------------------------------------
-
-[[timing.port]]
-name      = "pair_*"
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
 
 # ----------------------------------------------------------------------
 # Structure
@@ -79,20 +19,3 @@ load_ff   = 4
 what   = "constant_output"
 names  = ["seq_overflow"]
 reason = "reserved status bit, tied low in this revision; the metal-only revision drives it from a spare flop"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
