@@ -10,11 +10,34 @@ Lacerta-IDS Integration Notes
 1. Placement in the Chip
 ========================
 
-The slice is a hard block of about 288 x 230 um, placed 64 times. The
-neighbor-list and electrostatics block abuts its north edge, and all wide
-interfaces sit on that edge in the order below. The slices of one ring are
-chained through their west-edge ring pins. A ring frame addresses a slice
-by its hop count from the host, so no strap pins are needed.
+The slice is a hard block, placed 64 times in the chip. The
+neighbor-list and electrostatics block abuts its north edge, and all
+wide interfaces sit on that edge in the order of section 2. The slices
+of one ring are chained through their west-edge ring pins. A ring frame
+addresses a slice by its hop count from the host, so no strap pins are
+needed. The pin order of sections 2 and 3 holds for the slice placed
+unmirrored (R0).
+
+The following table gives the outline as built, from the routed layout
+of ``make route-ids_slice`` (its DEF and floorplan record). The sign-off
+run ``make signoff-ids_slice`` reports the same die area.
+
+===========================  ==================================================
+Figure                       Value
+===========================  ==================================================
+Die                          302.076 x 233.820 um (70,631 um2), aspect 1.29
+Core                         299.916 x 231.660 um, 1.08 um inside the die
+Signal pins                  383 on the north edge (M5), 63 on the west edge (M4)
+Supply pins                  M7 straps, 0.544 um wide, one every 5.4 um for
+                             each net, 55 for VDD and 56 for VSS, from
+                             y = 1.07 to 232.75 um
+Layers used                  M1 to M7, all closed in the abstract over the
+                             whole die
+Chip routing over the slice  above M7 only
+===========================  ==================================================
+
+The derivation of the outline from the partitions, the channels and the
+band is in the Lacerta-IDS Slice Specification, section 8.
 
 2. North Pin Order
 ==================
@@ -22,32 +45,61 @@ by its hop count from the host, so no strap pins are needed.
 The north edge carries the pair, atom and dipole interfaces, west to east,
 each bus with ascending bit numbers from west to east. The neighbor-list
 block places its pins in the same order. The following table gives the
-groups and their spans.
+groups, the span that the floorplan and the slice check
+(``make check-slice``) hold each to, and the pins as placed in the routed
+layout of ``make route-ids_slice``. Positions are pin centres from the
+die's west edge.
 
-=====  ==================================================  ==============
-Order  Pins                                                Span (x, um)
-=====  ==================================================  ==============
-1      ``pair_phase``, ``pair_valid``, ``pair_ready``      8 to 10
-2      ``pair_data[0]`` to ``pair_data[151]``              10 to 110
-3      ``atom_valid``, ``atom_ready``                      116 to 118
-4      ``atom_data[0]`` to ``atom_data[151]``              118 to 172
-5      ``dipole_valid``, ``dipole_ready``                  178 to 180
-6      ``dipole_data[0]`` to ``dipole_data[71]``           180 to 230
-=====  ==================================================  ==============
+=====  ==================================================  ==========  ===================  ==============
+Order  Pins                                                Span (um)   As built (um)        Pitch (um)
+=====  ==================================================  ==========  ===================  ==============
+1      ``pair_phase``, ``pair_valid``, ``pair_ready``      8 to 10     8.028 to 9.468       0.720
+2      ``pair_data[0]`` to ``pair_data[151]``              10 to 110   10.044 to 109.980    0.624 to 0.672
+3      ``atom_valid``, ``atom_ready``                      116 to 118  116.028 to 117.468   1.440
+4      ``atom_data[0]`` to ``atom_data[151]``              118 to 172  118.044 to 171.996   0.336 to 0.384
+5      ``dipole_valid``, ``dipole_ready``                  178 to 180  178.044 to 179.484   1.440
+6      ``dipole_data[0]`` to ``dipole_data[71]``           180 to 230  180.012 to 229.980   0.672 to 0.720
+=====  ==================================================  ==========  ===================  ==============
 
-The atom group stands over the update partition, and the dipole group
-just east of it over the inner part of ``u_tile1``. The pair group stands
-over the distributor in the west part of the band. The spans are targets for the pin placement script and are confirmed
-by the layout of each release.
+Every north pin is an M5 shape 0.024 um wide and 0.084 um deep on the
+M5 track grid (48 nm pitch from 12 nm). The pair group stands over
+the distributor in the west part of the band, the atom
+group over the update partition, and the dipole group over the east
+part of the update partition, the east channel and the inner part of
+``u_tile1``. The 72 um of the edge east of
+the dipole group carry no pins. Directions are given in the Lacerta-IDS
+Slice Interface, section 1.1.
 
 3. West Pins
 ============
 
-The west edge carries, north to south: ``clk``, ``rst_n``, ``ring_clk``,
-``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
-``ring_out_valid``, ``ring_out_data[15:0]``, ``scan_en``,
-``scan_in[11:0]`` and ``scan_out[11:0]``. Each bus runs with its highest
-bit northmost.
+The west edge carries the clock, reset, ring and scan pins, north to
+south, in the strip of the band above ``u_tile0``. Each bus runs with
+its highest bit northmost. The following table gives the order and the
+pins' heights above the die's south edge in the routed layout of
+``make route-ids_slice``.
+
+=====  ==============================================  =====  ===================
+Order  Pins                                            Dir    As built, y (um)
+=====  ==============================================  =====  ===================
+1      ``clk``                                         in     232.236
+2      ``rst_n``                                       in     232.092
+3      ``ring_clk``                                    in     231.996
+4      ``ring_rst_n``                                  in     231.852
+5      ``ring_in_valid``                               in     231.708
+6      ``ring_in_data[15]`` to ``ring_in_data[0]``     in     231.564 to 229.644
+7      ``ring_out_valid``                              out    229.500
+8      ``ring_out_data[15]`` to ``ring_out_data[0]``   out    229.356 to 227.388
+9      ``scan_en``                                     in     227.292
+10     ``scan_in[11]`` to ``scan_in[0]``               in     227.148 to 225.708
+11     ``scan_out[11]`` to ``scan_out[0]``             out    225.564 to 224.172
+=====  ==============================================  =====  ===================
+
+Every west pin is an M4 shape 0.084 um deep and 0.024 um wide on the M4
+track grid, 0.096 to 0.144 um apart. Scan chains 0 and 1 run through
+``u_tile0``, 2 and 3 through ``u_tile1``, 4 and 5 through ``u_tile2``,
+6 and 7 through ``u_tile3``, and 8 and 9 through ``u_update``. Chain 10
+holds the top's own flops on ``clk`` and chain 11 those on ``ring_clk``.
 
 4. Neighbor-List Block
 ======================
@@ -59,18 +111,166 @@ for each rising edge of ``pair_phase``, offers no beat while
 falls before the list's end mark. A list must end with an end-of-list
 slot, and the host must program the pair count before each solve.
 
-5. Clocks and Resets
-====================
+5. Clocks, Modes and Resets
+===========================
 
-``clk`` and ``ring_clk`` are independent. Each reset may be asserted at
-any time, asynchronously, and must be held for at least two cycles of its
-own clock. A core reset abandons the current solve, and the host reloads
-the working set afterwards. A ring reset leaves the solve running.
+``clk`` and ``ring_clk`` are independent and asynchronous to each other.
+In the functional mode (``func``) ``scan_en`` is low and ``clk`` runs at
+1.0 GHz. In the scan shift mode (``shift``) ``scan_en`` is high and both
+clocks run at 100 MHz. The following table gives the clocks as the
+slice's constraints define them, and the mean clock arrival at the top's
+port registers and its skew from ``make signoff-ids_slice``.
 
-6. Power
-========
+============  ===========  ===========  ==================  =======================  ===========
+Clock         ``func``     ``shift``    Uncertainty,        Port registers,          Skew, SS
+                                        setup / hold        SS / TT / FF
+============  ===========  ===========  ==================  =======================  ===========
+``clk``       1.0 ns       10 ns        30 ps (300 ps in    438 / 326 / 263 ps       4.5 ps
+                                        shift) / 10 ps
+``ring_clk``  10 ns        10 ns        300 ps / 10 ps      156 / 113 / 91 ps        9.9 ps
+============  ===========  ===========  ==================  =======================  ===========
 
-The slice is fed at points on its M7 mesh at the pitch of the chip's
-grid above it. The static drop inside the slice is held to 1.5% at the
-top level and 1.5% in each partition, so the chip grid must hold its own
-share of the 3% budget outside the slice's M7.
+The slice's timing views carry the insertion delay as clock tree arcs.
+The port budgets of section 6 count from the mean arrival at the port
+registers, so the chip's registers that face the slice must be clocked
+at that arrival, or the difference must come out of the budget. Port
+register skew is held to 50 ps on ``clk`` in ``func``.
+
+``rst_n`` and ``ring_rst_n`` are active low. Each may be asserted at any
+time, asynchronously, and must be held for at least two cycles of its
+own clock. Each is released through a two-flop synchronizer and two
+further flops inside the top, and its pin is timed by a maximum delay of
+500 ps to that synchronizer, without a hold check. A core reset
+abandons the current solve, and the host reloads the working set
+afterwards. A ring reset leaves the solve running. The Lacerta-IDS
+Slice Interface, section 1.5, states what each reset alone does.
+
+6. Port Budgets
+===============
+
+All ports except the clocks, resets, ring and scan ports are registered
+at the boundary. A port's budget is the time spent outside the slice,
+written as its input or output delay and counted from the mean clock
+arrival at the port registers. The minimum delay is zero on every port.
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with
+a 4 fF load. The following table gives the budgets of
+``constraints/ids_slice_func.sdc`` and ``constraints/ids_slice_shift.sdc``,
+which the port limits of the sign-off configuration repeat, and the time
+left inside the slice after the setup uncertainty.
+
+=====================  ============  ===============  =================  ================================================
+Interface              Clock         Budget (ps)      Inside, ``func``   Ports
+                                                      (ps)
+=====================  ============  ===============  =================  ================================================
+Pairs                  ``clk``       400              570                ``pair_valid``, ``pair_data``, ``pair_ready``,
+                                                                         ``pair_phase``
+Atom load              ``clk``       450              520                ``atom_valid``, ``atom_data``, ``atom_ready``
+Dipoles                ``clk``       500              470                ``dipole_valid``, ``dipole_data``,
+                                                                         ``dipole_ready``
+Ring                   ``ring_clk``  4,000            5,700              ``ring_in_valid``, ``ring_in_data``,
+                                                                         ``ring_out_valid``, ``ring_out_data``
+Scan chains 0 to 10    ``clk``       400 (``func``),  570                ``scan_in[10:0]``, ``scan_out[10:0]``
+                                     4,000 (shift)
+Scan chain 11          ``ring_clk``  4,000            5,700              ``scan_in[11]``, ``scan_out[11]``
+=====================  ============  ===============  =================  ================================================
+
+In the shift mode the functional ports keep these budgets in
+picoseconds, so every endpoint stays timed while the chains shift.
+``make signoff-ids_slice`` meets every budget in both modes at SS, TT
+and FF. Its worst setup slack is +72.7 ps at SS and its worst hold
+slack +9.2 ps at FF (``atom_valid``).
+
+7. Power and Static IR Drop
+===========================
+
+The slice is fed from the chip's grid through its M7 straps. The
+requirement's 3% of static drop on each rail is shared out between the
+levels, since their drops add. The top takes 1.5% from its M7 pins to
+its own cells and to the partitions' M5 supply pins, and each partition
+takes 1.5% below its M5 pins. The following table gives the drops from
+each level's sign-off run.
+
+==================================  ========  ========  ========  ===========================
+Level                               Budget    VDD       VSS       Run
+==================================  ========  ========  ========  ===========================
+Top                                 1.5%      1.39%     1.47%     ``make signoff-ids_slice``
+Tile                                1.5%      0.87%     0.44%     ``make signoff-ids_tile``
+Update partition                    1.5%      0.47%     0.20%     ``make signoff-ids_update``
+Top and tile added                  3%        2.26%     1.91%
+==================================  ========  ========  ========  ===========================
+
+The last row adds the two levels' worst figures, whose points need not
+lie one above the other. The top's run holds each M7 strap at the
+supply over its whole length, and each partition's run its M5 pins. The
+drop in the chip's grid, and along the M7 straps between the chip's
+feed points, is therefore not counted in these figures and must be held
+within the chip's own share.
+
+The slice draws 183.3 mW at TT on the throughput workload
+(``make signoff-ids_slice``), each tile counted at the 38.6 mW of its
+own run and the update partition at 23.3 mW. This figure and the drops
+are estimates, because memory power comes from the memories' typical
+views and the figure for each macro in the Lacerta-IDS Slice
+Specification, section 6.3, and because the activity comes from a
+simulation without cell delays, which leaves glitch power out.
+
+8. Timing Views
+===============
+
+Each level's timing views are Liberty models written from its routed
+database with extracted wires, one for each corner: slow (SS, 0.63 V,
+100 C), typical and fast (FF). They leave out the following:
+
+* Memory timing. The kit's memories have a typical view only, which is
+  used at every corner with a 10% early and late derate, so every figure
+  of a path through a memory is an estimate. The memories' simulation
+  models are functional and carry no timing.
+* The shift mode. The views are written with the functional
+  constraints, and shift-mode timing stands only in the sign-off runs.
+* Input drivers. The views' constraints leave out the driving cell, so
+  that it is not counted into every arc, and the chip times the inputs
+  with its own drivers.
+* The partitions' insides. The slice's views, like its own sign-off
+  run, see each partition through that partition's views. Flat timing
+  of the whole slice across the hierarchy (``make flat-timing``) meets
+  setup with +5.1 ps at SS and hold with +9.2 ps at FF.
+* Extraction by corner. One set of extraction rules serves the slow and
+  the fast corner.
+
+9. Hand-off Views
+=================
+
+``make handoff`` copies the views of each level into
+``build/handoff/LEVEL`` (``ids_tile``, ``ids_update`` and ``ids_slice``)
+once the level's timing views, GDS and final report are built.
+``make signoff`` runs it after the three sign-off runs. The following
+table lists the files of the slice, and each partition's folder holds
+the same set under its own name.
+
+===========================================================================  ===============================================
+File                                                                         Contents
+===========================================================================  ===============================================
+``final.gds``                                                                layout, with the partitions' own streams merged
+                                                                             in and the memories as empty cells, since the
+                                                                             kit draws none
+``final.v``                                                                  netlist of the top, with the partitions as
+                                                                             instances of ``ids_tile`` and ``ids_update``
+``final.def``                                                                routed top, with the partitions as blocks
+``final.spef``                                                               extracted wires of the top
+``ids_slice.lef``                                                            abstract, with pins as in sections 2 and 3
+``ids_slice_slow.lib``, ``ids_slice_typical.lib``, ``ids_slice_fast.lib``    timing views of section 8
+``ids_slice_func.sdc``, ``ids_slice_shift.sdc``                              constraints of each mode
+===========================================================================  ===============================================
+
+The netlists and parasitics inside the partitions come from the
+partitions' own folders. The slice is not signed off. Its sign-off run
+gives SIGNOFF OPEN on one DRC rule (M4.W.3), whose markers all lie on
+the memories' supply pins inside the partitions, and the DRC deck runs
+on a sample of windows (149 of 744 at the top).
+
+10. Metal-Only Revision B1
+==========================
+
+The metal-only revision B1 is described in the B1 section of the
+Lacerta-IDS Slice Specification, and its integration notes will be
+given here.

@@ -244,7 +244,8 @@ Address   Name          Type   Description
 0x04      ITER_LIMIT    RW     [7:0] most iterations in a solve, reset 16
 0x05      ITER_COUNT    RO     [7:0] iterations done in the current solve
 0x06      TILE_STAT0    RO     tile 0: [0] idle, [1] clear done,
-                               [15] overflow (reserved, reads 0)
+                               [15] overflow, reads 0 in A0 and the
+                               tile's sticky flag in B1 (section 3)
 0x07      TILE_STAT1    RO     tile 1, as TILE_STAT0
 0x08      TILE_STAT2    RO     tile 2
 0x09      TILE_STAT3    RO     tile 3
@@ -275,3 +276,56 @@ pairs in flight use the old or the new entry is not defined. A FIELD_LO or
 FIELD_HI read during a gather returns either the old or the new value of
 the atom being walked.
 
+3. Revision B1
+==============
+
+Revision B1 is a metal-only respin of A0 that awaits the numerical
+approval of the force-field team. Its ports, records, protocols and
+register map are those of A0, with two differences. The dipole records
+carry dipoles whose load and mix round ties to even (Lacerta-IDS Slice
+Specification, section 9.1), and bit 15 of TILE_STAT0 to TILE_STAT3
+(0x06 to 0x09) shows each tile's overflow flag.
+
+A tile's flag is set when one of its j-side field sums saturates, as the
+specification states in section 9.2, and it stays set until the next core
+reset. The following table gives what each event does to it.
+
+==========================================  =================================================
+Event                                       Overflow flag
+==========================================  =================================================
+j-side field sum of the tile saturates      set
+i-sum or its flush saturates                unchanged
+further saturations, iterations, solves     unchanged
+write to TILE_STATn                         unchanged (the register is read-only)
+ring reset alone                            unchanged
+core reset                                  cleared
+core reset and a saturation in one cycle    cleared
+==========================================  =================================================
+
+Only a core reset clears the flag, because the flag lives in the tile,
+and a clear from the ring would need a new input on the hardened tile,
+which a metal-only change cannot add. The flag never changes a dipole,
+a field, CONV or ITER_COUNT.
+
+A read shows the flag after the following steps, counted in ``clk``
+cycles from cycle W, in which the tile writes the saturated sum to its
+field bank. W comes at most 48 cycles after the tile accepts the pair.
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+W      the tile's j-side add saturates
+W+1    the tile's registered saturation of that component is set
+W+2    the tile's flag is set
+W+3    the sequencer's copy of the flag is set, and TILE_STATn shows it
+=====  ================================================================
+
+A register read takes its value in the cycle of its request on the
+register bus, which comes two cycles after the core side first sees the
+ring frame's request through its synchronizer. A read whose request the
+core side sees in cycle W+1 or later therefore returns the flag set, and
+the data is returned by a later fetch frame as for any read. A read seen
+before cycle W+1 may still return it clear. After a core reset the
+sequencer's copy is cleared one cycle before the tile's flag and leaves
+reset one cycle earlier, so it samples the cleared flag, and TILE_STATn
+reads 0 until the next saturation.

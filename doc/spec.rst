@@ -227,9 +227,8 @@ rounded to the dipole's scale. The load goes through the same rounding
 unit as the mix.
 
 The dipole output is ``mu.c = round(sqrt_alpha * nu.c, 24)`` with the same
-rounding rule, in logic of its own. The metal-only revision B1 changes the
-rounding of nu alone (load and mix) to ties to even, where the increment
-becomes ``guard & (sticky | q[0])``. The output rounding stays as it is.
+rounding rule, in logic of its own. Revision B1 rounds nu alone (load and
+mix) ties to even, as section 9.1 states, and keeps the output rounding.
 
 3. Partition interfaces
 =======================
@@ -280,7 +279,7 @@ Port                Dir    Width  Description
 ``gather_field``    out    96     field: x in 31:0, y in 63:32, z in 95:64
 ``seq_idle``        out    1      no pair held, in flight or waiting to flush
 ``seq_clear_done``  out    1      bank clear after reset is complete
-``seq_overflow``    out    1      reserved, tied low
+``seq_overflow``    out    1      tied low in A0, sticky flag in B1 (9.2)
 ==================  =====  =====  ===============================================
 
 ``gather_field`` is valid exactly three cycles after ``gather_valid``. When
@@ -540,28 +539,179 @@ was synthesized from it, taken to GDS and signed off with it, and a
 later change to it needs a reason from a report, a review finding or a
 failing test.
 
-The following table gives the routed areas of each partition from its
-sign-off run, with the core that the target utilization alone would
-give.
+The following table takes the routed areas of each partition from its
+sign-off run (``make signoff-ids_tile``, ``make signoff-ids_update``)
+and derives the outline that the target utilization gives, with the
+bound that sign-off holds the die area to.
 
-==============  ==========  ==========  ==============  ======  ===================
-Partition       Cell area   Macro area  Core, as built  Util.   Core at the target
-==============  ==========  ==========  ==============  ======  ===================
-``ids_tile``    3,954 um2   1,721 um2   102.6 x 102.6   53.9%   103.5 x 103.5 (53%)
-``ids_update``  3,291 um2   3,862 um2   64.3 x 214.4    51.9%   64.2 x 214.4 (52%)
-==============  ==========  ==========  ==============  ======  ===================
+=================================  ======================  ======================
+Figure                             ``ids_tile``            ``ids_update``
+=================================  ======================  ======================
+Cell area, routed                  3,954.9 um2             3,290.6 um2
+Macro area                         1,720.5 um2             3,862.3 um2
+Cells and macros                   5,675.4 um2             7,152.9 um2
+Target utilization                 53%                     52%
+Core area at the target            10,708 um2              13,756 um2
+Core at the target                 103.48 x 103.48 um      64.16 x 214.38 um
+Die at the target                  105.64 x 105.64 um      66.32 x 216.54 um
+Die area at the target             11,160 um2              14,362 um2
+Die area, one point either side    10,958 to 11,370 um2    14,100 to 14,634 um2
+Bound on ``die_area_um2``          10,940 to 11,390 um2    14,080 to 14,660 um2
+Core as built                      102.6 x 102.6 um        64.26 x 214.38 um
+Utilization as built               53.9%                   51.9%
+Die as built                       104.76 x 104.76 um      66.42 x 216.54 um
+Die area as built                  10,975 um2              14,383 um2
+=================================  ======================  ======================
 
 Cell area counts every standard cell but taps, fillers and decaps, and
-utilization adds the macros over the core. The update partition's height
-is set by its column of two field memories and the dipole memory, so
-only its width follows the utilization. Each partition's die adds a
-1.08 um margin on every side.
+utilization adds the macros over the core. The tile's core is square,
+so its side is the square root of the core area. The update partition's
+core height is set by its column of two field memories and the dipole
+memory, so only its width follows the utilization (13,756 / 214.38 =
+64.16 um). Each die adds a margin of 1.08 um between core and die on
+every side. One point either side is 54% and 52% for the tile, and 53%
+and 51% for the update partition.
 
-The slice's width is two tile dies, the update die and two channels of
-just under 12 um, plus the top's own margins. Its height is the update
-die and the 15.1 um band above it. As built this gives a core of
-299.9 x 231.7 um and a die of 302.1 x 233.8 um (70,630 um2). With the
-tile core at exactly 53% the die would be 303.8 x 233.8 um (71,040 um2).
-The top's own cells (2,128 um2) fill 43% of the band and at most 27% of
-a channel.
+Each bound is the die area at the target with 2% either side, rounded
+outward to 10 um2. The 2% stands for one point of utilization, which
+moves the core area by 1.9%, and the die areas at one point either side
+lie inside. The bounds follow exactly from the cores at the target
+rounded to 0.1 um (103.5 um square, 64.2 um wide), which give dies of
+11,164 and 14,370 um2. The unrounded cores of the table give bounds
+that differ from these by at most 10 um2.
 
+The slice has no utilization target of its own, so its outline follows
+from the partitions' dies. The slice floorplan sets each partition's
+corner on the 48 nm pitch of the M4 and M5 tracks, so that every
+partition pin lands on a track, and makes each channel the widest gap
+on that pitch within 12 um. The partitions stand 1.104 um from the
+west and south edges, which is the core margin of 1.08 um rounded up to
+the track pitch, and the core is rounded up to whole sites and rows.
+The width is then two tile dies, the update die, two channels and the
+margins. The height is the update die, the band of 15 um above it for
+the port registers and the margins. The tile
+column (two tile dies and a channel, 221.5 um as built) ends 10.1 um
+under the core's top edge, and the west pins sit beside that strip. The
+following table derives the die as built (``floorplan.rpt`` of
+``make floorplan-ids_slice``) and with both partitions at the target.
+
+=======================================  ==================  ==================
+Figure (um)                              As built            At the target
+=======================================  ==================  ==================
+West margin                              1.104               1.104
+Tile dies                                2 x 104.760         2 x 105.641
+Update die, width                        66.420              66.324
+Channels, west and east                  11.976, 11.964      11.959, 11.964
+East margin, with the site rounding      1.092               1.117
+Width                                    302.076             303.750
+South margin                             1.104               1.104
+Update die, height                       216.54              216.54
+Band, with the row rounding              15.096              15.096
+North margin                             1.08                1.08
+Height                                   233.82              233.82
+Die area                                 70,631 um2          71,023 um2
+=======================================  ==================  ==================
+
+The bound on the slice's ``die_area_um2`` is 2% either side of
+71,023 um2, rounded outward to 10 um2, which gives 69,600 to
+72,450 um2. With both partitions one point either side of their targets
+the die would be 70,290 to 71,780 um2. As built the core is
+299.916 x 231.66 um. The top's own cells (2,137 um2 in
+``make signoff-ids_slice``) fill 42% of the band and at most 27% of a
+channel (``make route-ids_slice``).
+
+Each level's sign-off run holds its die area to these bounds in its
+goals check, and the die areas of 10,975, 14,383 and 70,631 um2 pass
+there (``make signoff``, recorded in ``runs/closing.rst``).
+
+9. Metal-only Revision B1
+=========================
+
+Revision B1 is the metal-only respin of A0 for the next stepping. It
+changes two things: new dipole components round ties to even, and each
+tile keeps a sticky overflow flag that the ring reads. No port, memory or
+register address changes, and no cell is added or moved. B1 awaits the
+numerical approval of the force-field team, so A0 stays the built and
+frozen revision, and B1 is kept as a change on a copy of its RTL, as the
+Lacerta-IDS Revision B1 notes describe.
+
+9.1 Rounding
+------------
+
+B1 changes only the rounding unit that load and mix share (section 2.6).
+The output scaling ``mu.c = round(sqrt_alpha * nu.c, 24)`` rounds half
+away from zero in both revisions. With ``q = x >>> k``, ``guard = x[k-1]``
+and ``sticky`` the OR of ``x[k-2:0]``, the increment is the following.
+
+==========  ================================  ===================================
+Revision    Rule                              Increment
+==========  ================================  ===================================
+A0          half away from zero               ``guard & (~sign(x) | sticky)``
+B1          half to even                      ``guard & (sticky | q[0])``
+==========  ================================  ===================================
+
+In both revisions the result is ``sat21(q + inc)``. In B1 the unit takes
+q[0] from a register of its own (``round_lsb``), loaded with the kept
+part in place of A0's sign register, so that the first stage of the
+increment's carry chain keeps the loads it has in A0. The two rules
+differ only on an exact half (guard set, sticky clear), and there only
+when the kept part q is even and x is positive, or q is odd and x is
+negative. The following table gives examples in units of the dipole LSB,
+where a value written 2.5+ or 2.5- lies one step of x (2^-k LSB) above or
+below the half.
+
+==============  ===========  =====  ======  ============  ============
+x               q            guard  sticky  A0            B1
+==============  ===========  =====  ======  ============  ============
++2.5            2            1      0       3             2
++3.5            3            1      0       4             4
+-2.5            -3           1      0       -3            -2
+-3.5            -4           1      0       -4            -4
++0.5            0            1      0       1             0
+-0.5            -1           1      0       -1            0
++2.5+           2            1      1       3             3
++2.5-           2            0      1       2             2
+-2.5+           -3           1      1       -2            -2
+-2.5-           -3           0      1       -3            -3
++1,048,574.5    1,048,574    1      0       1,048,575     1,048,574
++1,048,575.5    1,048,575    1      0       1,048,575     1,048,575
+==============  ===========  =====  ======  ============  ============
+
+The last row saturates in both revisions. At load a half arises when the
+low eight bits of an E0' component are 0x80. In the mix it arises when
+``x.c`` of section 2.5 has its 23 fraction bits at exactly 2^22.
+
+9.2 Overflow flag
+-----------------
+
+A0 saturates the j-side sum of section 2.4 (step 3) silently, and the
+tile's ``seq_overflow`` output is tied low. In B1 it is a register of the
+tile on the ungated ``clk``, with the following next state.
+
+=======================================  ==================
+Condition                                Next state
+=======================================  ==================
+tile's registered core reset low         0
+otherwise, a j-side add clamps           1
+otherwise                                held
+=======================================  ==================
+
+A j-side add clamps when any of its three components saturates, in the
+cycle in which the tile writes the clamped sum to its field bank. The
+saturation of each component is registered in that cycle, because it
+settles late in the accumulate cycle, and the flag takes the OR of the
+three in the next one, so it reads 1 two cycles after the write. The
+order of the adds is that of section 2.4, so a flag is set by the first
+clamp of the tile's own pair stream, and it stays set when later adds
+bring the entry back inside the range. The i-sum and its flush into the
+banks never set it. A core reset wins over a clamp that reaches the flag
+in the same cycle, and the flag is then clear.
+
+The flag is cleared by a core reset alone. The register that shows it
+(TILE_STATn, in the top) could only clear it through a new tile input,
+and a metal-only change cannot add a pin to the hardened tile. A ring
+reset leaves it as it is, like every other core register. The flag has
+no load but the top's status register, so dipoles, fields, convergence
+sums and iteration counts are the same with it as without it. The
+register view and the latency of a read are stated in the Lacerta-IDS
+Slice Interface, section 3.

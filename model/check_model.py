@@ -30,6 +30,9 @@ def known_values():
         ("even -2.5",            model.round_dipole(-5 * half, 23, True),           -2),
         ("even +3.5",            model.round_dipole(7 * half, 23, True),            4),
         ("even +2.75",           model.round_dipole(11 * (half >> 1), 23, True),    3),
+        ("even -3.5",            model.round_dipole(-7 * half, 23, True),           -4),
+        ("even +0.5",            model.round_dipole(half, 23, True),                0),
+        ("even -0.5",            model.round_dipole(-half, 23, True),               0),
         ("round high clamp",     model.round_dipole(1 << 43, 23),                   (1 << 20) - 1),
         ("round low clamp",      model.round_dipole(-(1 << 43) - 1, 23),            -(1 << 20)),
         ("sat32 high",           model.saturate(1 << 31, 32),                       (1 << 31) - 1),
@@ -56,6 +59,12 @@ def known_values():
     for limit, count in ((0, 1), (3, 3)):
         result = model.solve(atoms, beats, tables, 1, limit, 0)
         checks.append((f"ITER_LIMIT {limit}", result.iter_count, count))
+
+    # Flags: tied low in A0, any j-side clamp of the solve in B1
+    result = model.run_case(gen_cases.CASES / "overflow", "B1")
+    checks.append(("B1 flags of overflow", result.flags, [1, 0, 0, 1]))
+    result = model.run_case(gen_cases.CASES / "overflow")
+    checks.append(("A0 flags of overflow", result.flags, [0, 0, 0, 0]))
     return checks
 
 
@@ -104,14 +113,19 @@ def main():
         for file_name, text in files.items():
             failures += compare(arguments.cases, name, file_name, text)
     present = {path.name for path in arguments.cases.iterdir() if path.is_dir()}
-    for name in sorted(present - set(generated)):
+    b1_results = arguments.cases / gen_cases.B1_EXPECT
+    if b1_results.is_dir():
+        present |= {f"{gen_cases.B1_EXPECT}/{path.name}" for path in b1_results.iterdir() if path.is_dir()}
+    expected = set(generated) | {name.split("/")[0] for name in generated}
+    for name in sorted(present - expected):
         failures.append(f"{name}: folder has no generator")
 
-    # Solve from the committed inputs
+    # Solve from the committed inputs, in the revision of each folder
     for name in generated:
-        folder = arguments.cases / name
+        inputs, revision = gen_cases.source_of(name)
+        folder = arguments.cases / inputs
         try:
-            result = model.run_case(folder)
+            result = model.run_case(folder, revision)
         except (OSError, ValueError) as error:
             failures.append(f"{name}: inputs do not solve: {error}")
             continue

@@ -490,28 +490,214 @@ def clamp_case(system, tables):
 
 
 # ====================================================================
+# Revision B1 cases
+# ====================================================================
+
+# Expected results of the A0 cases under revision B1, one folder each
+B1_EXPECT = "b1_expect"
+
+ONE             = 1 << 24
+WEIGHT_TIES     = fixed(0.75, 15)
+HALF            = 1 << 22
+
+
+def ties_case(system, tables):
+    """Exact halves and their neighbors at the load and in the mix, and output ties."""
+    g3_table, g5_table = tables[:KNOTS], tables[KNOTS:]
+    changes, scales = {}, {}
+
+    # Load: isolated atoms whose E0' lies on a half or one step beside it.
+    # Kept parts 2 and -4 are even, 3 and -3 odd, and the ends of the range
+    # saturate.
+    kept = [(2, 3, -3), (-4, 0, -1), ((1 << 20) - 2, (1 << 20) - 1, -(1 << 20))]
+    atom = 10
+    for offset in (128, 127, 129):
+        for parts in kept:
+            changes[atom] = tuple(part * 256 + offset for part in parts)
+            atom += 1
+
+    # Mix: atom 40 + n is j of one pair from atom 30 + n, so its field is
+    # that pair's e_j alone. Each component is given as the sign and
+    # parity of its kept part and its distance from the half in steps of r.
+    targets = [((6, 0), (7, 0), (-7, 0)),
+               ((-6, 0), (6, 1), (6, -1)),
+               ((-7, 1), (-7, -1), (7, 0)),
+               ((-6, 1), (-6, -1), (7, 1))]
+    v = (fixed(1.5, 14), fixed(1.0, 14), fixed(-0.5, 14))
+    pairs = []
+    for number, components in enumerate(targets):
+        source, target = 30 + number, 40 + number
+        for step in range(4096):
+            nu_source = (fixed(2.0, 16) + 97 * step,
+                         fixed(-1.5, 16) + 61 * step,
+                         fixed(3.0, 16) - 43 * step)
+            field = model.pair_fields(v, nu_source, (0, 0, 0), g3_table, g5_table)[1]
+            # r = E0' + E' - (nu << 8) must sit on 512 (mod 1024) plus the
+            # offset, so that w * r puts x on a half, with E0' within half
+            # an LSB of nu so that the load itself never ties
+            rest = [((512 + delta - field[c] + 512) % 1024) - 512
+                    for c, (_, delta) in enumerate(components)]
+            if all(abs(value) < 128 for value in rest):
+                break
+        else:
+            raise RuntimeError(f"no source dipole gives mix ties at atom {target}")
+
+        e0 = []
+        for c, (part, delta) in enumerate(components):
+            r = rest[c] + field[c]
+            nu = part - ((WEIGHT_TIES * r) >> 23)
+            e0.append(nu * 256 + rest[c])
+            x = (nu << 23) + WEIGHT_TIES * r
+            assert x >> 23 == part and x & ((1 << 23) - 1) == HALF + delta * WEIGHT_TIES
+        changes[source] = tuple(nu << 8 for nu in nu_source)
+        changes[target] = tuple(e0)
+        pairs.append(Pair(source, target, v))
+
+    # Output: nu of an odd count of LSB times 1.5 lies on a half, which
+    # both revisions round away from zero
+    changes[60] = (3 << 8, -5 << 8, 7 << 8)
+    scales[60] = fixed(1.5, 24)
+
+    atoms = []
+    for a in system.atoms:
+        e0 = changes.get(a.index, (0, 0, 0))
+        atoms.append(Atom(a.index, e0, scales.get(a.index, ONE), WEIGHT_TIES))
+    case = Case("b1_ties", atoms, slots_of(pairs) + [model.end_slot()], len(pairs), 1, 0)
+
+    # Halves with a positive even or a negative odd kept part move by one
+    a0 = run(case, tables)
+    b1 = run(case, tables, revision="B1")
+    moved = set()
+    for index in range(10, 19):
+        for c, value in enumerate(changes[index]):
+            if value & 0xFF == 128 and (value >> 8) % 2 == (0 if value >= 0 else 1):
+                moved.add((index, c))
+    for number, components in enumerate(targets):
+        for c, (part, delta) in enumerate(components):
+            if delta == 0 and part % 2 == (0 if part >= 0 else 1):
+                moved.add((40 + number, c))
+    for index in range(ATOMS):
+        for c in range(3):
+            same = a0.dipoles[index][c] == b1.dipoles[index][c]
+            assert same != ((index, c) in moved), (index, c)
+    assert len(moved) == 7
+    assert b1.events == [0, 0, 0, 0]
+    ties_out = run(case, tables, revision="B1", output_ties_even=True)
+    assert ties_out.dipoles[60] != b1.dipoles[60] and a0.dipoles[60] == b1.dipoles[60]
+    return case
+
+
+def flag_case(system, tables, name, saturating, iter_limit, flush_tile=None):
+    """Sources of four pairs each, one a tile, whose j-side sums clamp in the given tiles only.
+
+    In flush_tile the j-side sum stays in range, and the i-sum of the
+    tile's target clamps the entry when it is flushed, which sets no flag.
+    """
+    g3_table, g5_table = tables[:KNOTS], tables[KNOTS:]
+    zero = (0, 0, 0)
+
+    def field(v):
+        return model.pair_fields(v, (strong, 0, 0), zero, g3_table, g5_table)[1][0]
+
+    strong = fixed(15.0, 16)
+    along = (fixed(2.0, 14), 0, 0)
+    across = (0, fixed(1.2, 14), 0)
+    sources = list(range(1, 53))
+    source_nu = [strong] * 50 + [-strong] * 2
+
+    # A tile that must not clamp comes within 10% of full scale
+    v_near = None
+    for hundredth in range(150, 600):
+        candidate = (fixed(hundredth / 100, 14), 0, 0)
+        if 0.9 * FIELD_MAX < 50 * field(candidate) < FIELD_MAX:
+            v_near = candidate
+            break
+    assert v_near is not None
+
+    # Positive clamps along v, negative ones across it
+    geometry = [along, across, along, along]
+    targets = [200 + tile for tile in range(TILES)]
+    pairs = []
+    for source in sources:
+        for tile in range(TILES):
+            v = geometry[tile] if tile in saturating else v_near
+            pairs.append(Pair(source, targets[tile], v))
+
+    # The target of flush_tile is i of ten more steps, with the sources'
+    # fields in that tile and none beyond the tables' reach elsewhere
+    v_far = (fixed(12.0, 14), 0, 0)
+    if flush_tile is not None:
+        for source in sources[:10]:
+            for tile in range(TILES):
+                pairs.append(Pair(targets[flush_tile], source, v_near if tile == flush_tile else v_far))
+
+    changes = {source: (nu << 8, 0, 0) for source, nu in zip(sources, source_nu)}
+    for target in targets:
+        changes[target] = zero
+    atoms = with_e0(system.atoms, changes)
+    case = Case(name, atoms, slots_of(pairs) + [model.end_slot()], len(pairs), iter_limit, 0)
+
+    # Clamps in the given tiles, in every iteration, and a flag for each
+    result = run(case, tables, revision="B1")
+    assert result.iter_count == iter_limit
+    for step in result.iterations:
+        assert [count != 0 for count in step.events] == [tile in saturating for tile in range(TILES)]
+    assert result.flags == [int(tile in saturating) for tile in range(TILES)]
+
+    # The last two sources pull every clamped entry back inside the range,
+    # and the flush clamps its entry
+    nu = [model.load_dipole(a.e0, ties_even=True) for a in atoms]
+    for tile, stream in enumerate(model.deal(pairs)):
+        bank, _ = model.accumulate_tile(stream, nu, g3_table, g5_table)
+        full = bank[targets[tile]][0] in (FIELD_MAX, -FIELD_MAX - 1)
+        assert full == (tile == flush_tile), tile
+    return case
+
+
+def b1_cases(system, tables):
+    """Directed cases of revision B1."""
+    return [ties_case(system, tables),
+            flag_case(system, tables, "b1_flag_one", {2}, 2),
+            flag_case(system, tables, "b1_flag_several", {0, 1, 3}, 1, flush_tile=2)]
+
+
+def source_of(name):
+    """Folder of the inputs of a generated folder, and the revision of its results."""
+    if name.startswith(B1_EXPECT + "/"):
+        return name.split("/", 1)[1], "B1"
+    return name, "B1" if name.startswith("b1_") else "A0"
+
+
+# ====================================================================
 # Files
 # ====================================================================
 
-def case_files(case, tables):
+def result_files(case, tables, revision="A0"):
+    """Text of the expected results of one case."""
+    result = run(case, tables, revision=revision)
+    return {
+        "expect_dipoles.hex": model.hex_lines(model.dipole_records(result), model.DIPOLE_BITS),
+        "expect.hex": model.hex_lines(model.expectation(result), model.CONV_BITS),
+    }
+
+
+def case_files(case, tables, revision="A0"):
     """Text of every file of one case."""
     beats = model.pack_beats(case.slots)
-    result = run(case, tables)
     config = [len(beats), case.pair_count, case.iter_limit, case.tol]
     return {
         "atoms.hex": model.hex_lines([model.encode_atom(a) for a in case.atoms], model.ATOM_BITS),
         "pairs.hex": model.hex_lines(beats, model.BEAT_BITS),
         "tables.hex": model.hex_lines(tables, 28),
         "config.hex": model.hex_lines(config, model.CONV_BITS),
-        "expect_dipoles.hex": model.hex_lines(model.dipole_records(result), model.DIPOLE_BITS),
-        "expect.hex": model.hex_lines(model.expectation(result), model.CONV_BITS),
+        **result_files(case, tables, revision),
     }
 
 
-def all_cases():
-    """Every case, in a fixed order."""
+def all_cases(system=None):
+    """Every A0 case, in a fixed order."""
     tables = kernel_tables()
-    system = make_system()
+    system = system or make_system()
     cases = [workload_case(system)]
     cases += small_cases(system, tables)
     cases += [odd_case(system),
@@ -524,9 +710,15 @@ def all_cases():
 
 
 def all_files():
-    """File texts of every case, by case name."""
-    tables, cases = all_cases()
-    return {case.name: case_files(case, tables) for case in cases}
+    """File texts of every case, by folder name."""
+    system = make_system()
+    tables, cases = all_cases(system)
+    files = {case.name: case_files(case, tables) for case in cases}
+    for case in b1_cases(system, tables):
+        files[case.name] = case_files(case, tables, "B1")
+    for case in cases:
+        files[f"{B1_EXPECT}/{case.name}"] = result_files(case, tables, "B1")
+    return files
 
 
 def main():
@@ -539,7 +731,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         for file_name, text in files.items():
             (folder / file_name).write_text(text)
-        print(f"{name:12s} written")
+        print(f"{name:22s} written")
     return 0
 
 
