@@ -369,3 +369,7 @@ include flow/slice/slice.mk
 
 # Flat timing and top-level target checks
 include scripts/targets.mk
+
+# Metal-only revision B1: patched sources, bench, layout change and checks
+include eco/b1.mk
+include flow/b1.mk

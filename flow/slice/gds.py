@@ -24,7 +24,9 @@ block_gds = [os.path.abspath(path) for path in blocks.split()]
 
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-lef_files += [os.path.join(view_root, name, name + ".lef") for name in partitions]
+# A revision's partitions sit in folders with its suffix (_b1)
+suffix = globals().get("suffix", "")
+lef_files += [os.path.join(view_root, name + suffix, name + ".lef") for name in partitions]
 cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 
 # Memories have no drawing in the kit, so they stay empty inside the

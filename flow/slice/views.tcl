@@ -40,10 +40,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fak
 }
 
 # The slice's own view takes in its partitions' views of the same corner
+# (a revision's partitions sit in folders with its suffix, _b1)
 if {$level eq "ids_slice"} {
   set partition_dir [file dirname $from_dir]
+  set suffix [expr {[info exists ::env(PARTITION_SUFFIX)] ? $::env(PARTITION_SUFFIX) : ""}]
   foreach partition {ids_tile ids_update} {
-    read_liberty $partition_dir/$partition/${partition}_$corner.lib
+    read_liberty $partition_dir/$partition$suffix/${partition}_$corner.lib
   }
 }
 

@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------
+# b1.mk
+# Revision B1 layout change, checks and sign-off
+# ----------------------------------------------------------------------
+
+B1_PARTITIONS := ids_tile ids_update
+B1_LEVELS     := $(B1_PARTITIONS) ids_slice
+B1_CHANGE_LIMIT := 30
+
+.PHONY: b1 b1-layout b1-checks b1-equiv b1-spares b1-xor b1-spares-demo b1-xor-demo \
+        $(B1_PARTITIONS:%=b1-equiv-%) $(B1_PARTITIONS:%=b1-spares-%) $(B1_LEVELS:%=b1-xor-%) \
+        $(B1_LEVELS:%=signoff-%_b1) handoff-b1
+
+b1: b1-layout b1-checks
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+define b1_stamps
+$$(call content_stamp,build/$(1)_b1/synth.stamp,designs/$(1)_b1.json constraints/$(1)_func.sdc \
+  tools/tools.mk tools/synth.tcl tools/libraries.tcl build/b1/src.stamp,synth)
+$$(call content_stamp,build/$(1)_b1/change.stamp,flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
+  flow/detailed_route.tcl constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py \
+  build/$(1)/eco.stamp,change)
+$$(call content_stamp,build/$(1)_b1/final_report.stamp,flow/report.tcl build/$(1)_b1/change.stamp,final_report)
+$$(call content_stamp,build/$(1)_b1/gds.stamp,flow/gds.py build/$(1)_b1/change.stamp,gds)
+$$(call content_stamp,build/$(1)_b1/views.stamp,flow/slice/views.tcl build/$(1)_b1/change.stamp,views)
+endef
+$(foreach level,$(B1_PARTITIONS),$(eval $(call b1_stamps,$(level))))
+$(eval $$(call content_stamp,build/ids_slice_b1/gds.stamp,flow/slice/gds.py build/ids_slice/final.stamp \
+  $(B1_PARTITIONS:%=build/%_b1/gds.stamp),gds))
+$(eval $$(call content_stamp,build/ids_slice_b1/views.stamp,flow/slice/views.tcl build/ids_slice/final.stamp \
+  $(B1_PARTITIONS:%=build/%_b1/views.stamp),views))
+
+# ----------------------------------------------------------------------
+# Patched RTL, synthesized for the proofs and sign-off
+# ----------------------------------------------------------------------
+
+build/%_b1/synth.v: build/%_b1/synth.stamp build/b1/src/patched
+	@start=$$SECONDS; $(SYNTH) $*_b1 build/$*_b1 > /dev/null \
+	  || { tail -25 build/$*_b1/synth.log; echo "$*_b1 synth: FAILED"; exit 1; }; \
+	echo "$*_b1 synth: $$((SECONDS - start)) s"
+
+# ----------------------------------------------------------------------
+# Change on the routed A0 database
+# ----------------------------------------------------------------------
+
+# The tile's change reads nets that it finds by their function
+build/ids_tile_b1/function_nets.tcl: build/ids_tile_b1/change.stamp build/ids_tile/final.odb
+	@python3 scripts/function_nets.py build/ids_tile/final.v eco/b1_tile_functions.py $@ \
+	  > build/ids_tile_b1/function_nets.log 2>&1 \
+	  || { cat build/ids_tile_b1/function_nets.log; echo "ids_tile_b1 function nets: FAILED"; rm -f $@; exit 1; }
+build/ids_update_b1/function_nets.tcl: build/ids_update_b1/change.stamp
+	@echo "# The update partition's change finds its registers by name" > $@
+
+build/%_b1/final.odb: build/%_b1/change.stamp build/%/final.odb build/%_b1/function_nets.tcl
+	@start=$$SECONDS; \
+	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
+	B1_START=build/$*/final.odb B1_FUNCTIONS=build/$*_b1/function_nets.tcl \
+	$(PNR) flow/b1.tcl > build/$*_b1/b1.log 2>&1 \
+	  || { tail -25 build/$*_b1/b1.log; echo "$*_b1 change: FAILED, see build/$*_b1/b1.log"; exit 1; }; \
+	echo "$*_b1 change: $$(grep -c '^spare ' build/$*_b1/b1_change.txt) spare cells, $$((SECONDS - start)) s"
+
+# $(call b1_layout,LEVEL,SCRIPT,STAGE) runs an A0 flow script on LEVEL's
+# B1 folder
+define b1_layout
+@start=$$SECONDS; \
+FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)_b1 FLOW_SDC=constraints/$(1)_func.sdc FLOW_STAGE=$(3) \
+$(PNR) flow/$(2).tcl > build/$(1)_b1/$(2)_$(3).log 2>&1 \
+  || { tail -25 build/$(1)_b1/$(2)_$(3).log; echo "$(1)_b1 $(2) $(3): FAILED"; exit 1; }; \
+echo "$(1)_b1 $(2) $(3): $$((SECONDS - start)) s"
+endef
+
+build/%_b1/final_summary.txt: build/%_b1/final_report.stamp build/%_b1/final.odb
+	$(call b1_layout,$*,report,final)
+
+build/%_b1/final.gds: build/%_b1/gds.stamp build/%_b1/final.odb
+	@start=$$SECONDS; klayout -zz -rd def_in=build/$*_b1/final.def -rd gds_out=$@ -rd top=$* \
+	  -r flow/gds.py > build/$*_b1/gds.log 2>&1 \
+	  || { tail -25 build/$*_b1/gds.log; echo "$*_b1 gds: FAILED"; rm -f $@; exit 1; }; \
+	echo "$*_b1 gds: $$((SECONDS - start)) s"
+
+build/%_b1/views.done: build/%_b1/views.stamp build/%_b1/final.odb
+	@start=$$SECONDS; for corner in slow typical fast; do \
+	  FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 VIEW_DIR=build/$*_b1 VIEW_CORNER=$$corner \
+	  FLOW_SDC=constraints/$*_func.sdc $(PNR) flow/slice/views.tcl > build/$*_b1/views_$$corner.log 2>&1 \
+	    || { tail -25 build/$*_b1/views_$$corner.log; echo "$*_b1 views $$corner: FAILED"; exit 1; }; \
+	done; touch $@; echo "$*_b1 views: $$((SECONDS - start)) s"
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+# The top keeps A0's database, netlist and wires; its stream and views
+# take the B1 partitions'
+build/ids_slice_b1/final.gds: build/ids_slice_b1/gds.stamp build/ids_slice/final.odb \
+    $(B1_PARTITIONS:%=build/%_b1/final.gds)
+	@start=$$SECONDS; klayout -zz -rd def_in=build/ids_slice/final.def -rd gds_out=$@ -rd top=ids_slice \
+	  -rd views=build -rd suffix=_b1 -rd partitions="$(B1_PARTITIONS)" \
+	  -rd blocks="$(B1_PARTITIONS:%=build/%_b1/final.gds)" \
+	  -r flow/slice/gds.py > build/ids_slice_b1/gds.log 2>&1 \
+	  || { tail -25 build/ids_slice_b1/gds.log; echo "ids_slice_b1 gds: FAILED"; rm -f $@; exit 1; }; \
+	echo "ids_slice_b1 gds: $$((SECONDS - start)) s"
+
+build/ids_slice_b1/views.done: build/ids_slice_b1/views.stamp build/ids_slice/final.odb \
+    $(B1_PARTITIONS:%=build/%_b1/views.done)
+	@start=$$SECONDS; for corner in slow typical fast; do \
+	  FLOW_LEVEL=ids_slice FLOW_OUT=build/ids_slice VIEW_DIR=build/ids_slice_b1 VIEW_CORNER=$$corner \
+	  PARTITION_SUFFIX=_b1 FLOW_SDC=constraints/ids_slice_func.sdc $(PNR) flow/slice/views.tcl \
+	    > build/ids_slice_b1/views_$$corner.log 2>&1 \
+	    || { tail -25 build/ids_slice_b1/views_$$corner.log; echo "ids_slice_b1 views $$corner: FAILED"; exit 1; }; \
+	done; touch $@; echo "ids_slice_b1 views: $$((SECONDS - start)) s"
+
+b1-layout: $(B1_PARTITIONS:%=build/%_b1/final_summary.txt) $(B1_LEVELS:%=build/%_b1/final.gds) \
+           $(B1_LEVELS:%=build/%_b1/views.done) $(B1_PARTITIONS:%=build/%_b1/synth.v)
+
+# ----------------------------------------------------------------------
+# Checks of the change
+# ----------------------------------------------------------------------
+
+# Equivalence of each changed netlist with the patched RTL, through its
+# synthesis, with the change's registers named from its record
+$(B1_PARTITIONS:%=b1-equiv-%): b1-equiv-%: build/%_b1/final.odb build/%_b1/synth.v
+	@start=$$SECONDS; EQUIV_REGISTER_MAP=build/$*_b1/b1_change.txt \
+	  $(call equiv,$*_b1,build/$*_b1/final.v,build/equiv/$*_b1,build/$*_b1) > build/$*_b1/equiv.log 2>&1 \
+	  || { tail -30 build/$*_b1/equiv.log; echo "$*_b1 equivalence: FAILED"; exit 1; }; \
+	grep '^equivalence' build/$*_b1/equiv.log; echo "$*_b1 equivalence: $$((SECONDS - start)) s"
+
+# Spare cells taken by each change, against the limit of the specification
+$(B1_PARTITIONS:%=b1-spares-%): b1-spares-%: build/%_b1/final.odb
+	@python3 scripts/spare_count.py build/$*/final.v build/$*_b1/final.v --limit $(B1_CHANGE_LIMIT) \
+	  > build/$*_b1/spares.txt; status=$$?; tail -2 build/$*_b1/spares.txt; exit $$status
+
+# A netlist that takes more spares than the limit must fail: here every
+# spare of the first nine groups is rewired
+b1-spares-demo: build/ids_tile_b1/final.odb
+	@sed -E 's/\((spare_[1-9]_low)\)/(clk)/' build/ids_tile_b1/final.v > build/ids_tile_b1/spares_demo.v
+	@if python3 scripts/spare_count.py build/ids_tile/final.v build/ids_tile_b1/spares_demo.v \
+	    --limit $(B1_CHANGE_LIMIT) > build/ids_tile_b1/spares_demo.txt; then \
+	  cat build/ids_tile_b1/spares_demo.txt; echo "b1-spares-demo: a change of too many spares passed"; exit 1; \
+	fi; \
+	grep -q 'FAIL,.*spare cells taken' build/ids_tile_b1/spares_demo.txt \
+	  || { cat build/ids_tile_b1/spares_demo.txt; echo "b1-spares-demo: no verdict on the spare count"; exit 1; }; \
+	echo "b1-spares-demo: $$(grep 'FAIL' build/ids_tile_b1/spares_demo.txt), as it must"
+
+# XOR of the A0 and B1 streams through M1 at every level, the top flat
+$(B1_LEVELS:%=b1-xor-%): b1-xor-%: build/%/final.gds build/%_b1/final.gds
+	@klayout -b -r scripts/gds_xor.py -rd first=build/$*/final.gds -rd second=build/$*_b1/final.gds \
+	  -rd top=$* > build/$*_b1/xor.txt 2>&1; status=$$?; tail -1 build/$*_b1/xor.txt; exit $$status
+
+# A stream with one cell moved by one site must fail the XOR
+b1-xor-demo: build/ids_tile_b1/final.gds
+	@klayout -b -r scripts/gds_move_cell.py -rd gds_in=build/ids_tile_b1/final.gds \
+	  -rd gds_out=build/ids_tile_b1/xor_demo.gds -rd top=ids_tile > build/ids_tile_b1/xor_demo_move.txt 2>&1 \
+	  || { cat build/ids_tile_b1/xor_demo_move.txt; echo "b1-xor-demo: no cell moved"; exit 1; }
+	@if klayout -b -r scripts/gds_xor.py -rd first=build/ids_tile/final.gds -rd second=build/ids_tile_b1/xor_demo.gds \
+	    -rd top=ids_tile > build/ids_tile_b1/xor_demo.txt 2>&1; then \
+	  cat build/ids_tile_b1/xor_demo.txt; echo "b1-xor-demo: a moved cell passed the XOR"; exit 1; \
+	fi; \
+	grep -q 'differences$$' build/ids_tile_b1/xor_demo.txt \
+	  || { cat build/ids_tile_b1/xor_demo.txt; echo "b1-xor-demo: no verdict"; exit 1; }; \
+	echo "b1-xor-demo: $$(cat build/ids_tile_b1/xor_demo_move.txt | tail -1); $$(tail -1 build/ids_tile_b1/xor_demo.txt), as it must"
+
+b1-equiv: $(B1_PARTITIONS:%=b1-equiv-%)
+b1-spares: $(B1_PARTITIONS:%=b1-spares-%)
+b1-xor: $(B1_LEVELS:%=b1-xor-%)
+b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo
+
+# ----------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------
+
+$(B1_PARTITIONS:%=signoff-%_b1): signoff-%_b1: build/%_b1/synth.v build/%_b1/final.odb build/%_b1/final.gds \
+    build/b1/src/patched
+	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,$*_b1) --record --out build/signoff/$*_b1 \
+	  > build/signoff/$*_b1.log 2>&1; status=$$?; tail -1 build/signoff/$*_b1.log; \
+	echo "$*_b1 signoff: $$((SECONDS - start)) s"; exit $$status
+
+signoff-ids_slice_b1: build/ids_slice/synth.v build/ids_slice_b1/final.gds build/ids_slice_b1/views.done \
+    build/b1/src/patched
+	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,ids_slice_b1) --record --out build/signoff/ids_slice_b1 \
+	  > build/signoff/ids_slice_b1.log 2>&1; status=$$?; tail -1 build/signoff/ids_slice_b1.log; \
+	echo "ids_slice_b1 signoff: $$((SECONDS - start)) s"; exit $$status
+
+# Views of both revisions side by side, with the change's scripts and
+# patches
+HANDOFF_B1_FILES = final.gds final.v final.def final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
+
+handoff-b1: $(B1_LEVELS:%=handoff-%) $(B1_PARTITIONS:%=build/%_b1/final_summary.txt) \
+    $(B1_LEVELS:%=build/%_b1/final.gds) $(B1_LEVELS:%=build/%_b1/views.done)
+	@for level in $(B1_PARTITIONS); do \
+	  mkdir -p build/handoff/b1/$$level; \
+	  for file in $$(echo "$(call HANDOFF_B1_FILES,LEVEL)" | sed "s/LEVEL/$$level/g"); do \
+	    cp build/$${level}_b1/$$file build/handoff/b1/$$level/ || exit 1; \
+	  done; \
+	  cp build/$${level}_b1/b1_change.txt constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
+	    build/handoff/b1/$$level/; \
+	done
+	@mkdir -p build/handoff/b1/ids_slice
+	@cp build/ids_slice_b1/final.gds build/ids_slice_b1/ids_slice.lef build/ids_slice_b1/ids_slice_slow.lib \
+	  build/ids_slice_b1/ids_slice_typical.lib build/ids_slice_b1/ids_slice_fast.lib \
+	  build/ids_slice/final.v build/ids_slice/final.def build/ids_slice/final.spef \
+	  constraints/ids_slice_func.sdc constraints/ids_slice_shift.sdc build/handoff/b1/ids_slice/
+	@mkdir -p build/handoff/b1/eco && cp eco/*.patch eco/b1_tile_functions.py flow/b1.tcl flow/b1_ids_tile.tcl \
+	  flow/b1_ids_update.tcl scripts/function_nets.py build/handoff/b1/eco/
+	@echo "hand-off B1: $$(find build/handoff/b1 -type f | wc -l) files in build/handoff/b1"

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------
+# b1_ids_tile.tcl
+# Sticky j-side overflow flag from tile spare cells
+# ----------------------------------------------------------------------
+
+# The flag is set when a j-side write saturates any component:
+#
+#   jside_write        <= rst_n_q & add_valid & add_jside
+#   jside_saturated[c] <= jside_write & saturated[c]
+#   overflow_flag      <= rst_n_q & (overflow_flag | jside_saturated != 0)
+#
+# A0 dropped the j-side register of ids_tile_jacc, because nothing read
+# it, so a spare flop takes the write's j-side bit from the D input of
+# the pending_valid register, which already holds the core reset. The
+# saturation of each component is registered before the three are
+# combined, because it settles late in the accumulate cycle.
+
+set candidates {}
+foreach component {0 1 2} {
+  foreach function [list overflow_up$component overflow_down$component] {
+    foreach entry $function_nets($function) {
+      lassign $entry name polarity
+      if {$polarity} {
+        lappend candidates [$block findNet $name]
+      }
+    }
+  }
+}
+set change [net_centre $candidates]
+
+# ----------------------------------------------------------------------
+# Pending j-side write
+# ----------------------------------------------------------------------
+
+set pending_set [[[$block findInst {u_jacc.pending_valid$_SDFF_PP0_}] findITerm D] getNet]
+set jside_low   [function_net jside_stage 0 $change]
+
+set inverter [take_spare inv $change]
+connect_pin $inverter A $pending_set
+set pending_low [output_net $inverter Y b1_pending_set_n]
+
+set gate [take_spare nor $change]
+connect_pin $gate A $pending_low
+connect_pin $gate B $jside_low
+set jside_next [output_net $gate Y b1_jside_write_next]
+
+set jside_flop [take_spare flop $change]
+connect_pin $jside_flop D $jside_next
+lappend registers [list u_jacc.jside_write [$jside_flop getName]]
+set inverter [take_spare inv [$jside_flop getLocation]]
+connect_pin $inverter A [[$jside_flop findITerm QN] getNet]
+set jside_write [output_net $inverter Y b1_jside_write]
+
+# ----------------------------------------------------------------------
+# Saturation of each component on a j-side write
+# ----------------------------------------------------------------------
+
+set saturated_low {}
+foreach component {0 1 2} {
+  set up   [function_net overflow_up$component 1 $change]
+  set down [function_net overflow_down$component 1 $change]
+  set point [net_centre [list $up $down]]
+  set gate [take_spare ao $point]
+  connect_pin $gate A1 $jside_write
+  connect_pin $gate A2 $up
+  connect_pin $gate B1 $jside_write
+  connect_pin $gate B2 $down
+  set flop [take_spare flop [$gate getLocation]]
+  connect_pin $flop D [output_net $gate Y b1_jside_saturated_next$component]
+  lappend registers [list "u_jacc.jside_saturated\[$component\]" [$flop getName]]
+  lappend saturated_low [[$flop findITerm QN] getNet]
+}
+
+# ----------------------------------------------------------------------
+# Flag
+# ----------------------------------------------------------------------
+
+# D = ~(~flag & ~set | ~rst_n_q): held, set, and cleared by core reset
+set flag_flop [take_spare flop $change]
+set flag_low  [[$flag_flop findITerm QN] getNet]
+set here      [$flag_flop getLocation]
+
+set gate [take_spare nand $here]
+connect_pin $gate A [lindex $saturated_low 0]
+connect_pin $gate B [lindex $saturated_low 1]
+set saturated_01 [output_net $gate Y b1_saturated_01]
+
+set inverter [take_spare inv $here]
+connect_pin $inverter A [lindex $saturated_low 2]
+set saturated_2 [output_net $inverter Y b1_saturated_2]
+
+set gate [take_spare nor $here]
+connect_pin $gate A $saturated_01
+connect_pin $gate B $saturated_2
+set no_set [output_net $gate Y b1_overflow_set_n]
+
+set reset [function_net core_reset 0 $here]
+set gate [take_spare aoi $here]
+connect_pin $gate A1 $flag_low
+connect_pin $gate A2 $no_set
+connect_pin $gate B1 $reset
+connect_pin $gate B2 $reset
+connect_pin $flag_flop D [output_net $gate Y b1_overflow_next]
+lappend registers [list seq_overflow [$flag_flop getName]]
+
+# The status port's buffer, tied low in A0, takes the flag
+set port_buffer [[[[$block findBTerm seq_overflow] getNet] getFirstOutput] getInst]
+set inverter [take_spare inv [$port_buffer getLocation]]
+connect_pin $inverter A $flag_low
+connect_pin $port_buffer A [output_net $inverter Y b1_overflow_flag]

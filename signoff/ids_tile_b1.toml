@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# ids_tile_b1.toml
+# Pair tile sign-off configuration, revision B1
+# ----------------------------------------------------------------------
+
+include = ["signoff/ids_tile.limits.toml", "signoff/ids_tile_setup.toml"]
+design  = "designs/ids_tile_b1.json"
+
+[files]
+synth = "build/ids_tile_b1/synth.v"
+def   = "build/ids_tile_b1/final.def"
+gds   = "build/ids_tile_b1/final.gds"
+
+# ----------------------------------------------------------------------
+# Frozen A0 layout
+# ----------------------------------------------------------------------
+
+[frozen]
+start  = "build/ids_tile/final.def"
+keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "B1 rewires spare cells of the routed A0 layout and routes the touched nets again, on M2 and above"
+
+# ----------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
