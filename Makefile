@@ -336,25 +336,44 @@ ci:
 # Outside CI
 # ----------------------------------------------------------------------
 
-# One whole run at a time, since each takes many gigabytes; the top
-# follows once its routed flow exists
-$(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
-	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,$*) --record --out build/signoff/$* \
-	  > build/signoff/$*.log 2>&1; status=$$?; tail -1 build/signoff/$*.log; \
-	echo "$* signoff: $$((SECONDS - start)) s"; exit $$status
+# $(call run_signoff,NAME) runs one whole sign-off run of
+# signoff/NAME.toml and keeps its exit status beside its log
+define run_signoff
+@mkdir -p build/signoff; rm -f build/signoff/$(1).status; start=$$SECONDS; \
+$(call SIGNOFF,$(1)) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; status=$$?; \
+echo $$status > build/signoff/$(1).status; tail -1 build/signoff/$(1).log; \
+echo "$(1) signoff: $$((SECONDS - start)) s"; exit $$status
+endef
 
-# Every level, then the project's own checks; each runs whatever the one
-# before gave, and the verdict comes at the end
-SIGNOFF_STEPS := signoff-ids_tile signoff-ids_update signoff-ids_slice handoff flat-timing flat-timing-demo \
+$(PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
+	$(call run_signoff,$*)
+
+# The partitions' runs of both revisions go side by side, then the two
+# tops, each of which needs its partitions' runs of the same streams;
+# three runs at a time fit in memory. The project's own checks follow,
+# each on whatever the runs before gave, and the verdict comes at the end.
+SIGNOFF_JOBS          := 3
+SIGNOFF_PARTITION_RUNS := signoff-ids_tile signoff-ids_update signoff-ids_tile_b1 signoff-ids_update_b1
+SIGNOFF_TOP_RUNS       := signoff-ids_slice signoff-ids_slice_b1
+SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
-                 xcheck xcheck-demo scan-shift scan-shift-demo
+                 xcheck xcheck-demo scan-shift scan-shift-demo \
+                 b1-bench b1-bench-demo b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo \
+                 flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-slice-b1 \
+                 xcheck-b1 scan-shift-b1
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@rm -f build/signoff/*.status; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_PARTITION_RUNS); \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_TOP_RUNS); \
+	failed=""; for run in $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS); do \
+	  [ "$$(cat build/signoff/$${run#signoff-}.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: every level of A0 and B1 and every check passed"
 
 
 clean-layout:

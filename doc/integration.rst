@@ -263,14 +263,59 @@ File                                                                         Con
 ===========================================================================  ===============================================
 
 The netlists and parasitics inside the partitions come from the
-partitions' own folders. The slice is not signed off. Its sign-off run
-gives SIGNOFF OPEN on one DRC rule (M4.W.3), whose markers all lie on
-the memories' supply pins inside the partitions, and the DRC deck runs
-on a sample of windows (149 of 744 at the top).
+partitions' own folders. The DRC deck runs on a sample of windows (149
+of 744 at the top, and two further draws recorded in
+``runs/drc_draws.rst``).
 
 10. Metal-Only Revision B1
 ==========================
 
-The metal-only revision B1 is described in the B1 section of the
-Lacerta-IDS Slice Specification, and its integration notes will be
-given here.
+B1 is the metal-only respin of A0, which the Lacerta-IDS Slice
+Specification describes in section 9. It is held for the force-field
+team's numerical approval, and A0 stays the revision to build. B1
+changes no port, pin, outline, clock, reset or timing budget of the
+slice, and no cell of the top. The following table lists what it
+changes at the slice's registers and dipole records.
+
+=====================================  ==============================================================
+Item                                   Change in B1
+=====================================  ==============================================================
+Dipole records                         new dipole components round ties to even (specification,
+                                       section 9.1); an exact half with an even kept part rounds
+                                       down in magnitude where A0 rounds it away from zero
+TILE_STAT0 to TILE_STAT3, bit 15       each tile's sticky overflow flag, 0 in A0 (Lacerta-IDS
+                                       Slice Interface, section 3)
+Tile output ``seq_overflow``           driven by the flag, tied low in A0
+=====================================  ==============================================================
+
+The chip uses the flag by reading TILE_STATn after a solve and clearing
+it with a core reset. A ring write does not clear it, and a ring reset
+alone leaves it set. A set flag means that at least one j-side field sum
+of that tile was clamped since the last core reset, so the solve's
+fields and dipoles are those of the clamped sums. The flag reaches the
+register three core cycles after the clamp.
+
+The following table lists the spare cells that each change takes, from
+the change's record (``build/LEVEL_b1/b1_change.txt``) and
+``make b1-spares``. Every spare sits in one of the groups that the A0
+flow placed at a 2% share of cell area, within 15 um of every placeable
+point, and every spare flop was already on an ungated leaf of the clock
+tree and in a scan chain.
+
+==============  ==========================================================  ================
+Level           Cells                                                       Count (limit 30)
+==============  ==========================================================  ================
+``ids_tile``    5 SDFHx1 (``jside_write``, ``jside_saturated[2:0]`` and     16
+                ``seq_overflow``), 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2, 4 INV
+``ids_update``  3 INV, each taking the complement of the kept part's LSB    3
+                into the freed sign register of one component
+``ids_slice``   none                                                        0
+==============  ==========================================================  ================
+
+``make handoff-b1`` writes the B1 views to ``build/handoff/b1/LEVEL``,
+the same files as section 9 lists for A0, with each partition's change
+record, and the patches and change scripts to ``build/handoff/b1/eco``.
+The B1 top's database, DEF, netlist and SPEF are those of A0; its stream
+and timing views take the B1 partitions. The A0 and B1 streams are equal
+through M1 at every level (``make b1-xor``), and ``runs/b1_change.rst``
+records the change's timing, drop and sign-off figures.

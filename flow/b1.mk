@@ -173,15 +173,14 @@ b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo
 
 $(B1_PARTITIONS:%=signoff-%_b1): signoff-%_b1: build/%_b1/synth.v build/%_b1/final.odb build/%_b1/final.gds \
     build/b1/src/patched
-	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,$*_b1) --record --out build/signoff/$*_b1 \
-	  > build/signoff/$*_b1.log 2>&1; status=$$?; tail -1 build/signoff/$*_b1.log; \
-	echo "$*_b1 signoff: $$((SECONDS - start)) s"; exit $$status
+	$(call run_signoff,$*_b1)
 
 signoff-ids_slice_b1: build/ids_slice/synth.v build/ids_slice_b1/final.gds build/ids_slice_b1/views.done \
     build/b1/src/patched
-	@mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,ids_slice_b1) --record --out build/signoff/ids_slice_b1 \
-	  > build/signoff/ids_slice_b1.log 2>&1; status=$$?; tail -1 build/signoff/ids_slice_b1.log; \
-	echo "ids_slice_b1 signoff: $$((SECONDS - start)) s"; exit $$status
+	@for level in $(B1_PARTITIONS); do \
+	  [ build/signoff/$${level}_b1.log -nt build/$${level}_b1/final.gds ] || $(MAKE) --no-print-directory signoff-$${level}_b1; \
+	done
+	$(call run_signoff,ids_slice_b1)
 
 # Views of both revisions side by side, with the change's scripts and
 # patches

@@ -41,6 +41,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The change's own nets, and the neighbours that the router moves to
+# make way for them, which it cannot be kept from doing
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 100

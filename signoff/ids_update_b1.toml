@@ -12,6 +12,17 @@ def   = "build/ids_update_b1/final.def"
 gds   = "build/ids_update_b1/final.gds"
 
 # ----------------------------------------------------------------------
+# Registers of the change
+# ----------------------------------------------------------------------
+
+# Each component's round_lsb is held, in the complement, by A0's
+# round_sign flop, which B1 frees. make b1-equiv-ids_update pairs them
+# and proves the netlist equal to the patched RTL.
+[[retimed]]
+registers = ["u_mix.g_component*.round_lsb"]
+reason    = "the metal-only change keeps round_lsb, inverted, in the freed round_sign flop of each component"
+
+# ----------------------------------------------------------------------
 # Frozen A0 layout
 # ----------------------------------------------------------------------
 
@@ -41,6 +52,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The change's own nets, and the neighbours that the router moves to
+# make way for them, which it cannot be kept from doing
 [[goal]]
 figure = "nets_rerouted"
 max    = 40

@@ -89,6 +89,5 @@ signoff-ids_slice: build/ids_slice/synth.v build/ids_slice/final.odb build/ids_s
 	@for level in $(PARTITIONS); do \
 	  [ build/signoff/$$level.log -nt build/$$level/final.gds ] || $(MAKE) --no-print-directory signoff-$$level; \
 	done; \
-	mkdir -p build/signoff; start=$$SECONDS; $(call SIGNOFF,ids_slice) --record --out build/signoff/ids_slice \
-	  > build/signoff/ids_slice.log 2>&1; status=$$?; tail -1 build/signoff/ids_slice.log; \
-	echo "ids_slice signoff: $$((SECONDS - start)) s"; exit $$status
+	true
+	$(call run_signoff,ids_slice)
