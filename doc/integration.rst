@@ -307,8 +307,8 @@ Level           Cells                                                       Coun
 ==============  ==========================================================  ================
 ``ids_tile``    5 SDFHx1 (``jside_write``, ``jside_saturated[2:0]`` and     16
                 ``seq_overflow``), 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2, 4 INV
-``ids_update``  3 INV, each taking the complement of the kept part's LSB    3
-                into the freed sign register of one component
+``ids_update``  none: each component's freed sign register takes the       0
+                kept part's LSB by rewiring alone
 ``ids_slice``   none                                                        0
 ==============  ==========================================================  ================
 

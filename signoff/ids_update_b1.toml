@@ -12,17 +12,6 @@ def   = "build/ids_update_b1/final.def"
 gds   = "build/ids_update_b1/final.gds"
 
 # ----------------------------------------------------------------------
-# Registers of the change
-# ----------------------------------------------------------------------
-
-# Each component's round_lsb is held, in the complement, by A0's
-# round_sign flop, which B1 frees. make b1-equiv-ids_update pairs them
-# and proves the netlist equal to the patched RTL.
-[[retimed]]
-registers = ["u_mix.g_component*.round_lsb"]
-reason    = "the metal-only change keeps round_lsb, inverted, in the freed round_sign flop of each component"
-
-# ----------------------------------------------------------------------
 # Frozen A0 layout
 # ----------------------------------------------------------------------
 
