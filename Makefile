@@ -359,8 +359,8 @@ SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                  xcheck xcheck-demo scan-shift scan-shift-demo \
                  b1-bench b1-bench-demo b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo \
-                 flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-slice-b1 \
-                 xcheck-b1 scan-shift-b1
+                 flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-final-b1-demo \
+                 check-slice-b1 xcheck-b1 scan-shift-b1
 
 signoff:
 	@rm -f build/signoff/*.status; \
@@ -392,3 +392,4 @@ include scripts/targets.mk
 # Metal-only revision B1: patched sources, bench, layout change and checks
 include eco/b1.mk
 include flow/b1.mk
+include scripts/b1_checks.mk

@@ -9,6 +9,10 @@ set view_root  build
 if {[info exists ::env(CHECK_VIEWS)]} {
   set view_root $::env(CHECK_VIEWS)
 }
+set view_suffix ""
+if {[info exists ::env(CHECK_VIEW_SUFFIX)]} {
+  set view_suffix $::env(CHECK_VIEW_SUFFIX)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------
@@ -89,7 +93,7 @@ proc judge {good message} {
 
 set inputs [list $design {*}[dict values $partitions]]
 foreach level [dict keys $partitions] {
-  lappend inputs $view_root/$level/$level.lef
+  lappend inputs $view_root/$level$view_suffix/$level.lef
 }
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
@@ -106,7 +110,7 @@ foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 foreach level [dict keys $partitions] {
-  read_lef $view_root/$level/$level.lef
+  read_lef $view_root/$level$view_suffix/$level.lef
 }
 read_def $design
 

@@ -52,6 +52,38 @@ proc pass {message} {
 }
 
 # ----------------------------------------------------------------------
+# Cells taken by a metal change
+# ----------------------------------------------------------------------
+
+# A change's record (CHECK_SPARES_TAKEN) lists the spares that it wired
+# into the logic, one "spare NAME MASTER" line each. Those cells count as
+# logic, and a group may lack a kind of cell that the change took.
+set taken [dict create]
+set taken_groups [dict create]
+if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
+  set record [open $::env(CHECK_SPARES_TAKEN)]
+  set listed -1
+  foreach line [split [read $record] \n] {
+    regexp {^spare_cells\s+(\d+)} $line -> listed
+    if {[regexp {^spare\s+(\S+)\s+(\S+)} $line -> name master]} {
+      dict set taken $name $master
+    }
+  }
+  close $record
+  if {$listed < 0 || $listed != [dict size $taken]} {
+    fail "$::env(CHECK_SPARES_TAKEN) is no change record: it counts $listed spares and lists [dict size $taken]"
+  }
+  dict for {name master} $taken {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || ![regexp {^spare_(\d+)_} $name -> group]} {
+      fail "taken spare $name is no $master of a spare group here"
+      continue
+    }
+    dict lappend taken_groups $group $name
+  }
+}
+
+# ----------------------------------------------------------------------
 # Groups and share
 # ----------------------------------------------------------------------
 
@@ -65,7 +97,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && ![dict exists $taken [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
     dict lappend groups $group $inst
   } else {
@@ -159,16 +191,25 @@ dict for {group members} $groups {
       }
     }
   }
-  foreach kind [dict keys $full_group] {
-    if {![dict exists $kinds $kind]} {
+  foreach {kind pattern} $full_group {
+    set gone 0
+    if {[dict exists $taken_groups $group]} {
+      foreach name [dict get $taken_groups $group] {
+        incr gone [regexp $pattern [dict get $taken $name]]
+      }
+    }
+    if {![dict exists $kinds $kind] && !$gone} {
       fail "group $group has no $kind"
     }
   }
   lappend boxes [list [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
     [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
-if {[llength $failures] == $mark} {
+if {[llength $failures] == $mark && [dict size $taken_groups] == 0} {
   pass "every group full, inputs tied low, flops on the ungated clock"
+} elseif {[llength $failures] == $mark} {
+  pass [format "every group full but for %d cells taken from groups %s, inputs tied low, flops on the ungated clock" \
+    [llength [concat {*}[dict values $taken_groups]]] [lsort -integer [dict keys $taken_groups]]]
 }
 
 # ----------------------------------------------------------------------

@@ -28,8 +28,10 @@ xcheck-demo:
 # Scan shift simulation
 # ----------------------------------------------------------------------
 
+# The slice shifts through its routed partitions, spare flops included
 $(SCAN_LEVELS:%=scan-shift-%): scan-shift-%: build/%/final.odb
-	@SIM="$(SIM)" scripts/scan_shift.sh $* build/$*/final.v $(CHECKS_DIR)/scan/$*
+	@SIM="$(SIM)" SCAN_NETLIST_ids_tile=build/ids_tile/final.v SCAN_NETLIST_ids_update=build/ids_update/final.v \
+	  scripts/scan_shift.sh $* build/$*/final.v $(CHECKS_DIR)/scan/$*
 
 scan-shift: $(SCAN_LEVELS:%=scan-shift-%)
 

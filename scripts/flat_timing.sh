@@ -8,6 +8,7 @@
 # SOURCE is signoff (each level's sign-off output) or flow (each level's
 # routed netlist and SPEF). FLAT_NETLIST_<level> and FLAT_SPEF_<instance>
 # replace one input, and FLAT_SESSIONS limits the runs (func_SS ...).
+# FLAT_SUFFIX follows each level's folder name (_b1 for revision B1).
 
 set -u -o pipefail
 
@@ -35,9 +36,9 @@ netlist_of() {
   if [ -n "${!override:-}" ]; then
     echo "${!override}"
   elif [ "$source_kind" = signoff ]; then
-    echo "build/signoff/$level/layout/final.v"
+    echo "build/signoff/$level${FLAT_SUFFIX:-}/layout/final.v"
   else
-    echo "build/$level/final.v"
+    echo "build/$level${FLAT_SUFFIX:-}/final.v"
   fi
 }
 
@@ -48,9 +49,9 @@ spef_of() {
   if [ -n "${!override:-}" ]; then
     echo "${!override}"
   elif [ "$source_kind" = signoff ]; then
-    echo "build/signoff/$level/parasitics/$corner.spef"
+    echo "build/signoff/$level${FLAT_SUFFIX:-}/parasitics/$corner.spef"
   else
-    echo "build/$level/final.spef"
+    echo "build/$level${FLAT_SUFFIX:-}/final.spef"
   fi
 }
 

@@ -6,6 +6,7 @@
 #
 # Usage: SIM="simulator command" scripts/scan_shift.sh LEVEL [NETLIST [OUT_DIR]]
 # SIM is the simulator command of the make include in tools/.
+# SCAN_NETLIST_<partition> replaces a partition's netlist below the top.
 
 set -u -o pipefail
 
@@ -25,11 +26,15 @@ mkdir -p "$out_dir"
 
 # Chains of the partitions below the top, from their own netlists
 partitions=()
+partition_netlists=()
 if [ "$level" = ids_slice ]; then
   for partition in ids_tile ids_update; do
-    python3 scripts/scan_trace.py "build/$partition/stitched.v" > "$out_dir/$partition.json" \
+    override="SCAN_NETLIST_$partition"
+    partition_netlist=${!override:-build/$partition/stitched.v}
+    python3 scripts/scan_trace.py "$partition_netlist" > "$out_dir/$partition.json" \
       || fail "chains of $partition not traced"
     partitions+=("$partition=$out_dir/$partition.json")
+    partition_netlists+=("$partition_netlist")
   done
 fi
 
@@ -51,10 +56,9 @@ for model in "$cell_dir"/asap7sc7p5t_*_RVT_*.v; do
   done
 done
 ls models/*.v >> "$list"
-if [ "$level" = ids_slice ]; then
-  echo "build/ids_tile/stitched.v" >> "$list"
-  echo "build/ids_update/stitched.v" >> "$list"
-fi
+for partition_netlist in "${partition_netlists[@]}"; do
+  echo "$partition_netlist" >> "$list"
+done
 echo "$netlist" >> "$list"
 echo "$out_dir/scan_shift_tb.sv" >> "$list"
 

@@ -6,11 +6,13 @@
 #
 # Usage: SIM="simulator command" scripts/xcheck_run.sh [RTL_DIR [OUT_DIR]]
 # SIM is the simulator command of the make include in tools/.
+# XCHECK_DESIGN names another design description for the bench files.
 
 set -u -o pipefail
 
 rtl_dir=${1:-rtl}
 out_dir=${2:-build/tbx/xcheck}
+design=${XCHECK_DESIGN:-designs/ids_slice.json}
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 if [ -z "${SIM:-}" ]; then
@@ -23,13 +25,13 @@ list="$out_dir/files.f"
 log="$out_dir/stalls.log"
 
 # Design sources from RTL_DIR, macro models, testbench
-python3 - "$rtl_dir" > "$list" <<'PYTHON'
+python3 - "$rtl_dir" "$design" > "$list" <<'PYTHON'
 import json
 import os
 import sys
 
 rtl_dir = sys.argv[1]
-design = json.load(open("designs/ids_slice.json"))
+design = json.load(open(sys.argv[2]))
 for path in design["files"]:
     print(os.path.join(rtl_dir, os.path.basename(path)))
 for name in sorted(os.listdir("models")):
