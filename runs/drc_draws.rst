@@ -1,0 +1,57 @@
+.. --------------------------------------------------------------------
+.. drc_draws.rst
+.. Further draws of the sampled DRC windows
+.. --------------------------------------------------------------------
+
+=====================================
+DRC Window Draws
+=====================================
+
+1. Runs
+=======
+
+The sign-off command runs the kit's DRC deck on a random sample of 10 um
+windows: 36 windows or a fifth of the die, whichever is more. A whole
+sign-off run draws them with its default seed. On the final A0 layout of
+each level (the commit that added this record, the same layout as the
+closing run's), the deck was run twice more with other seeds, each with
+an output folder of its own:
+
+::
+
+    signoff run -j 2 signoff/ids_tile.toml   --only drc --seed 2 --out build/drcseed/ids_tile_2
+    signoff run -j 2 signoff/ids_tile.toml   --only drc --seed 3 --out build/drcseed/ids_tile_3
+    signoff run -j 2 signoff/ids_update.toml --only drc --seed 2 --out build/drcseed/ids_update_2
+    signoff run -j 2 signoff/ids_update.toml --only drc --seed 3 --out build/drcseed/ids_update_3
+    signoff run -j 3 signoff/ids_slice.toml  --only drc --seed 2 --out build/drcseed/ids_slice_2
+    signoff run -j 3 signoff/ids_slice.toml  --only drc --seed 3 --out build/drcseed/ids_slice_3
+
+2. Results
+==========
+
+The following table lists each draw, with the default draw of the whole
+sign-off runs (``make signoff-LEVEL``) beside the two further ones. The
+stock markers lie in rules that the kit's own stock blocks break too,
+which the command counts and does not judge.
+
+============  =======  =================  =======  ===============  ========
+Level         Seed     Windows checked    Result   Stock markers    Time
+============  =======  =================  =======  ===============  ========
+ids_tile      default  36 of 121          PASS     4,275 (5 rules)  647 s
+ids_tile      2        36 of 121          PASS     4,758 (5 rules)  578 s
+ids_tile      3        36 of 121          PASS     4,821 (5 rules)  580 s
+ids_update    default  36 of 154          PASS     3,397 (6 rules)  475 s
+ids_update    2        36 of 154          PASS     3,232 (6 rules)  490 s
+ids_update    3        36 of 154          PASS     3,421 (5 rules)  490 s
+ids_slice     default  149 of 744         PASS     77,225 (12)      1,183 s
+ids_slice     2        149 of 744         PASS     77,335 (14)      1,453 s
+ids_slice     3        149 of 744         PASS     77,072 (12)      1,527 s
+============  =======  =================  =======  ===============  ========
+
+No draw found a marker outside the stock rules, so nothing needed a fix.
+Each draw picks its windows at random, and the overlap between draws was
+not computed, so at most 108 of the tile's 121 windows, 108 of the update
+partition's 154 and 447 of the slice's 744 have been checked, and the
+rest are not. The B1 layouts differ from A0 only in wires on M2 and
+above inside the partitions, and their whole sign-off runs draw their
+own windows (``closing.rst``).
