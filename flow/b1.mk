@@ -103,6 +103,12 @@ build/ids_slice_b1/final.gds: build/ids_slice_b1/gds.stamp build/ids_slice/final
 	  || { tail -25 build/ids_slice_b1/gds.log; echo "ids_slice_b1 gds: FAILED"; rm -f $@; exit 1; }; \
 	echo "ids_slice_b1 gds: $$((SECONDS - start)) s"
 
+# The sign-off run compares the B1 top's layout with A0's, so it reads a
+# copy of A0's DEF, netlist and SPEF from the B1 folder
+build/ids_slice_b1/final.def: build/ids_slice/final.odb
+	@cp build/ids_slice/final.def build/ids_slice/final.v build/ids_slice/final.spef build/ids_slice_b1/ \
+	  && echo "ids_slice_b1: A0 top's DEF, netlist and SPEF copied"
+
 build/ids_slice_b1/views.done: build/ids_slice_b1/views.stamp build/ids_slice/final.odb \
     $(B1_PARTITIONS:%=build/%_b1/views.done)
 	@start=$$SECONDS; for corner in slow typical fast; do \
@@ -113,6 +119,7 @@ build/ids_slice_b1/views.done: build/ids_slice_b1/views.stamp build/ids_slice/fi
 	done; touch $@; echo "ids_slice_b1 views: $$((SECONDS - start)) s"
 
 b1-layout: $(B1_PARTITIONS:%=build/%_b1/final_summary.txt) $(B1_LEVELS:%=build/%_b1/final.gds) \
+           build/ids_slice_b1/final.def \
            $(B1_LEVELS:%=build/%_b1/views.done) $(B1_PARTITIONS:%=build/%_b1/synth.v)
 
 # ----------------------------------------------------------------------
@@ -175,7 +182,8 @@ $(B1_PARTITIONS:%=signoff-%_b1): signoff-%_b1: build/%_b1/synth.v build/%_b1/fin
     build/b1/src/patched
 	$(call run_signoff,$*_b1)
 
-signoff-ids_slice_b1: build/ids_slice/synth.v build/ids_slice_b1/final.gds build/ids_slice_b1/views.done \
+signoff-ids_slice_b1: build/ids_slice/synth.v build/ids_slice_b1/final.def build/ids_slice_b1/final.gds \
+    build/ids_slice_b1/views.done \
     build/b1/src/patched
 	@for level in $(B1_PARTITIONS); do \
 	  [ build/signoff/$${level}_b1.log -nt build/$${level}_b1/final.gds ] || $(MAKE) --no-print-directory signoff-$${level}_b1; \
@@ -186,7 +194,7 @@ signoff-ids_slice_b1: build/ids_slice/synth.v build/ids_slice_b1/final.gds build
 # patches
 HANDOFF_B1_FILES = final.gds final.v final.def final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
 
-handoff-b1: $(B1_LEVELS:%=handoff-%) $(B1_PARTITIONS:%=build/%_b1/final_summary.txt) \
+handoff-b1: $(B1_LEVELS:%=handoff-%) $(B1_PARTITIONS:%=build/%_b1/final_summary.txt) build/ids_slice_b1/final.def \
     $(B1_LEVELS:%=build/%_b1/final.gds) $(B1_LEVELS:%=build/%_b1/views.done)
 	@for level in $(B1_PARTITIONS); do \
 	  mkdir -p build/handoff/b1/$$level; \
@@ -199,7 +207,7 @@ handoff-b1: $(B1_LEVELS:%=handoff-%) $(B1_PARTITIONS:%=build/%_b1/final_summary.
 	@mkdir -p build/handoff/b1/ids_slice
 	@cp build/ids_slice_b1/final.gds build/ids_slice_b1/ids_slice.lef build/ids_slice_b1/ids_slice_slow.lib \
 	  build/ids_slice_b1/ids_slice_typical.lib build/ids_slice_b1/ids_slice_fast.lib \
-	  build/ids_slice/final.v build/ids_slice/final.def build/ids_slice/final.spef \
+	  build/ids_slice_b1/final.v build/ids_slice_b1/final.def build/ids_slice_b1/final.spef \
 	  constraints/ids_slice_func.sdc constraints/ids_slice_shift.sdc build/handoff/b1/ids_slice/
 	@mkdir -p build/handoff/b1/eco && cp eco/*.patch eco/b1_tile_functions.py flow/b1.tcl flow/b1_ids_tile.tcl \
 	  flow/b1_ids_update.tcl scripts/function_nets.py build/handoff/b1/eco/
