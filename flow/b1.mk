@@ -105,7 +105,7 @@ build/ids_slice_b1/final.gds: build/ids_slice_b1/gds.stamp build/ids_slice/final
 
 # The sign-off run compares the B1 top's layout with A0's, so it reads a
 # copy of A0's DEF, netlist and SPEF from the B1 folder
-build/ids_slice_b1/final.def: build/ids_slice/final.odb
+build/ids_slice_b1/final.def: build/ids_slice/final.odb build/ids_slice/final_summary.txt
 	@cp build/ids_slice/final.def build/ids_slice/final.v build/ids_slice/final.spef build/ids_slice_b1/ \
 	  && echo "ids_slice_b1: A0 top's DEF, netlist and SPEF copied"
 
