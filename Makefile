@@ -372,7 +372,11 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	open=""; for run in $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS); do \
+	  tail -1 build/signoff/$${run#signoff-}.log | grep -q '^SIGNOFF OPEN' && open="$$open $${run#signoff-}"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: every check passed; open on listed items only:$$open"; exit 0; fi; \
 	echo "signoff: every level of A0 and B1 and every check passed"
 
 
