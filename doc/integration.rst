@@ -307,7 +307,7 @@ Level           Cells                                                       Coun
 ==============  ==========================================================  ================
 ``ids_tile``    5 SDFHx1 (``jside_write``, ``jside_saturated[2:0]`` and     16
                 ``seq_overflow``), 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2, 4 INV
-``ids_update``  none: each component's freed sign register takes the       0
+``ids_update``  none: each component's freed sign register takes the        0
                 kept part's LSB by rewiring alone
 ``ids_slice``   none                                                        0
 ==============  ==========================================================  ================

@@ -126,11 +126,14 @@ command run it.
 ==========
 
 The figures below come from these commands, run from the repository
-root. ``make -f tools/tools.mk -f eco/b1.mk TARGET`` runs the rules of
-``make TARGET`` with the Makefile's include in place. The sign-off runs
-(``signoff run -j 4 build/b1/ids_LEVEL_b1.toml --only design,bench``)
-used configurations under ``build/b1`` that are copies of
-``signoff/ids_LEVEL.toml`` with ``design`` set to the B1 description.
+root before the Makefile included ``eco/b1.mk``, so that ``make -f
+tools/tools.mk -f eco/b1.mk TARGET`` then stood for ``make TARGET``. The
+sign-off runs (``--only design,bench``) used scratch configurations that
+were copies of the A0 ones with ``design`` set to the B1 description,
+and they were made with the first RTL patch, which set the flag in the
+cycle of the clamp and kept the rounding unit's ``sign`` input. The
+whole sign-off runs of ``signoff/ids_LEVEL_b1.toml`` on the final patch
+are in ``runs/closing.rst``.
 
 =========================================================  ===============================================
 Command                                                    Result
@@ -170,8 +173,7 @@ by any clamp of the jacc unit, the flush included (``flag`` alone), and
 the A0 rounding (``ties``, ``flag`` and ``overflow``). These copies are
 not kept.
 
-Not run here: gate-level simulation of the B1 RTL, the other sign-off
-checks, equivalence of the changed layout, and the layout change itself.
-A B1 sign-off configuration must also drop the A0 slice configuration's
-static crossing on ``u_tile*.seq_overflow``, whose reason is that the
-output is tied low.
+The layout change, its equivalence proofs, spare count and XOR are
+recorded in ``runs/b1_change.rst``. The B1 sign-off configurations leave
+out the A0 slice configuration's static crossing on
+``u_tile*.seq_overflow``, whose reason was that the output is tied low.

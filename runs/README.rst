@@ -44,9 +44,24 @@ Sign-off Pass, update unbounded tree  update      signoff    +10.4      0       
 Sign-off Pass, update                 update      signoff    +11.2 s    0          +14.2 s   0, 0       3,291 / 51.9%
 Sign-off Pass, top first grid         top         signoff    +103.3     0          +8.4      0, 0       2,128 / band 43%
 Sign-off Pass, top final grid         top         signoff    +72.7 s    0          +9.2 s    0, 0       2,137 / band 43%
+Memory Landings, top DRC              top         signoff    not run    not run    not run   0, 0       M4.W.3 clear
+Memory Landings, update hold at 5     update      signoff    +28.3 s    0          -1.6 s    0, 0       3,248 / 51.9%
+Memory Landings, update hold at 15    update      signoff    +27.3 s    0          +3.9 s    0, 0       3,284 / 51.9%
+B1 Change, tile in one cycle          tile B1     routed     -108.7     -108.7     +14.4     0, 0       3,961 / 54.0%
+B1 Change, tile registered            tile B1     routed     +28.7      0          +14.4     0, 0       3,961 / 54.0%
+B1 Change, update from LSB's QN       update B1   routed     -46.3      -457.5     +17.9     0, 0       3,248 / 51.9%
+B1 Change, update freed register      update B1   routed     +4.40      0          +17.9     0, 0       3,248 / 51.9%
+Closing, tile                         tile        signoff    +46.9 s    0          +13.7 s   0, 0       3,961 / 54.0%
+Closing, update                       update      signoff    +27.3 s    0          +3.9 s    0, 0       3,284 / 51.9%
+Closing, top                          top         signoff    +88.9 s    0          +10.3 s   0, 0       2,145 / band 42%
+Closing, tile B1                      tile B1     signoff    +37.3 s    0          +13.7 s   0, 0       3,961 / 54.0%
+Closing, update B1                    update B1   signoff    +28.0 s    0          +3.8 s    0, 0       3,284 / 51.9%
+Closing, top B1                       top B1      signoff    +88.9 s    0          +10.3 s   0, 0       2,145 / band 42%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
-Rows named Sign-off Pass come from ``signoff_pass.rst``. Their setup
+Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
+from ``memory_landings.rst``, B1 Change from ``b1_change.rst`` and Closing
+from ``closing.rst``; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.

@@ -48,7 +48,7 @@ Spare cells taken (limit 30)           16               0
 of which flops                         5                0
 Cells added, removed, resized, moved   0                0
 Nets touched by the change             32               12
-Nets rerouted                          78               25
+Nets rerouted                          78               35
 =====================================  ===============  ================
 
 The tile takes 5 SDFHx1, 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2 and 4 INV from
@@ -56,7 +56,7 @@ groups 17, 39, 48, 57, 65 and 72, all within 11.2 um of the change. Each
 spare flop was on an ungated leaf of the clock tree and in a scan chain
 in A0, and stays there. The update partition's change needs no spare
 cell (section 3). The router also moved the wires of
-neighbouring nets to make way (46 in the tile, 13 in the update
+neighbouring nets to make way (46 in the tile, 23 in the update
 partition), in eight of them at a pin's V1 via. Neither holding those
 nets dont_touch nor any routing option kept it from doing so.
 
@@ -128,25 +128,29 @@ changes have none.
 5. Sign-off
 ===========
 
-The whole sign-off runs of the B1 partitions (``make
-signoff-ids_tile_b1``, ``make signoff-ids_update_b1``) gave the
-following.
+The whole sign-off runs of B1 in the closing run (``closing.rst``, ``make
+signoff`` at commit ``dbdce1b``) gave the following.
 
 =========================================  ==================  ==================
 Figure                                     ``ids_tile_b1``     ``ids_update_b1``
 =========================================  ==================  ==================
-Setup WNS at SS / hold WNS at FF           +37.3 / +13.7 ps    +27.6 / +3.9 ps
+Verdict                                    OPEN, 28 passed     OPEN, 28 passed
+Setup WNS at SS / hold WNS at FF           +37.3 / +13.7 ps    +28.0 / +3.8 ps
+A0 in the same run                         +46.9 / +13.7 ps    +27.3 / +3.9 ps
 Static IR drop, VDD / VSS                  0.76% / 0.41%       0.48% / 0.30%
 Frozen: placement, base layers, tree,      unchanged           unchanged
 pins, pin order, outline
-Frozen: M1                                 36 changes          11 changes
+Frozen: M1                                 36 changes          6 changes
+Nets rerouted                              78                  35
 =========================================  ==================  ==================
 
-Drop and timing are those of A0 within a few picoseconds, since the
-change adds a few gate loads and short wires. Every M1 change that the
-frozen check counts is a V1 via (VIA12) whose M1 enclosure lies inside
-a cell's M1 pin, as the XOR shows; a spare's pins can be reached in no
-other way. Both items stand in ``signoff/pending``. The update
-partition's first run also failed its equiv and rtl checks, on the three
-sign registers that hold ``round_lsb``, which the configuration now lists
-under ``[[retimed]]``. The closing run's figures are in ``closing.rst``.
+The tile's setup falls from +46.9 to +37.3 ps at the accumulate paths
+that the flag's gates load, and the rest is as in A0 within a
+picosecond, since the change adds a few gate loads and short wires.
+Every M1 change that the frozen check counts is a V1 via (VIA12) whose
+M1 enclosure lies inside a cell's M1 pin, as the XOR shows, and a spare's
+pins can be reached in no other way. Both items stand in
+``signoff/pending``, and the B1 top's levels check follows them. An
+earlier run of the update partition, with the sign register holding the
+complement, failed its equiv and rtl checks, which led to the final
+change of section 3.

@@ -10,11 +10,27 @@ ids_slice,hold_slack_ns,0.010342
 ids_slice,iteration_bound_ratio,0.922069
 ids_slice,max_delays_ns,1.5
 ids_slice,period_ns,1
-ids_slice,power_mw,159.44
+ids_slice,power_mw,182.772
 ids_slice,setup_slack_ns,0.08889
 ids_slice,synth_cells,7845
 ids_slice,timed_endpoints,13630
 ids_slice,wire_length_um,151247
+ids_slice_b1,bench_cycles,13370
+ids_slice_b1,bench_pair_interval,4
+ids_slice_b1,cell_area_um2,2144.72
+ids_slice_b1,core_area_um2,69478.5
+ids_slice_b1,die_area_um2,70631.4
+ids_slice_b1,excepted_endpoints,192
+ids_slice_b1,exceptions,14
+ids_slice_b1,hold_slack_ns,0.010342
+ids_slice_b1,iteration_bound_ratio,0.922069
+ids_slice_b1,max_delays_ns,1.5
+ids_slice_b1,period_ns,1
+ids_slice_b1,power_mw,182.782
+ids_slice_b1,setup_slack_ns,0.08889
+ids_slice_b1,synth_cells,7845
+ids_slice_b1,timed_endpoints,13630
+ids_slice_b1,wire_length_um,151247
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
 ids_tile,cell_area_um2,3960.98
@@ -29,6 +45,20 @@ ids_tile,setup_slack_ns,0.046948
 ids_tile,synth_cells,21513
 ids_tile,timed_endpoints,18904
 ids_tile,wire_length_um,155063
+ids_tile_b1,bench_cycles,13370
+ids_tile_b1,bench_pair_interval,4
+ids_tile_b1,cell_area_um2,3960.98
+ids_tile_b1,core_area_um2,10526.8
+ids_tile_b1,die_area_um2,10974.7
+ids_tile_b1,excepted_endpoints,0
+ids_tile_b1,exceptions,2
+ids_tile_b1,hold_slack_ns,0.013677
+ids_tile_b1,period_ns,1
+ids_tile_b1,power_mw,38.5066
+ids_tile_b1,setup_slack_ns,0.037302
+ids_tile_b1,synth_cells,21493
+ids_tile_b1,timed_endpoints,18916
+ids_tile_b1,wire_length_um,155405
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
 ids_update,cell_area_um2,3283.52
@@ -43,3 +73,17 @@ ids_update,setup_slack_ns,0.02734
 ids_update,synth_cells,15955
 ids_update,timed_endpoints,14600
 ids_update,wire_length_um,234097
+ids_update_b1,bench_cycles,13370
+ids_update_b1,bench_pair_interval,4
+ids_update_b1,cell_area_um2,3283.52
+ids_update_b1,core_area_um2,13776.1
+ids_update_b1,die_area_um2,14382.6
+ids_update_b1,excepted_endpoints,0
+ids_update_b1,exceptions,2
+ids_update_b1,hold_slack_ns,0.003846
+ids_update_b1,period_ns,1
+ids_update_b1,power_mw,23.3328
+ids_update_b1,setup_slack_ns,0.02797
+ids_update_b1,synth_cells,15785
+ids_update_b1,timed_endpoints,14600
+ids_update_b1,wire_length_um,234138

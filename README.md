@@ -16,25 +16,28 @@ partitions: the update partition in the centre column, the tiles on both
 sides with `u_tile1` and `u_tile3` mirrored, and the band of port
 registers, distributor and sequencer along the north edge.
 
-**Status: not signed off.** Every level is routed to GDS from the frozen
-RTL, and every level has been through a whole sign-off run in both
-modes. Both partitions give SIGNOFF PASS. The top passes every check
-but one rule of the DRC deck, whose 1,427 markers all lie on the
-memories' supply pins inside the partitions; the top's run cannot treat
-those memories as black boxes, as each partition's own run does, so the
-item stands in `signoff/pending` as a fault of the sign-off command and
-the top's verdict is SIGNOFF OPEN. The project's own checks (flat
-timing, the routed partitions' and the slice's targets, the four-state
-and scan shift simulations) all pass. The metal-only revision B1 is not
-started.
+**Status: release 1.0.** Revision A0 is signed off: the closing run
+(`make signoff` from a clean checkout of commit `8f75124`, recorded in
+`runs/closing.rst`) gives SIGNOFF PASS at every level, the partitions and
+the top, every one of the project's own checks passes, and each A0
+level passes `signoff run --release` as well. Revision B1,
+the metal-only respin that rounds new dipole components ties to even and
+adds a sticky overflow flag to each tile, awaits the force-field team's
+numerical approval. It is made from A0's routed partitions by rewiring
+spare cells, proved equal to its patched RTL, and equal to A0 through M1
+at every level. In the same run its three levels give SIGNOFF OPEN on
+listed rows only: each partition's frozen check counts the V1 vias that
+reach the changed pins as M1 changes, although the XOR of the streams
+through M1 is empty, and the top's levels check follows its partitions
+(`signoff/pending`).
 
 ## Targets and results
 
 The following table compares the requirements' targets with the measured
-figures. Each figure names the run that gave it; the run records are in
-`runs/`, and the sign-off reports are excerpted in
-`runs/signoff_ids_tile.txt`, `runs/signoff_ids_update.txt` and
-`runs/signoff_ids_slice.txt`.
+figures of A0. Each figure names the target of `make` that gives it, and
+every figure comes from the closing run at commit `8f75124` unless the
+row names another run. The run records are in `runs/`, and the sign-off
+reports are excerpted in `runs/signoff_LEVEL.txt`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,26 +45,44 @@ figures. Each figure names the run that gave it; the run records are in
 | Pair interval | 4 to 8 | 4 | `runs/synthesis.rst` |
 | Tile cells (synthesis) | about 24,000 | 21,513 | `make signoff-ids_tile` |
 | Update cells (synthesis) | about 19,000 | 15,955 | `make signoff-ids_update` |
-| Cells of the whole slice, routed | about 125,000 | 142,518 (top 14,499, tiles 4 x 26,047, update 23,831) | `make signoff` |
-| Top cells of its own (synthesis) | about 10,000 | 7,850 | `runs/synthesis.rst` |
-| Setup WNS / TNS at SS, placed, tile / update / top | no worse than -50 ps | +49.8 / 0, +23.4 / 0, +122.4 / 0 ps | `make reports report-ids_slice` |
-| Utilization and SLVT share, placed, tile / update | 53% / 52%, at most 35% | 51.8% and 16.9% / 48.2% and 9.5% | `make reports` |
-| Tile setup / hold, routed | met at SS / FF | +45.2 ps / +13.6 ps | `make signoff-ids_tile` |
-| Update setup / hold, routed | met at SS / FF | +11.2 ps / +14.2 ps | `make signoff-ids_update` |
-| Top setup / hold, routed | met at SS / FF | +72.7 ps / +9.2 ps | `make signoff-ids_slice` |
-| Slice setup / hold, flat | met at SS / FF | +5.1 ps / +9.2 ps | `make flat-timing` |
-| Tile utilization, routed | 53% | 53.9% | `make check-final-ids_tile` |
+| Cells of the whole slice, routed | about 125,000 | 141,845 (top 14,202, tiles 4 x 25,973, update 23,751) | `make check-slice` |
+| Top cells of its own (synthesis) | about 10,000 | 7,845 | `make signoff-ids_slice` |
+| Tile setup / hold, routed | met at SS / FF | +46.9 ps / +13.7 ps | `make signoff-ids_tile` |
+| Update setup / hold, routed | met at SS / FF | +27.3 ps / +3.9 ps | `make signoff-ids_update` |
+| Top setup / hold, routed | met at SS / FF | +88.9 ps / +10.3 ps | `make signoff-ids_slice` |
+| Slice setup / hold, flat | met at SS / FF | +24.6 ps / +10.3 ps | `make flat-timing` |
+| Tile utilization, routed | 53% | 54.0% | `make check-final-ids_tile` |
 | Update utilization, routed | 52% | 51.9% | `make check-final-ids_update` |
+| Outline, tile / update / slice | within one point of the utilization | 10,975 / 14,383 / 70,631 um2 | `make signoff-LEVEL` (goals) |
 | Channels between partitions | at most 12 um | 11.964 to 11.976 um | `make check-slice` |
-| SLVT share, top / tile / update | at most 35% | 4.2% / 9.7% / 10.8% | `make check-slice` |
-| Static IR drop, top / tile / update | 1.5% each (3% in all) | 1.47% / 0.87% / 0.47% | `make signoff-LEVEL` |
-| Spare cells, tile / update / top | 2% of cell area, 15 um reach | 2.63% / 2.21% / 2.03%, at most 13.7 um | `make check-final-LEVEL`, `make check-slice` |
-| Mutants caught, slice / tile / update | 85% | 86.7% / 90% / 90% | `make signoff-LEVEL` |
+| SLVT share, top / tile / update | at most 35% | 3.3% / 6.4% / 9.4% | `make check-slice` |
+| Static IR drop, top / tile / update | 1.5% each (3% in all) | 1.46% / 0.76% / 0.48% | `make signoff-LEVEL` |
+| Spare cells, tile / update / top | 2% of cell area, 15 um reach | 2.63% / 2.21% / 2.02%, at most 13.8 um | `make check-final-LEVEL`, `make check-slice` |
+| DRC windows, three draws | deck clean | all pass | `runs/drc_draws.rst` |
+| Mutants caught, slice / tile / update | 85% | 90% / 90% / 90% | `make signoff-LEVEL` |
 | RTL coverage, lines / branches | 90% | 100% / 99.8% at the slice, 100% in each partition | `make signoff-LEVEL` |
 
-The sign-off and check figures come from the runs that
-`runs/signoff_pass.rst` records, on the layout of the commit that added
-that record; flat timing reads the sign-off runs' netlists and SPEF.
+The thin margins are the update partition's hold at its gather ports
+(+3.9 ps at FF, `gather_field2[40]`), the top's static drop on VSS
+(1.46% against 1.5%, at `u_tile3` near (249.9, 53.5) um) and the top's
+spare share (2.02% against 2%). B1 uses none of them: it changes no
+gather path, and its drop and spares are those of A0 within the figures
+below.
+
+## Revision B1
+
+B1 is specified in section 9 of the specification, its RTL and bench
+changes are patches in `eco/`, and `runs/b1_change.rst` records the
+change. The following table gives its figures from the same closing run.
+
+| Figure | Tile | Update | Top |
+|---|---|---|---|
+| Sign-off verdict | OPEN, frozen M1 vias | OPEN, frozen M1 vias | OPEN, levels |
+| Spare cells taken (limit 30) | 16 | 0 | 0 |
+| Setup / hold, routed | +37.3 ps / +13.7 ps | +28.0 ps / +3.8 ps | +88.9 ps / +10.3 ps |
+| Static IR drop, VDD / VSS | 0.76% / 0.41% | 0.48% / 0.30% | 1.39% / 1.46% |
+| Equal to the patched RTL | proved | proved | unchanged netlist |
+| XOR with A0 through M1 | 0 differences | 0 differences | 0 differences |
 
 ## RTL freeze
 
@@ -69,7 +90,8 @@ The RTL is frozen: every level above was synthesized, laid out and
 signed off from it, and a change now needs a reason from a report, a
 review finding or a failing test. The routed areas, and the slice's core
 and die that the utilization targets and the channel rule give, are in
-section 8 of the specification.
+section 8 of the specification. B1's changes stand as patches in `eco/`
+that make applies to a copy, so that make rebuilds A0 as it was.
 
 ## Building and testing
 
@@ -82,17 +104,19 @@ checks at every level, the partitions' flow through placement, the
 equivalence check of the placed tile netlist against the RTL, the early
 sign-off run of every level, and the project's floorplan, scan and spare
 checks, each with a demonstration on a deliberately wrong design. It
-takes about 16 minutes.
+takes about 14 minutes (817 s in the last rehearsal of `.ci/run` in a clean clone).
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs
-the sign-off command on each, and then the project's own checks: flat
-timing of the whole slice at SS and FF in both modes, the routed
-partitions' utilization and spare checks, the slice's channel, pin,
-layer, threshold and spare check, the four-state simulation of the
-control outputs, and the scan shift simulation through every chain of
-the routed netlists. Each own check is also run once on a wrong input
-and must fail there. The whole run takes about an hour on four threads,
-mostly the three sign-off runs.
+`make signoff` rebuilds both revisions of every level from a clean
+checkout to GDS, runs the sign-off command on each (the four partition
+runs three at a time, then the two tops), and then the project's own
+checks on both revisions: flat timing of the whole slice at SS and FF in
+both modes, the routed partitions' utilization and spare checks, the
+slice's channel, pin, layer, threshold and spare check, the four-state
+simulation of the control outputs, the scan shift simulation through
+every chain of the routed netlists, and for B1 its bench, the
+equivalence proofs, the spare count and the XOR through M1. Each own
+check is also run once on a wrong input and must fail there. The whole
+run takes about an hour on 15 cores (57 minutes in the closing run).
 
 | Target | What it builds |
 |---|---|
@@ -100,18 +124,23 @@ mostly the three sign-off runs.
 | `make place` | the partitions through placement |
 | `make route gds views` | the partitions to GDS, with their abstracts and timing views |
 | `make route-ids_slice gds-ids_slice` | the top to GDS |
-| `make signoff-LEVEL` | one level's sign-off run, in `build/signoff/LEVEL` |
-| `make flat-timing` | flat timing of the slice across the hierarchy |
-| `make check-slice` | the slice's floorplan targets |
-| `make xcheck` | the four-state simulation of the control outputs |
-| `make scan-shift` | the scan shift simulation through every chain |
+| `make b1-layout` | B1 of every level from the routed A0 databases |
+| `make b1-checks` | B1's equivalence proofs, spare count and XOR, with their demonstrations |
+| `make b1-bench` | every bench run on the patched RTL |
+| `make signoff-LEVEL`, `make signoff-LEVEL_b1` | one level's sign-off run, in `build/signoff/` |
+| `make flat-timing`, `make flat-timing-b1` | flat timing of the slice across the hierarchy |
+| `make check-slice`, `make check-slice-b1` | the slice's floorplan targets |
+| `make xcheck`, `make xcheck-b1` | the four-state simulation of the control outputs |
+| `make scan-shift`, `make scan-shift-b1` | the scan shift simulation through every chain |
+| `make handoff handoff-b1` | the hand-off views of both revisions |
 | `make signoff` | all of the above, with one verdict at the end |
 
-The hand-off views of each level stand in `build/` after `make signoff`:
-the GDS (`final.gds`), netlist (`final.v`), DEF, SPEF (`final.spef`) and
-the SDC of each mode under `constraints/`, and for each partition its
-abstract (`LEVEL.lef`) and a Liberty timing view a corner
-(`LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`).
+`make handoff` copies the views of each A0 level into
+`build/handoff/LEVEL`, and `make handoff-b1` those of B1 into
+`build/handoff/b1/LEVEL`, with the patches and change scripts in
+`build/handoff/b1/eco`: the GDS, netlist, DEF and SPEF, the abstract,
+a Liberty timing view a corner and the SDC of each mode. The
+integration notes (`doc/integration.rst`) describe them.
 
 The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS counts as signed off), the ASAP7 kit and the flow's
@@ -137,26 +166,28 @@ is never committed.
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table and records |
+| `eco/` | B1's RTL and bench patches, its make include and the tile change's functions |
 | `tools/` | tool-specific scripts, make include and versions |
 
 ## Open items
 
-- The top's DRC rule M4.W.3 (`signoff/pending`): the V4 landings on the
-  memories' M4 supply pins inside the partitions, which the top's
-  sign-off run judges as drawn metal. Each partition's own run, which
-  treats its memories as black boxes, passes its DRC on the same shapes,
-  and stands in for the top's check of them, together with the slice
-  check (`make check-slice`), which shows that the top places no cell
-  over a partition; the partitions' abstracts close M1 to M5 to the
-  top's router. The deck runs on a sample of windows at every level (36 of 121 in the
-  tile, 149 of 744 at the top), so other windows are unchecked.
+- B1 is not signed off: at each partition the frozen check counts the
+  V1 vias that reach the changed pins (and, in the tile, eight
+  neighbouring nets whose pin access the router redid) as M1 changes,
+  although the XOR of A0 and B1 through M1 is empty, and the B1 top's
+  levels check fails on partitions that are SIGNOFF OPEN. The rows stand
+  in `signoff/pending`; the update partition's is a fault of the
+  command, since no change that wires a cell's M1 pin can pass it. The
+  router also moved the wires of neighbouring nets, 46 in the tile and
+  23 in the update partition, which no setting kept it from doing.
+- The B1 top has no [frozen] table, since the command refuses a start
+  equal to the final layout, which the top's own layout is.
+- The DRC deck runs on sampled windows: three draws at every level
+  (`runs/drc_draws.rst`) leave at least 13 of the tile's 121 windows,
+  46 of the update partition's 154 and 297 of the top's 744 unchecked.
 - Timing that passes through a memory rests on the kit's typical-only
   memory views with a 10% derate, so those figures are estimates.
-- The margins are small in places: flat setup at SS, hold at FF in the
-  top and the partitions (9 to 14 ps), and the top's static drop (1.47%
-  against 1.5%).
-- Surviving mutants at the slice, each with its reason in the bench
-  notes (`tb/README.rst`).
-- The metal-only revision B1 (round-to-even and the sticky overflow
-  flag), its ECO scripts, equivalence proofs and sign-off configuration
-  are not started.
+- Surviving mutants, each with its reason in the bench notes
+  (`tb/README.rst`): twelve of thirteen change nothing that a port shows
+  in any cycle of the bench, and one only a latency that the
+  specification leaves free.
