@@ -21,7 +21,7 @@ define b1_stamps
 $$(call content_stamp,build/$(1)_b1/synth.stamp,designs/$(1)_b1.json constraints/$(1)_func.sdc \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl build/b1/src.stamp,synth)
 $$(call content_stamp,build/$(1)_b1/change.stamp,flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
-  flow/detailed_route.tcl constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py \
+  flow/b1_route.tcl flow/b1_final.tcl scripts/def_hold.py flow/detailed_route.tcl constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py \
   build/$(1)/eco.stamp,change)
 $$(call content_stamp,build/$(1)_b1/final_report.stamp,flow/report.tcl build/$(1)_b1/change.stamp,final_report)
 $$(call content_stamp,build/$(1)_b1/gds.stamp,flow/gds.py build/$(1)_b1/change.stamp,gds)
@@ -54,13 +54,31 @@ build/ids_tile_b1/function_nets.tcl: build/ids_tile_b1/change.stamp build/ids_ti
 build/ids_update_b1/function_nets.tcl: build/ids_update_b1/change.stamp
 	@echo "# The update partition's change finds its registers by name" > $@
 
+# The change edits the routed A0 database and takes the wires off the
+# nets that it touches; the router then routes those nets alone, with
+# every other net's A0 wires held as fixed special wiring, and the new
+# wires are spliced into the patched DEF, from which the final database
+# is read
 build/%_b1/final.odb: build/%_b1/change.stamp build/%/final.odb build/%_b1/function_nets.tcl
 	@start=$$SECONDS; \
 	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
 	B1_START=build/$*/final.odb B1_FUNCTIONS=build/$*_b1/function_nets.tcl \
 	$(PNR) flow/b1.tcl > build/$*_b1/b1.log 2>&1 \
 	  || { tail -25 build/$*_b1/b1.log; echo "$*_b1 change: FAILED, see build/$*_b1/b1.log"; exit 1; }; \
-	echo "$*_b1 change: $$(grep -c '^spare ' build/$*_b1/b1_change.txt) spare cells, $$((SECONDS - start)) s"
+	python3 scripts/def_hold.py hold build/$*_b1/b1_patched.def build/$*_b1/b1_change.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef build/$*_b1/b1_held.def > build/$*_b1/b1_hold.log 2>&1 \
+	  || { cat build/$*_b1/b1_hold.log; echo "$*_b1 hold: FAILED"; exit 1; }; \
+	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
+	$(PNR) flow/b1_route.tcl > build/$*_b1/b1_route.log 2>&1 \
+	  || { tail -25 build/$*_b1/b1_route.log; echo "$*_b1 route: FAILED, see build/$*_b1/b1_route.log"; exit 1; }; \
+	python3 scripts/def_hold.py splice build/$*_b1/b1_patched.def build/$*_b1/b1_routed.def \
+	  build/$*_b1/b1_change.txt build/$*_b1/b1_spliced.def >> build/$*_b1/b1_hold.log 2>&1 \
+	  || { cat build/$*_b1/b1_hold.log; echo "$*_b1 splice: FAILED"; exit 1; }; \
+	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
+	$(PNR) flow/b1_final.tcl > build/$*_b1/b1_final.log 2>&1 \
+	  || { tail -25 build/$*_b1/b1_final.log; echo "$*_b1 final: FAILED, see build/$*_b1/b1_final.log"; exit 1; }; \
+	echo "$*_b1 change: $$(grep -c '^spare ' build/$*_b1/b1_change.txt) spare cells, \
+	$$(grep -c '^net ' build/$*_b1/b1_change.txt) nets routed alone, $$((SECONDS - start)) s"
 
 # $(call b1_layout,LEVEL,SCRIPT,STAGE) runs an A0 flow script on LEVEL's
 # B1 folder

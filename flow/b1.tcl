@@ -173,25 +173,19 @@ proc function_net {function polarity point} {
 # Change
 # ----------------------------------------------------------------------
 
-global_route -start_incremental
 source $flow_dir/b1_$level.tcl
 
 puts "b1: [llength $taken] spare cells taken: [lsort $taken]"
 puts "b1: [llength $touched] nets touched: [lsort $touched]"
 
-# Only the nets whose pins changed lose their wires
+# Only the nets whose pins changed lose their wires. They are routed in
+# a session of their own (b1_route.tcl), with every other net's wires
+# held as fixed shapes, and spliced back (b1_final.tcl).
 foreach name $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-global_route -end_incremental
-
-source $flow_dir/detailed_route.tcl
-set markers [route_in_passes $out_dir/b1_drc.rpt $route_passes]
-if {$markers > 0} {
-  error "b1: $markers routing markers left"
 }
 
 # ----------------------------------------------------------------------
@@ -215,4 +209,4 @@ foreach entry $registers {
 }
 close $record
 
-save_stage final
+save_stage b1_patched

@@ -103,8 +103,15 @@ connect_pin $gate B2 $reset
 connect_pin $flag_flop D [output_net $gate Y b1_overflow_next]
 lappend registers [list seq_overflow [$flag_flop getName]]
 
-# The status port's buffer, tied low in A0, takes the flag
+# The status port's buffer, tied low in A0, takes the flag. The flag
+# flop sits by the change and the buffer by the port, about 110 um away,
+# further than the flop's QN can drive within the slew limit once the
+# wire runs round the held A0 wires, so the spare inverter that gives the
+# flag stands half way, and the QN and the inverter each drive half of
+# the distance.
 set port_buffer [[[[$block findBTerm seq_overflow] getNet] getFirstOutput] getInst]
-set inverter [take_spare inv [$port_buffer getLocation]]
+lassign [$flag_flop getLocation] x0 y0
+lassign [$port_buffer getLocation] x1 y1
+set inverter [take_spare inv [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
 connect_pin $inverter A $flag_low
 connect_pin $port_buffer A [output_net $inverter Y b1_overflow_flag]
