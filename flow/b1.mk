@@ -172,7 +172,11 @@ b1-spares-demo: build/ids_tile_b1/final.odb
 # XOR of the A0 and B1 streams through M1 at every level, the top flat
 $(B1_LEVELS:%=b1-xor-%): b1-xor-%: build/%/final.gds build/%_b1/final.gds
 	@klayout -b -r scripts/gds_xor.py -rd first=build/$*/final.gds -rd second=build/$*_b1/final.gds \
-	  -rd top=$* > build/$*_b1/xor.txt 2>&1; status=$$?; tail -1 build/$*_b1/xor.txt; exit $$status
+	  -rd top=$* > build/$*_b1/xor.txt 2>&1; status=$$?; \
+	grep -q '^gds_xor: masks that differ above M1:' build/$*_b1/xor.txt \
+	  || { tail -5 build/$*_b1/xor.txt; echo "b1-xor-$*: no mask list"; exit 1; }; \
+	echo "$*: $$(grep '^gds_xor: masks that differ' build/$*_b1/xor.txt | sed 's/^gds_xor: //')"; \
+	tail -1 build/$*_b1/xor.txt; exit $$status
 
 # A stream with one cell moved by one site must fail the XOR
 b1-xor-demo: build/ids_tile_b1/final.gds

@@ -10,6 +10,11 @@
 # to `highest` (19 is M1 in the kit's layer map, so the front end, V0 and
 # M1) is compared, and the run fails on any difference. The XOR works on
 # the hierarchy, which gives the flat result.
+#
+# The masks above M1 (V1, M2 and up to M9 and V9, each its drawing and
+# pin shapes merged) are compared too, for the list of masks that a
+# metal-only change makes. They are reported, one line each and a last
+# list, but never fail the run.
 
 import sys
 
@@ -77,6 +82,33 @@ for layer, datatype in sorted(layers):
     if found:
         for polygon in list(xor.each())[:5]:
             print(f"  at {polygon.bbox().to_dtype(layout_a.dbu)}")
+
+# ----------------------------------------------------------------------
+# Masks above the base layers
+# ----------------------------------------------------------------------
+
+# Layer numbers of the kit's layer map; datatype 0 is drawing, 251 pin
+masks = [("V1", 21), ("M2", 20), ("V2", 25), ("M3", 30), ("V3", 35), ("M4", 40), ("V4", 45),
+         ("M5", 50), ("V5", 55), ("M6", 60), ("V6", 65), ("M7", 70), ("V7", 75), ("M8", 80),
+         ("V8", 85), ("M9", 90), ("V9", 95)]
+changed = []
+for name, number in masks:
+    shapes = []
+    for layout, top in ((layout_a, top_a), (layout_b, top_b)):
+        region = db.Region()
+        for datatype in (0, 251):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                region += db.Region(top.begin_shapes_rec(index), store)
+        shapes.append(region.merged())
+    xor = shapes[0] ^ shapes[1]
+    found = xor.count()
+    area = xor.area() * layout_a.dbu * layout_a.dbu
+    verdict = "differs" if found else "same"
+    print(f"mask {name} ({number}): {verdict}, {found} differences, {area:.6f} um2")
+    if found:
+        changed.append(name)
+print(f"gds_xor: masks that differ above M1: {' '.join(changed) if changed else 'none'}")
 
 print(f"gds_xor: {len(layers)} layers through {highest}, {differences} differences")
 sys.exit(1 if differences else 0)
