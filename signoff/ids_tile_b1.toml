@@ -19,7 +19,29 @@ gds   = "build/ids_tile_b1/final.gds"
 start  = "build/ids_tile/final.def"
 keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1"]
-reason = "B1 rewires spare cells of the routed A0 layout and routes the touched nets again, on M2 and above"
+reason = "B1 wires these nets to spare cells: a V1 via is added where a pin joins one and taken away where a pin leaves it, each inside the cell's M1 pin, and the net's M2 and upper wires are drawn again; make b1-xor shows the M1 mask unchanged"
+
+# The change's own nets, net by net: the 32 nets that the change
+# touches (its record, build/ids_tile_b1/b1_change.txt). On each, a V1
+# via (VIA12) is added where a cell pin joins the net or taken away where
+# one leaves it, and the net's wires on M2 and above are drawn again.
+# Every such via's M1 enclosure lies inside the cell's M1 pin: the XOR of
+# the A0 and B1 streams through M1 has no difference (make
+# b1-xor-ids_tile), so the M1 mask is unchanged.
+except = [
+  # Outputs of the spares taken (new nets, and the spare flops' QN nets,
+  # which gain loads)
+  "b1_jside_saturated_next0", "b1_jside_saturated_next1", "b1_jside_saturated_next2",
+  "b1_jside_write", "b1_jside_write_next", "b1_overflow_flag", "b1_overflow_next",
+  "b1_overflow_set_n", "b1_pending_set_n", "b1_saturated_01", "b1_saturated_2",
+  "spare_17_flop_q", "spare_39_flop_q", "spare_48_flop_q", "spare_57_flop_q", "spare_65_flop_q",
+  # A0 nets that gain a spare input as a load
+  "_04679_", "_05106_", "_05108_", "_05559_", "_05565_", "_05863_", "net1093", "net1611", "net341",
+  # The status port buffer's input, tied low in A0, which loses that load
+  "_23976_",
+  # Tie nets of the spare groups, which lose the inputs of the spares taken
+  "spare_17_low", "spare_39_low", "spare_48_low", "spare_57_low", "spare_60_low", "spare_65_low",
+]
 
 # ----------------------------------------------------------------------
 # Goals of the change
@@ -41,8 +63,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The change's own nets, and the neighbours that the router moves to
-# make way for them, which it cannot be kept from doing
+# The change's own nets and no other: the router routes them alone, with
+# every other net's A0 wires held in place
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 32
