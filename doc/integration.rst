@@ -312,6 +312,27 @@ Level           Cells                                                       Coun
 ``ids_slice``   none                                                        0
 ==============  ==========================================================  ================
 
+B1 routes only the nets that it touches, 32 in each tile and 12 in the
+update partition; every other net keeps its A0 wires, so B1's
+parasitics differ from A0's on those nets alone. The following table
+lists the masks that B1 changes (``make b1-xor``, which compares every
+mask above M1 and fails on any difference through M1). Release 1.0's
+change, which let the router move the wires of 69 neighbouring nets as
+well, changed the same masks at more places; ``runs/b1_change.rst``
+gives the counts.
+
+==================  ====================================  ====================================
+Level               Masks that differ from A0             Masks as in A0
+==================  ====================================  ====================================
+``ids_tile``        V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
+``ids_update``      V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
+``ids_slice`` own   none                                  all
+Chip (the slice)    V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
+==================  ====================================  ====================================
+
+A metal-only stepping of the chip from A0 to B1 therefore needs eight
+new masks, V1 to M5, and keeps the base layers and M1.
+
 ``make handoff-b1`` writes the B1 views to ``build/handoff/b1/LEVEL``,
 the same files as section 9 lists for A0, with each partition's change
 record, and the patches and change scripts to ``build/handoff/b1/eco``.

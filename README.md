@@ -16,27 +16,35 @@ partitions: the update partition in the centre column, the tiles on both
 sides with `u_tile1` and `u_tile3` mirrored, and the band of port
 registers, distributor and sequencer along the north edge.
 
-**Status: release 1.0.** Revision A0 is signed off: the closing run
-(`make signoff` from a clean checkout of commit `8f75124`, recorded in
-`runs/closing.rst`) gives SIGNOFF PASS at every level, the partitions and
-the top, every one of the project's own checks passes, and each A0
-level passes `signoff run --release` as well. Revision B1,
-the metal-only respin that rounds new dipole components ties to even and
-adds a sticky overflow flag to each tile, awaits the force-field team's
-numerical approval. It is made from A0's routed partitions by rewiring
-spare cells, proved equal to its patched RTL, and equal to A0 through M1
-at every level. In the same run its three levels give SIGNOFF OPEN on
-listed rows only: each partition's frozen check counts the V1 vias that
-reach the changed pins as M1 changes, although the XOR of the streams
-through M1 is empty, and the top's levels check follows its partitions
-(`signoff/pending`).
+**Status: release 1.1.** Both revisions are signed off at every level.
+The closing run of release 1.1 (`make signoff` from a clean checkout of
+commit `d322b8a`, recorded in `runs/release_1_1.rst`) gives SIGNOFF
+PASS at all six runs, the partitions and the top of A0 and of B1, every
+one of the project's own checks passes, and each of the six levels
+passes `signoff run --release` as well. Revision B1, the metal-only
+respin that rounds new dipole components ties to even and adds a sticky
+overflow flag to each tile, is signed off as a layout but still awaits
+the force-field team's numerical approval before it may be taped out.
+It is made from A0's routed partitions by rewiring spare cells, proved
+equal to its patched RTL, equal to A0 through M1 at every level, and
+changes the eight masks V1 to M5.
+
+Release 1.1 adds to release 1.0: B1 routes only the nets that its change
+touches (32 in the tile, 12 in the update partition), with every other
+net's A0 wires held in place, where release 1.0's router also moved 69
+neighbouring nets; each B1 partition's frozen check names the change's
+own nets, net by net, and passes, so that no B1 row stands open; the
+XOR of the streams lists the masks that B1 changes at each level; and
+the tile's flag reaches its port through a spare inverter half way,
+which keeps the longer wire within the slew limit. A0's RTL, scripts and
+layout are those of release 1.0.
 
 ## Targets and results
 
 The following table compares the requirements' targets with the measured
 figures of A0. Each figure names the target of `make` that gives it, and
-every figure comes from the closing run at commit `8f75124` unless the
-row names another run. The run records are in `runs/`, and the sign-off
+every figure comes from the closing run of release 1.1 at commit
+`d322b8a` unless the row names another run; each equals release 1.0's. The run records are in `runs/`, and the sign-off
 reports are excerpted in `runs/signoff_LEVEL.txt`.
 
 | Target | Required | Measured | Run |
@@ -67,22 +75,25 @@ The thin margins are the update partition's hold at its gather ports
 (1.46% against 1.5%, at `u_tile3` near (249.9, 53.5) um) and the top's
 spare share (2.02% against 2%). B1 uses none of them: it changes no
 gather path, and its drop and spares are those of A0 within the figures
-below.
+below (the top's VSS drop is 1.46% in both).
 
 ## Revision B1
 
 B1 is specified in section 9 of the specification, its RTL and bench
 changes are patches in `eco/`, and `runs/b1_change.rst` records the
-change. The following table gives its figures from the same closing run.
+change. The following table gives its figures from the closing run of
+release 1.1.
 
 | Figure | Tile | Update | Top |
 |---|---|---|---|
-| Sign-off verdict | OPEN, frozen M1 vias | OPEN, frozen M1 vias | OPEN, levels |
+| Sign-off verdict (closing run / `--release`) | PASS, 28 / 30 passed | PASS, 28 / 30 passed | PASS, 28 / 30 passed |
 | Spare cells taken (limit 30) | 16 | 0 | 0 |
-| Setup / hold, routed | +37.3 ps / +13.7 ps | +28.0 ps / +3.8 ps | +88.9 ps / +10.3 ps |
+| Nets rerouted (goal: the nets touched) | 32, goal 32 | 12, goal 12 | none of its own (no [frozen] table) |
+| Setup / hold, routed | +32.1 ps / +13.7 ps | +28.0 ps / +3.9 ps | +88.9 ps / +10.3 ps |
 | Static IR drop, VDD / VSS | 0.76% / 0.41% | 0.48% / 0.30% | 1.39% / 1.46% |
 | Equal to the patched RTL | proved | proved | unchanged netlist |
 | XOR with A0 through M1 | 0 differences | 0 differences | 0 differences |
+| Masks that differ from A0 | V1 to M5 | V1 to M5 | V1 to M5 (the partitions') |
 
 ## RTL freeze
 
@@ -114,9 +125,11 @@ both modes, the routed partitions' utilization and spare checks, the
 slice's channel, pin, layer, threshold and spare check, the four-state
 simulation of the control outputs, the scan shift simulation through
 every chain of the routed netlists, and for B1 its bench, the
-equivalence proofs, the spare count and the XOR through M1. Each own
+equivalence proofs, the spare count and the XOR through M1, which also
+lists the masks that B1 changes. Each own
 check is also run once on a wrong input and must fail there. The whole
-run takes about an hour on 15 cores (57 minutes in the closing run).
+run takes about an hour on 15 cores (64 minutes in the closing run of
+release 1.1).
 
 | Target | What it builds |
 |---|---|
@@ -171,20 +184,27 @@ is never committed.
 
 ## Open items
 
-- B1 is not signed off: at each partition the frozen check counts the
-  V1 vias that reach the changed pins (and, in the tile, eight
-  neighbouring nets whose pin access the router redid) as M1 changes,
-  although the XOR of A0 and B1 through M1 is empty, and the B1 top's
-  levels check fails on partitions that are SIGNOFF OPEN. The rows stand
-  in `signoff/pending`; the update partition's is a fault of the
-  command, since no change that wires a cell's M1 pin can pass it. The
-  router also moved the wires of neighbouring nets, 46 in the tile and
-  23 in the update partition, which no setting kept it from doing.
+- B1 awaits the force-field team's numerical approval of its rounding
+  and flag (specification, section 9); its layout is signed off.
+- B1 changes eight masks, V1 to M5, at each partition: every net that
+  the change touches is laid anew from pin to pin, and some of them ran
+  on M4 and M5 in A0. Keeping each touched net's A0 wire up to the pin
+  that moves, which could spare the upper masks, was not tried
+  (`runs/b1_change.rst`, section 4).
+- B1's new wires keep the kit's spacing from held clock wires, not the
+  clock's double-spacing rule, since the router reads held nets as
+  special wiring. The DRC deck passes and the coupling is in the
+  extracted timing.
+- In the update partition the frozen check reports a V1 change on 7 of
+  the 12 touched nets; on the other five the vias stand where they stood
+  in A0, and the command refuses a name that matches no change, so its
+  except list names seven nets. All twelve count in `nets_rerouted`.
 - The B1 top has no [frozen] table, since the command refuses a start
   equal to the final layout, which the top's own layout is.
-- The DRC deck runs on sampled windows: three draws at every level
+- The DRC deck runs on sampled windows: three draws at every A0 level
   (`runs/drc_draws.rst`) leave at least 13 of the tile's 121 windows,
-  46 of the update partition's 154 and 297 of the top's 744 unchecked.
+  46 of the update partition's 154 and 297 of the top's 744 unchecked;
+  each B1 level's run draws the default seed only.
 - Timing that passes through a memory rests on the kit's typical-only
   memory views with a 10% derate, so those figures are estimates.
 - Surviving mutants, each with its reason in the bench notes
