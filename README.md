@@ -115,7 +115,8 @@ checks at every level, the partitions' flow through placement, the
 equivalence check of the placed tile netlist against the RTL, the early
 sign-off run of every level, and the project's floorplan, scan and spare
 checks, each with a demonstration on a deliberately wrong design. It
-takes about 14 minutes (817 s in the last rehearsal of `.ci/run` in a clean clone).
+takes about 15 minutes (909 s in the last rehearsal of `.ci/run` in a clean
+clone with an empty HOME, at commit `ce6515d`).
 
 `make signoff` rebuilds both revisions of every level from a clean
 checkout to GDS, runs the sign-off command on each (the four partition
