@@ -62,7 +62,8 @@ update partition), every change a V1 via where a pin joins or leaves a
 touched net. The B1 top's levels check passes on both B1 partitions.
 The tile's B1 setup falls from +46.9 to +32.1 ps at a memory write path
 whose AND3 gate drives a touched net (``b1_change.rst``, section 5). The
-excerpts of the reports are in ``signoff_ids_tile.txt``,
+logs of the release runs of section 4, which repeat these checks and add
+``lock`` and ``record``, are kept in ``signoff_ids_tile.txt``,
 ``signoff_ids_update.txt``, ``signoff_ids_slice.txt`` and the ``_b1``
 files beside them.
 
