@@ -397,3 +397,4 @@ include scripts/targets.mk
 include eco/b1.mk
 include flow/b1.mk
 include scripts/b1_checks.mk
+include scripts/clock_drc.mk

@@ -7,7 +7,14 @@ B1_PARTITIONS := ids_tile ids_update
 B1_LEVELS     := $(B1_PARTITIONS) ids_slice
 B1_CHANGE_LIMIT := 30
 
-.PHONY: b1 b1-layout b1-checks b1-equiv b1-spares b1-xor b1-spares-demo b1-xor-demo \
+# Masks that B1 may change, by level. The router lays B1's branches on
+# the metals among them, and the XOR fails on a difference in any other
+# mask. The top's wiring is A0's, so its list is its partitions'.
+B1_MASKS_ids_tile   := V1 M2 V2 M3
+B1_MASKS_ids_update := V1 M2 V2 M3
+B1_MASKS_ids_slice  := V1 M2 V2 M3
+
+.PHONY: b1 b1-layout b1-checks b1-equiv b1-spares b1-xor b1-spares-demo b1-xor-demo b1-xor-masks-demo \
         $(B1_PARTITIONS:%=b1-equiv-%) $(B1_PARTITIONS:%=b1-spares-%) $(B1_LEVELS:%=b1-xor-%) \
         $(B1_LEVELS:%=signoff-%_b1) handoff-b1
 
@@ -20,9 +27,9 @@ b1: b1-layout b1-checks
 define b1_stamps
 $$(call content_stamp,build/$(1)_b1/synth.stamp,designs/$(1)_b1.json constraints/$(1)_func.sdc \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl build/b1/src.stamp,synth)
-$$(call content_stamp,build/$(1)_b1/change.stamp,flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
-  flow/b1_route.tcl flow/b1_final.tcl scripts/def_hold.py flow/detailed_route.tcl constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py \
-  build/$(1)/eco.stamp,change)
+$$(call content_stamp,build/$(1)_b1/change.stamp,flow/b1.mk flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
+  flow/b1_rounds.sh flow/b1_route.tcl flow/b1_final.tcl flow/b1_drc.tcl scripts/def_branch.py scripts/def_hold.py \
+  constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py build/$(1)/eco.stamp,change)
 $$(call content_stamp,build/$(1)_b1/final_report.stamp,flow/report.tcl build/$(1)_b1/change.stamp,final_report)
 $$(call content_stamp,build/$(1)_b1/gds.stamp,flow/gds.py build/$(1)_b1/change.stamp,gds)
 $$(call content_stamp,build/$(1)_b1/views.stamp,flow/slice/views.tcl build/$(1)_b1/change.stamp,views)
@@ -54,31 +61,23 @@ build/ids_tile_b1/function_nets.tcl: build/ids_tile_b1/change.stamp build/ids_ti
 build/ids_update_b1/function_nets.tcl: build/ids_update_b1/change.stamp
 	@echo "# The update partition's change finds its registers by name" > $@
 
-# The change edits the routed A0 database and takes the wires off the
-# nets that it touches; the router then routes those nets alone, with
-# every other net's A0 wires held as fixed special wiring, and the new
-# wires are spliced into the patched DEF, from which the final database
-# is read
+# The change edits the routed A0 database and keeps every wire. In
+# rounds (flow/b1_rounds.sh), each pin that left a net is cut at its V1
+# via, the piece that then serves no pin is trimmed on B1's masks, and
+# the router lays a branch to each pin that joined one, on B1's metals,
+# with every other wire held; the branches are spliced into the patched
+# DEF, from which the final database is read, and the router's DRC of
+# that database must find nothing that A0's has not.
 build/%_b1/final.odb: build/%_b1/change.stamp build/%/final.odb build/%_b1/function_nets.tcl
 	@start=$$SECONDS; \
 	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
 	B1_START=build/$*/final.odb B1_FUNCTIONS=build/$*_b1/function_nets.tcl \
 	$(PNR) flow/b1.tcl > build/$*_b1/b1.log 2>&1 \
 	  || { tail -25 build/$*_b1/b1.log; echo "$*_b1 change: FAILED, see build/$*_b1/b1.log"; exit 1; }; \
-	python3 scripts/def_hold.py hold build/$*_b1/b1_patched.def build/$*_b1/b1_change.txt \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef build/$*_b1/b1_held.def > build/$*_b1/b1_hold.log 2>&1 \
-	  || { cat build/$*_b1/b1_hold.log; echo "$*_b1 hold: FAILED"; exit 1; }; \
-	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
-	$(PNR) flow/b1_route.tcl > build/$*_b1/b1_route.log 2>&1 \
-	  || { tail -25 build/$*_b1/b1_route.log; echo "$*_b1 route: FAILED, see build/$*_b1/b1_route.log"; exit 1; }; \
-	python3 scripts/def_hold.py splice build/$*_b1/b1_patched.def build/$*_b1/b1_routed.def \
-	  build/$*_b1/b1_change.txt build/$*_b1/b1_spliced.def >> build/$*_b1/b1_hold.log 2>&1 \
-	  || { cat build/$*_b1/b1_hold.log; echo "$*_b1 splice: FAILED"; exit 1; }; \
-	FLOW_LEVEL=$* FLOW_OUT=build/$*_b1 FLOW_SDC=constraints/$*_func.sdc \
-	$(PNR) flow/b1_final.tcl > build/$*_b1/b1_final.log 2>&1 \
-	  || { tail -25 build/$*_b1/b1_final.log; echo "$*_b1 final: FAILED, see build/$*_b1/b1_final.log"; exit 1; }; \
+	PNR="$(PNR)" flow/b1_rounds.sh $* build/$*_b1 build/$* $(B1_MASKS_$*) > build/$*_b1/b1_rounds.log 2>&1 \
+	  || { tail -25 build/$*_b1/b1_rounds.log; echo "$*_b1 rounds: FAILED, see build/$*_b1/b1_rounds.log"; exit 1; }; \
 	echo "$*_b1 change: $$(grep -c '^spare ' build/$*_b1/b1_change.txt) spare cells, \
-	$$(grep -c '^net ' build/$*_b1/b1_change.txt) nets routed alone, $$((SECONDS - start)) s"
+	$$(grep -c '^net ' build/$*_b1/b1_change.txt) nets touched, $$(tail -1 build/$*_b1/b1_rounds.log), $$((SECONDS - start)) s"
 
 # $(call b1_layout,LEVEL,SCRIPT,STAGE) runs an A0 flow script on LEVEL's
 # B1 folder
@@ -172,10 +171,11 @@ b1-spares-demo: build/ids_tile_b1/final.odb
 # XOR of the A0 and B1 streams through M1 at every level, the top flat
 $(B1_LEVELS:%=b1-xor-%): b1-xor-%: build/%/final.gds build/%_b1/final.gds
 	@klayout -b -r scripts/gds_xor.py -rd first=build/$*/final.gds -rd second=build/$*_b1/final.gds \
-	  -rd top=$* > build/$*_b1/xor.txt 2>&1; status=$$?; \
+	  -rd top=$* -rd masks="$(B1_MASKS_$*)" > build/$*_b1/xor.txt 2>&1; status=$$?; \
 	grep -q '^gds_xor: masks that differ above M1:' build/$*_b1/xor.txt \
 	  || { tail -5 build/$*_b1/xor.txt; echo "b1-xor-$*: no mask list"; exit 1; }; \
 	echo "$*: $$(grep '^gds_xor: masks that differ' build/$*_b1/xor.txt | sed 's/^gds_xor: //')"; \
+	grep '^gds_xor: masks outside' build/$*_b1/xor.txt; \
 	tail -1 build/$*_b1/xor.txt; exit $$status
 
 # A stream with one cell moved by one site must fail the XOR
@@ -187,14 +187,31 @@ b1-xor-demo: build/ids_tile_b1/final.gds
 	    -rd top=ids_tile > build/ids_tile_b1/xor_demo.txt 2>&1; then \
 	  cat build/ids_tile_b1/xor_demo.txt; echo "b1-xor-demo: a moved cell passed the XOR"; exit 1; \
 	fi; \
-	grep -q 'differences$$' build/ids_tile_b1/xor_demo.txt \
+	grep -q '^gds_xor: .* differences, ' build/ids_tile_b1/xor_demo.txt \
 	  || { cat build/ids_tile_b1/xor_demo.txt; echo "b1-xor-demo: no verdict"; exit 1; }; \
 	echo "b1-xor-demo: $$(cat build/ids_tile_b1/xor_demo_move.txt | tail -1); $$(tail -1 build/ids_tile_b1/xor_demo.txt), as it must"
+
+# A stream with one wire added on M4, a mask that B1 must leave alone,
+# must fail the XOR against the tile's list
+b1-xor-masks-demo: build/ids_tile_b1/final.gds
+	@klayout -b -r scripts/gds_plant.py -rd gds_in=build/ids_tile_b1/final.gds \
+	  -rd gds_out=build/ids_tile_b1/xor_masks_demo.gds -rd top=ids_tile -rd layer=40 \
+	  > build/ids_tile_b1/xor_masks_plant.txt 2>&1 \
+	  || { cat build/ids_tile_b1/xor_masks_plant.txt; echo "b1-xor-masks-demo: no wire added"; exit 1; }
+	@if klayout -b -r scripts/gds_xor.py -rd first=build/ids_tile/final.gds \
+	    -rd second=build/ids_tile_b1/xor_masks_demo.gds -rd top=ids_tile -rd masks="$(B1_MASKS_ids_tile)" \
+	    > build/ids_tile_b1/xor_masks_demo.txt 2>&1; then \
+	  cat build/ids_tile_b1/xor_masks_demo.txt; echo "b1-xor-masks-demo: a wire on M4 passed the XOR"; exit 1; \
+	fi; \
+	grep -q '^gds_xor: masks outside the list .*: M4$$' build/ids_tile_b1/xor_masks_demo.txt \
+	  || { cat build/ids_tile_b1/xor_masks_demo.txt; echo "b1-xor-masks-demo: no verdict on M4"; exit 1; }; \
+	echo "b1-xor-masks-demo: $$(tail -1 build/ids_tile_b1/xor_masks_plant.txt); \
+	$$(grep '^gds_xor: masks outside' build/ids_tile_b1/xor_masks_demo.txt), as it must"
 
 b1-equiv: $(B1_PARTITIONS:%=b1-equiv-%)
 b1-spares: $(B1_PARTITIONS:%=b1-spares-%)
 b1-xor: $(B1_LEVELS:%=b1-xor-%)
-b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo
+b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo b1-clock-drc b1-clock-drc-demo
 
 # ----------------------------------------------------------------------
 # Sign-off and hand-off

@@ -21,6 +21,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 set taken     {}
+set passed    {}
 set touched   {}
 set registers {}
 
@@ -58,7 +59,7 @@ proc take_spare {kind point} {
   set best_distance 1e18
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_\[0-9\]+_${kind}\[0-9\]*\$" $name] || $name in $::taken || ![spare_free $inst]} {
+    if {![regexp "^spare_\[0-9\]+_${kind}\[0-9\]*\$" $name] || $name in $::taken || $name in $::passed || ![spare_free $inst]} {
       continue
     }
     set here [distance $inst $point]
@@ -71,7 +72,7 @@ proc take_spare {kind point} {
     error "b1: no free spare $kind"
   }
   lappend ::taken [$best getName]
-  puts [format "b1: %-22s %-24s %5.1f um from the change" [$best getName] [[$best getMaster] getName] \
+  puts [format "b1: %-22s %-24s %5.1f um from its point" [$best getName] [[$best getMaster] getName] \
     [expr {$best_distance / $::dbu}]]
   return $best
 }
@@ -178,15 +179,9 @@ source $flow_dir/b1_$level.tcl
 puts "b1: [llength $taken] spare cells taken: [lsort $taken]"
 puts "b1: [llength $touched] nets touched: [lsort $touched]"
 
-# Only the nets whose pins changed lose their wires. They are routed in
-# a session of their own (b1_route.tcl), with every other net's wires
-# held as fixed shapes, and spliced back (b1_final.tcl).
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The touched nets keep their A0 wires here. scripts/def_branch.py cuts
+# the pins that left them, and the router adds branches to the pins
+# that joined them, in a session of its own (b1_route.tcl).
 
 # ----------------------------------------------------------------------
 # Record and save

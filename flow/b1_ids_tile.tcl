@@ -75,21 +75,32 @@ foreach component {0 1 2} {
 # Flag
 # ----------------------------------------------------------------------
 
-# D = ~(~flag & ~set | ~rst_n_q): held, set, and cleared by core reset
-set flag_flop [take_spare flop $change]
+# D = ~(~flag & ~set | ~rst_n_q): held, set, and cleared by core reset.
+# The status port's buffer, tied low in A0, takes the flag. It stands by
+# the port, about 110 um from the change, and B1's wires stay on M2 and
+# M3, which x1 spares can't drive that far inside the port's output
+# budget. So the flag register and its hold gate are spares by the port
+# buffer, and the long wire carries the set term, a path of a whole
+# cycle between registers.
+set port_buffer [[[[$block findBTerm seq_overflow] getNet] getFirstOutput] getInst]
+set here [$port_buffer getLocation]
+set flag_flop [take_spare flop $here]
 set flag_low  [[$flag_flop findITerm QN] getNet]
-set here      [$flag_flop getLocation]
 
-set gate [take_spare nand $here]
+# spare_48_nand's B pin lies under its group's tie wire, which stays for
+# the group's other spares, and under neighbours' M2 on every other
+# track, so the router finds no access to it (DRT-0073)
+lappend passed spare_48_nand
+set gate [take_spare nand $change]
 connect_pin $gate A [lindex $saturated_low 0]
 connect_pin $gate B [lindex $saturated_low 1]
 set saturated_01 [output_net $gate Y b1_saturated_01]
 
-set inverter [take_spare inv $here]
+set inverter [take_spare inv $change]
 connect_pin $inverter A [lindex $saturated_low 2]
 set saturated_2 [output_net $inverter Y b1_saturated_2]
 
-set gate [take_spare nor $here]
+set gate [take_spare nor $change]
 connect_pin $gate A $saturated_01
 connect_pin $gate B $saturated_2
 set no_set [output_net $gate Y b1_overflow_set_n]
@@ -103,15 +114,6 @@ connect_pin $gate B2 $reset
 connect_pin $flag_flop D [output_net $gate Y b1_overflow_next]
 lappend registers [list seq_overflow [$flag_flop getName]]
 
-# The status port's buffer, tied low in A0, takes the flag. The flag
-# flop sits by the change and the buffer by the port, about 110 um away,
-# further than the flop's QN can drive within the slew limit once the
-# wire runs round the held A0 wires, so the spare inverter that gives the
-# flag stands half way, and the QN and the inverter each drive half of
-# the distance.
-set port_buffer [[[[$block findBTerm seq_overflow] getNet] getFirstOutput] getInst]
-lassign [$flag_flop getLocation] x0 y0
-lassign [$port_buffer getLocation] x1 y1
-set inverter [take_spare inv [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+set inverter [take_spare inv [$flag_flop getLocation]]
 connect_pin $inverter A $flag_low
 connect_pin $port_buffer A [output_net $inverter Y b1_overflow_flag]

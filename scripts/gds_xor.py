@@ -12,9 +12,9 @@
 # the hierarchy, which gives the flat result.
 #
 # The masks above M1 (V1, M2 and up to M9 and V9, each its drawing and
-# pin shapes merged) are compared too, for the list of masks that a
-# metal-only change makes. They are reported, one line each and a last
-# list, but never fail the run.
+# pin shapes merged) are compared too and listed. Given -rd masks="V1 M2
+# ...", the masks that a change may alter, a difference in any other
+# mask fails the run as well.
 
 import sys
 
@@ -25,6 +25,7 @@ first = args.get("first")
 second = args.get("second")
 top_name = args.get("top")
 highest = int(args.get("highest", "19"))
+allowed = args.get("masks")
 if not first or not second or not top_name:
     print("gds_xor: first, second and top are required")
     sys.exit(2)
@@ -109,6 +110,16 @@ for name, number in masks:
     if found:
         changed.append(name)
 print(f"gds_xor: masks that differ above M1: {' '.join(changed) if changed else 'none'}")
+outside = []
+if allowed is not None:
+    listed = allowed.split()
+    unknown = [name for name in listed if name not in dict(masks)]
+    if unknown:
+        print(f"gds_xor: no such mask: {' '.join(unknown)}")
+        sys.exit(2)
+    outside = [name for name in changed if name not in listed]
+    print(f"gds_xor: masks outside the list ({' '.join(listed)}): {' '.join(outside) if outside else 'none'}")
 
-print(f"gds_xor: {len(layers)} layers through {highest}, {differences} differences")
-sys.exit(1 if differences else 0)
+print(f"gds_xor: {len(layers)} layers through {highest}, {differences} differences, "
+      f"{len(outside)} masks outside the list")
+sys.exit(1 if differences or outside else 0)

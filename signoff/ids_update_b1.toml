@@ -18,30 +18,23 @@ gds   = "build/ids_update_b1/final.gds"
 [frozen]
 start  = "build/ids_update/final.def"
 keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1"]
-reason = "B1 moves register and gate inputs between these nets: a V1 via is added where a pin joins one and taken away where a pin leaves it, each inside the cell's M1 pin, and the net's M2 and upper wires are drawn again; make b1-xor shows the M1 mask unchanged"
+layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "B1 moves register and gate inputs between these nets: a V1 via is taken away where a pin leaves one, inside the cell's M1 pin, and the new branches lie on M2 and M3 alone; make b1-xor shows the M1 mask unchanged"
 
-# The change's own nets whose M1 layer changes, net by net. The change
-# touches twelve nets (its record, build/ids_update_b1/b1_change.txt); on
-# each, a V1 via (VIA12) is added where a cell pin joins the net or taken
-# away where one leaves it, and the net's wires on M2 and above are drawn
-# again. The check reports an M1 change on seven of them and refuses a
-# name that matches no change, so the other five are not listed: on
-# _03308_ and _03314_ each new V1 via stands where A0 had it on _04170_
-# and _04350_, the nets that the pins left, and on round_quotient[0]'s D
-# nets _04493_, _04640_ and _04789_, which gain the former sign
-# registers' D pins, the DEF shows the same V1 vias in A0 and B1. They
-# are routed again all the same, and count in nets_rerouted.
-# Every V1 via's M1 enclosure lies inside the cell's M1 pin:
-# the XOR of the A0 and B1 streams through M1 has no difference (make
-# b1-xor-ids_update), so the M1 mask is unchanged.
+# The change's own nets on which the check reports a V1 via taken away,
+# net by net: 2 of the 12 nets that the change touches (its record,
+# build/ids_update_b1/b1_change.txt). On the other ten each V1 via that
+# B1 adds stands where A0 had one on a net that the pin left, so the
+# command sees no change and refuses their names. All twelve count in
+# nets_rerouted. Every V1 via's M1 enclosure lies inside the cell's M1
+# pin, and the XOR of the A0 and B1 streams through M1 has no difference
+# (make b1-xor-ids_update). Every layer from V3 up is judged with no
+# exception.
 except = [
-  # The sign registers' former D nets, which lose that load
-  "_04635_", "_04784_", "_04936_",
-  # A sign register's QN net, which takes the loads of A0's inverter
-  "_03311_",
-  # Those inverters' output nets, which lose them
-  "_04170_", "_04263_", "_04350_",
+  # A sign register's former D net, which loses that load
+  "_04784_",
+  # An inverter's output net, which loses its loads
+  "_04170_",
 ]
 
 # ----------------------------------------------------------------------
