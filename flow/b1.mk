@@ -7,15 +7,11 @@ B1_PARTITIONS := ids_tile ids_update
 B1_LEVELS     := $(B1_PARTITIONS) ids_slice
 B1_CHANGE_LIMIT := 30
 
-# Masks that B1 may change, by level. The router lays B1's branches on
-# the metals among them, and the XOR fails on a difference in any other
-# mask. The top's wiring is A0's, so its list is its partitions'.
-B1_MASKS_ids_tile   := V1 M2 V2 M3
-B1_MASKS_ids_update := V1 M2 V2 M3
-B1_MASKS_ids_slice  := V1 M2 V2 M3
+include flow/b1_masks.mk
 
 .PHONY: b1 b1-layout b1-checks b1-equiv b1-spares b1-xor b1-spares-demo b1-xor-demo b1-xor-masks-demo \
         $(B1_PARTITIONS:%=b1-equiv-%) $(B1_PARTITIONS:%=b1-spares-%) $(B1_LEVELS:%=b1-xor-%) \
+        b1-vias $(B1_PARTITIONS:%=b1-vias-%) b1-paths $(B1_PARTITIONS:%=b1-paths-%) \
         $(B1_LEVELS:%=signoff-%_b1) handoff-b1
 
 b1: b1-layout b1-checks
@@ -27,7 +23,7 @@ b1: b1-layout b1-checks
 define b1_stamps
 $$(call content_stamp,build/$(1)_b1/synth.stamp,designs/$(1)_b1.json constraints/$(1)_func.sdc \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl build/b1/src.stamp,synth)
-$$(call content_stamp,build/$(1)_b1/change.stamp,flow/b1.mk flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
+$$(call content_stamp,build/$(1)_b1/change.stamp,flow/b1_masks.mk flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
   flow/b1_rounds.sh flow/b1_route.tcl flow/b1_final.tcl flow/b1_drc.tcl scripts/def_branch.py scripts/def_hold.py \
   constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py build/$(1)/eco.stamp,change)
 $$(call content_stamp,build/$(1)_b1/final_report.stamp,flow/report.tcl build/$(1)_b1/change.stamp,final_report)
@@ -208,10 +204,38 @@ b1-xor-masks-demo: build/ids_tile_b1/final.gds
 	echo "b1-xor-masks-demo: $$(tail -1 build/ids_tile_b1/xor_masks_plant.txt); \
 	$$(grep '^gds_xor: masks outside' build/ids_tile_b1/xor_masks_demo.txt), as it must"
 
+# The cell pin under each V1 difference of the change
+B1_LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
+b1_empty     :=
+b1_space     := $(b1_empty) $(b1_empty)
+b1_comma     := ,
+B1_CELL_LEFS := $(subst $(b1_space),$(b1_comma),$(strip $(foreach vt,R L SL,$(B1_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64,$(B1_LEF_DIR)/$(macro).lef)))
+
+$(B1_PARTITIONS:%=b1-vias-%): b1-vias-%: build/%_b1/final.odb
+	@python3 scripts/b1_vias.py build/$*/final.def build/$*_b1/final.def build/$*_b1/b1_change.txt \
+	  $(B1_LEF_DIR)/asap7_tech_1x_201209.lef $(B1_CELL_LEFS) > build/$*_b1/b1_vias.txt; status=$$?; \
+	tail -1 build/$*_b1/b1_vias.txt; exit $$status
+
+b1-vias: $(B1_PARTITIONS:%=b1-vias-%)
+
+# Worst paths through each touched net, B1 beside A0
+$(B1_PARTITIONS:%=b1-paths-%): b1-paths-%: build/%_b1/final_summary.txt
+	@mkdir -p build/$*_b1/a0_paths; ln -sfn ../../$*/final.odb build/$*_b1/a0_paths/final.odb; \
+	ln -sfn ../../$*/final.spef build/$*_b1/a0_paths/final.spef; \
+	for run in b1 a0; do \
+	  dir=build/$*_b1; [ $$run = a0 ] && dir=build/$*_b1/a0_paths; \
+	  FLOW_LEVEL=$* FLOW_OUT=$$dir FLOW_SDC=constraints/$*_func.sdc B1_RECORD=build/$*_b1/b1_change.txt \
+	    $(PNR) flow/b1_paths.tcl > $$dir/b1_paths.log 2>&1 \
+	    || { tail -5 $$dir/b1_paths.log; echo "b1-paths-$* $$run: FAILED"; exit 1; }; \
+	  echo "$$run: $$(tail -1 $$dir/b1_paths.log)"; \
+	done
+
+b1-paths: $(B1_PARTITIONS:%=b1-paths-%)
 b1-equiv: $(B1_PARTITIONS:%=b1-equiv-%)
 b1-spares: $(B1_PARTITIONS:%=b1-spares-%)
 b1-xor: $(B1_LEVELS:%=b1-xor-%)
-b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo b1-clock-drc b1-clock-drc-demo
+b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo b1-vias b1-paths b1-clock-drc b1-clock-drc-demo
 
 # ----------------------------------------------------------------------
 # Sign-off and hand-off

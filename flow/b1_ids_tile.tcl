@@ -100,13 +100,25 @@ set inverter [take_spare inv $change]
 connect_pin $inverter A [lindex $saturated_low 2]
 set saturated_2 [output_net $inverter Y b1_saturated_2]
 
-set gate [take_spare nor $change]
-connect_pin $gate A $saturated_01
-connect_pin $gate B $saturated_2
-set no_set [output_net $gate Y b1_overflow_set_n]
+set nor [take_spare nor $change]
+connect_pin $nor A $saturated_01
+connect_pin $nor B $saturated_2
+set no_set [output_net $nor Y b1_overflow_set_n]
 
 set reset [function_net core_reset 0 $here]
 set gate [take_spare aoi $here]
+
+# A NOR2x1 drives the 110 um run to the hold gate at 360 ps of slew
+# (limit 320), so two spare inverters split it in thirds
+lassign [$nor getLocation] x0 y0
+lassign [$gate getLocation] x1 y1
+set inverter [take_spare inv [list [expr {$x0 + ($x1 - $x0) / 3}] [expr {$y0 + ($y1 - $y0) / 3}]]]
+connect_pin $inverter A $no_set
+set set_term [output_net $inverter Y b1_overflow_set]
+set inverter [take_spare inv [list [expr {$x0 + 2 * ($x1 - $x0) / 3}] [expr {$y0 + 2 * ($y1 - $y0) / 3}]]]
+connect_pin $inverter A $set_term
+set no_set [output_net $inverter Y b1_overflow_set_n_far]
+
 connect_pin $gate A1 $flag_low
 connect_pin $gate A2 $no_set
 connect_pin $gate B1 $reset

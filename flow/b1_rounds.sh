@@ -37,7 +37,7 @@ for round in 1 2 3 4 5 6; do
     continue
   fi
   grep "b1 route" $out/b1_route_$round.log
-  python3 scripts/def_branch.py splice $out/b1_patched.def $out/b1_routed.def $out/b1_plan.json \
+  python3 scripts/def_branch.py splice $out/b1_patched.def $out/b1_routed.def $out/b1_plan.json $tech \
     $out/b1_spliced.def || exit 1
   $PNR flow/b1_final.tcl > $out/b1_final.log 2>&1 || { tail -5 $out/b1_final.log; exit 1; }
   DRC_DATABASE=$out/final.odb DRC_REPORT=$out/b1_final_drc.rpt $PNR flow/b1_drc.tcl > $out/b1_drc.log 2>&1 \

@@ -22,7 +22,7 @@ splice: the patched DEF with each touched net's kept A0 statements, the
         definitions that the router added. Every other line is kept.
 
 usage: def_branch.py hold   A0.def PATCHED.def NETS.txt TECH.lef CELLS.lef,... LAYERS OUT.def PLAN.json ROUNDS.txt
-       def_branch.py splice PATCHED.def ROUTED.def PLAN.json OUT.def
+       def_branch.py splice PATCHED.def ROUTED.def PLAN.json TECH.lef OUT.def
        def_branch.py retap  PLAN.json MARKERS.txt ROUNDS.txt
        def_branch.py review PATCHED.def TECH.lef PLAN.json A0_DRC.rpt B1_DRC.rpt ROUNDS.txt
 LAYERS lists the masks that the change may alter, comma-separated
@@ -758,11 +758,23 @@ def special_entry(head, paths):
 # Splice
 # ----------------------------------------------------------------------
 
-def splice(patched_def, routed_def, plan_path, out):
+def covered(shapes, kept):
+    """Whether every shape lies inside one kept shape of its layer."""
+    return all(any(other[0] == shape[0] and other[1] <= shape[1] and shape[3] <= other[3]
+                   and other[2] <= shape[2] and shape[4] <= other[4] for other in kept)
+               for shape in shapes)
+
+
+def splice(patched_def, routed_def, plan_path, tech_lef, out):
     lines = read_lines(patched_def)
     routed_lines = read_lines(routed_def)
     with open(plan_path) as file:
         plan = json.load(file)
+    dbu = int(next(re.match(r"^UNITS DISTANCE MICRONS (\d+)", line).group(1)
+                   for line in lines if line.startswith("UNITS DISTANCE")))
+    _, _, vias = tech_layers(tech_lef, dbu)
+    generated_vias(lines, vias)
+    widths = layer_widths(tech_lef, dbu)
 
     routed = {}
     start, end = section(routed_lines, "NETS")
@@ -785,6 +797,7 @@ def splice(patched_def, routed_def, plan_path, out):
     output.extend(added)
     output.extend(lines[via_end:net_start + 1])
     spliced = 0
+    dropped = 0
     for name, first, last in entries(lines, net_start, net_end):
         entry = lines[first:last + 1]
         record = plan["nets"].get(name)
@@ -803,13 +816,22 @@ def splice(patched_def, routed_def, plan_path, out):
         if head and head[-1].rstrip().endswith(";"):
             head[-1] = head[-1].rstrip()[:-1].rstrip()
         texts = [text for index, text in statements if index in set(record["kept"])]
+        kept = [shape for text in texts for shape in statement_shapes(text, widths, vias)[1]]
         for branch in record["branches"]:
             if branch not in routed:
                 fail(f"branch {branch} not in the routed DEF")
             branch_statements = statements_of(routed[branch])
             if not branch_statements:
                 fail(f"branch {branch} has no wire")
-            texts.extend(text for _, text in branch_statements)
+            # A branch wire that the router laid over the tap adds no
+            # metal, and the extraction then takes the branch as apart
+            # from the net's A0 wire, so it is left out
+            for _, text in branch_statements:
+                kind, shapes = statement_shapes(text, widths, vias)
+                if kind == "wire" and covered(shapes, kept):
+                    dropped += 1
+                    continue
+                texts.append(text)
         body = list(head)
         for count, text in enumerate(texts):
             body.append(("      + ROUTED " if count == 0 else "      NEW ") + text)
@@ -818,7 +840,8 @@ def splice(patched_def, routed_def, plan_path, out):
     output.extend(lines[net_end:])
     with open(out, "w") as file:
         file.write("\n".join(output))
-    print(f"def_branch: {spliced} nets spliced, {new_vias} via definitions added")
+    print(f"def_branch: {spliced} nets spliced, {new_vias} via definitions added, "
+          f"{dropped} branch wires over their taps left out")
 
 
 # ----------------------------------------------------------------------
@@ -912,7 +935,7 @@ def review(patched_def, tech_lef, plan_path, a0_report, b1_report, avoid_path):
 def main():
     if len(sys.argv) == 11 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
-    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+    elif len(sys.argv) == 7 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "retap":
         sys.exit(retap(*sys.argv[2:]))

@@ -57,8 +57,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The change's own nets and no other: the router routes them alone, with
-# every other net's A0 wires held in place
+# The change's own nets and no other: the router lays their branches
+# alone, with every other wire held in place
 [[goal]]
 figure = "nets_rerouted"
 max    = 12
