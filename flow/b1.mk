@@ -11,7 +11,7 @@ include flow/b1_masks.mk
 
 .PHONY: b1 b1-layout b1-checks b1-equiv b1-spares b1-xor b1-spares-demo b1-xor-demo b1-xor-masks-demo \
         $(B1_PARTITIONS:%=b1-equiv-%) $(B1_PARTITIONS:%=b1-spares-%) $(B1_LEVELS:%=b1-xor-%) \
-        b1-vias $(B1_PARTITIONS:%=b1-vias-%) b1-paths $(B1_PARTITIONS:%=b1-paths-%) \
+        b1-vias b1-vias-demo $(B1_PARTITIONS:%=b1-vias-%) b1-paths $(B1_PARTITIONS:%=b1-paths-%) \
         $(B1_LEVELS:%=signoff-%_b1) handoff-b1
 
 b1: b1-layout b1-checks
@@ -219,6 +219,20 @@ $(B1_PARTITIONS:%=b1-vias-%): b1-vias-%: build/%_b1/final.odb
 
 b1-vias: $(B1_PARTITIONS:%=b1-vias-%)
 
+# A V1 via added to a touched net off every pin must fail
+b1-vias-demo: build/ids_tile_b1/final.odb
+	@net=$$(awk '$$1 == "net" {print $$2; exit}' build/ids_tile_b1/b1_change.txt); \
+	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} \
+	  inside && /;[ ]*$$/ && !done {sub(/;[ ]*$$/, ""); print; print "      NEW M1 ( 1000 1000 ) VIA12 ;"; done = 1; next} \
+	  {print}' build/ids_tile_b1/final.def > build/ids_tile_b1/vias_demo.def; \
+	if python3 scripts/b1_vias.py build/ids_tile/final.def build/ids_tile_b1/vias_demo.def build/ids_tile_b1/b1_change.txt \
+	    $(B1_LEF_DIR)/asap7_tech_1x_201209.lef $(B1_CELL_LEFS) > build/ids_tile_b1/vias_demo.txt 2>&1; then \
+	  echo "b1-vias-demo: a V1 via off every pin passed"; exit 1; \
+	fi; \
+	grep -q 'lies on no pin' build/ids_tile_b1/vias_demo.txt \
+	  || { tail -3 build/ids_tile_b1/vias_demo.txt; echo "b1-vias-demo: no verdict"; exit 1; }; \
+	echo "b1-vias-demo: a V1 via on $$net at (1.000, 1.000) fails, as it must: $$(tail -1 build/ids_tile_b1/vias_demo.txt)"
+
 # Worst paths through each touched net, B1 beside A0
 $(B1_PARTITIONS:%=b1-paths-%): b1-paths-%: build/%_b1/final_summary.txt
 	@mkdir -p build/$*_b1/a0_paths; ln -sfn ../../$*/final.odb build/$*_b1/a0_paths/final.odb; \
@@ -235,7 +249,7 @@ b1-paths: $(B1_PARTITIONS:%=b1-paths-%)
 b1-equiv: $(B1_PARTITIONS:%=b1-equiv-%)
 b1-spares: $(B1_PARTITIONS:%=b1-spares-%)
 b1-xor: $(B1_LEVELS:%=b1-xor-%)
-b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo b1-vias b1-paths b1-clock-drc b1-clock-drc-demo
+b1-checks: b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo b1-vias b1-vias-demo b1-paths b1-clock-drc b1-clock-drc-demo
 
 # ----------------------------------------------------------------------
 # Sign-off and hand-off
