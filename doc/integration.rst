@@ -305,33 +305,36 @@ tree and in a scan chain.
 ==============  ==========================================================  ================
 Level           Cells                                                       Count (limit 30)
 ==============  ==========================================================  ================
-``ids_tile``    5 SDFHx1 (``jside_write``, ``jside_saturated[2:0]`` and     16
-                ``seq_overflow``), 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2, 4 INV
+``ids_tile``    5 SDFHx1 (``jside_write``, ``jside_saturated[2:0]`` and     18
+                ``seq_overflow``), 3 AO22, 1 AOI22, 2 NOR2, 1 NAND2, 6 INV
 ``ids_update``  none: each component's freed sign register takes the        0
                 kept part's LSB by rewiring alone
 ``ids_slice``   none                                                        0
 ==============  ==========================================================  ================
 
-B1 routes only the nets that it touches, 32 in each tile and 12 in the
-update partition; every other net keeps its A0 wires, so B1's
-parasitics differ from A0's on those nets alone. The following table
-lists the masks that B1 changes (``make b1-xor``, which compares every
-mask above M1 and fails on any difference through M1). Release 1.0's
-change, which let the router move the wires of 69 neighbouring nets as
-well, changed the same masks at more places; ``runs/b1_change.rst``
-gives the counts.
+B1 keeps every A0 wire of the nets that it touches, 36 in each tile and
+12 in the update partition. A pin that leaves a net is cut at its V1
+via, the piece of wire that then serves no pin is trimmed, and a pin
+that joins a net is reached by a new branch on M2 and M3 from the
+nearest A0 wire of that net. Every other net keeps its A0 wires, so
+B1's parasitics differ from A0's on the touched nets alone. The
+following table lists the masks that B1 changes (``make b1-xor``, which
+compares every mask above M1 and fails on any difference through M1 or
+on a mask outside the level's list in ``flow/b1_masks.mk``), from the
+closing runs of release 1.1 and release 1.2.
 
-==================  ====================================  ====================================
-Level               Masks that differ from A0             Masks as in A0
-==================  ====================================  ====================================
-``ids_tile``        V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
-``ids_update``      V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
-``ids_slice`` own   none                                  all
-Chip (the slice)    V1, M2, V2, M3, V3, M4, V4, M5        the base layers through M1, V5 to V9
-==================  ====================================  ====================================
+==================  ================================  ================================  ====================================
+Level               Masks changed, release 1.1        Masks changed, release 1.2        Masks as in A0, release 1.2
+==================  ================================  ================================  ====================================
+``ids_tile``        V1, M2, V2, M3, V3, M4, V4, M5    V1, M2, V2, M3                    the base layers through M1, V3 to V9
+``ids_update``      V1, M2, V2, M3, V3, M4, V4, M5    V1, M2, V2, M3                    the base layers through M1, V3 to V9
+``ids_slice`` own   none                              none                              all
+Chip (the slice)    V1, M2, V2, M3, V3, M4, V4, M5    V1, M2, V2, M3                    the base layers through M1, V3 to V9
+==================  ================================  ================================  ====================================
 
-A metal-only stepping of the chip from A0 to B1 therefore needs eight
-new masks, V1 to M5, and keeps the base layers and M1.
+A metal-only stepping of the chip from A0 to B1 therefore needs four
+new masks, V1, M2, V2 and M3, and keeps the base layers, M1 and every
+mask from V3 up.
 
 ``make handoff-b1`` writes the B1 views to ``build/handoff/b1/LEVEL``,
 the same files as section 9 lists for A0, with each partition's change

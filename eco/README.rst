@@ -174,8 +174,11 @@ the A0 rounding (``ties``, ``flag`` and ``overflow``). These copies are
 not kept.
 
 The layout change, its equivalence proofs, spare count and XOR are
-recorded in ``runs/b1_change.rst``. B1 changes eight masks, V1, M2, V2,
-M3, V3, M4, V4 and M5, at each partition and so for the chip, and keeps
-the base layers, M1 and every mask from V5 up (that record, section 4). The B1 sign-off configurations leave
+recorded in ``runs/b1_change.rst``. Since release 1.2, B1 keeps every A0
+wire of the nets that it touches and lays only new branches, on M2 and
+M3, so it changes four masks, V1, M2, V2 and M3, at each partition and
+so for the chip, and keeps the base layers, M1 and every mask from V3
+up (that record, section 5). Release 1.1 changed eight, V1 to M5. The
+B1 sign-off configurations leave
 out the A0 slice configuration's static crossing on
 ``u_tile*.seq_overflow``, whose reason was that the output is tied low.

@@ -52,6 +52,44 @@ No draw found a marker outside the stock rules, so nothing needed a fix.
 Each draw picks its windows at random, and the overlap between draws was
 not computed, so at most 108 of the tile's 121 windows, 108 of the update
 partition's 154 and 447 of the slice's 744 have been checked, and the
-rest are not. The B1 layouts differ from A0 only in wires on M2 and
-above inside the partitions, and their whole sign-off runs draw their
-own windows (``closing.rst``).
+rest are not.
+
+3. Revision B1
+==============
+
+B1 of release 1.2 differs from A0 in V1, M2, V2 and M3 inside the
+partitions (``b1_change.rst``). On the B1 layout of commit ``e086edf``,
+the layout of release 1.2's closing run, the deck ran with seeds 2 and
+3 at every B1 level, each run with an output folder of its own, while
+another run or two used the machine:
+
+::
+
+    signoff run -j 2 signoff/ids_tile_b1.toml   --only drc --seed 2 --out build/drcseed/ids_tile_b1_2
+    signoff run -j 2 signoff/ids_tile_b1.toml   --only drc --seed 3 --out build/drcseed/ids_tile_b1_3
+    signoff run -j 2 signoff/ids_update_b1.toml --only drc --seed 2 --out build/drcseed/ids_update_b1_2
+    signoff run -j 2 signoff/ids_update_b1.toml --only drc --seed 3 --out build/drcseed/ids_update_b1_3
+    signoff run -j 3 signoff/ids_slice_b1.toml  --only drc --seed 2 --out build/drcseed/ids_slice_b1_2
+    signoff run -j 3 signoff/ids_slice_b1.toml  --only drc --seed 3 --out build/drcseed/ids_slice_b1_3
+
+The following table lists each B1 draw, with the default draw of the
+closing run's whole sign-off runs (``release_1_2.rst``).
+
+==============  =======  =================  =======  ===============  ========
+Level           Seed     Windows checked    Result   Stock markers    Time
+==============  =======  =================  =======  ===============  ========
+ids_tile_b1     default  36 of 121          PASS     4,275 (5 rules)  934 s
+ids_tile_b1     2        36 of 121          PASS     4,758 (5 rules)  803 s
+ids_tile_b1     3        36 of 121          PASS     4,821 (5 rules)  799 s
+ids_update_b1   default  36 of 154          PASS     3,397 (6 rules)  538 s
+ids_update_b1   2        36 of 154          PASS     3,232 (6 rules)  661 s
+ids_update_b1   3        36 of 154          PASS     3,421 (5 rules)  657 s
+ids_slice_b1    default  149 of 744         PASS     77,225 (12)      1,327 s
+ids_slice_b1    2        149 of 744         PASS     77,335 (14)      1,645 s
+ids_slice_b1    3        149 of 744         PASS     77,072 (12)      1,707 s
+==============  =======  =================  =======  ===============  ========
+
+No B1 draw found a marker outside the stock rules. Each B1 draw gave the
+same count of stock markers as the A0 draw with the same seed, so the
+seed most likely picks the same windows in both revisions, and B1's
+draws leave the same windows unchecked as A0's.
