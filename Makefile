@@ -359,7 +359,7 @@ SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                  xcheck xcheck-demo scan-shift scan-shift-demo \
                  b1-bench b1-bench-demo b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo \
-                 b1-vias b1-paths b1-clock-drc b1-clock-drc-demo \
+                 b1-vias b1-vias-demo b1-paths b1-clock-drc b1-clock-drc-demo \
                  flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-final-b1-demo \
                  check-slice-b1 xcheck-b1 scan-shift-b1
 

@@ -24,7 +24,7 @@ define b1_stamps
 $$(call content_stamp,build/$(1)_b1/synth.stamp,designs/$(1)_b1.json constraints/$(1)_func.sdc \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl build/b1/src.stamp,synth)
 $$(call content_stamp,build/$(1)_b1/change.stamp,flow/b1_masks.mk flow/common.tcl flow/$(1).tcl flow/b1.tcl flow/b1_$(1).tcl \
-  flow/b1_rounds.sh flow/b1_route.tcl flow/b1_final.tcl flow/b1_drc.tcl scripts/def_branch.py scripts/def_hold.py \
+  flow/b1_rounds.sh flow/b1_route.tcl flow/b1_final.tcl flow/b1_drc.tcl scripts/def_branch.py \
   constraints/$(1)_func.sdc scripts/function_nets.py eco/b1_tile_functions.py build/$(1)/eco.stamp,change)
 $$(call content_stamp,build/$(1)_b1/final_report.stamp,flow/report.tcl build/$(1)_b1/change.stamp,final_report)
 $$(call content_stamp,build/$(1)_b1/gds.stamp,flow/gds.py build/$(1)_b1/change.stamp,gds)

@@ -3,8 +3,8 @@
 # B1's final layout from the spliced DEF
 # ----------------------------------------------------------------------
 
-# The patched layout with the touched nets' new wires spliced in
-# (scripts/def_hold.py splice) becomes the final database, DEF and
+# The patched layout with the touched nets' branches spliced in
+# (scripts/def_branch.py splice) becomes the final database, DEF and
 # netlist. Every held net's wiring is the A0 text unchanged.
 
 source [file join [file dirname [info script]] common.tcl]

@@ -16,9 +16,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_branch import (cell_pins, components, generated_vias, net_entries, net_pins, place,  # noqa: E402
-                        statement_shapes, statements_of, tech_layers, touches)
-from def_hold import fail, layer_widths, read_lines, read_nets  # noqa: E402
+from def_branch import (cell_pins, components, fail, geometry, net_entries, net_pins, place,  # noqa: E402
+                        read_lines, read_nets, statement_shapes, statements_of, touches)
 
 
 def v1_cuts(lines, names, widths, vias):
@@ -44,10 +43,7 @@ def main():
     a0 = read_lines(a0_def)
     final = read_lines(final_def)
     touched = read_nets(change)
-    dbu = 1000
-    _, _, vias = tech_layers(tech_lef, dbu)
-    generated_vias(final, vias)
-    widths = layer_widths(tech_lef, dbu)
+    dbu, _, _, vias, widths = geometry(final, tech_lef)
     before = v1_cuts(a0, touched, widths, vias)
     after = v1_cuts(final, touched, widths, vias)
 

@@ -39,14 +39,214 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_hold import (entries, fail, layer_widths, read_lines, read_nets,  # noqa: E402
-                      rect_statement, rule_widths, section, special_wiring, tokens_of)
 
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 # Reach of a tap over the net's own kept metal, in database units
 TAP_WINDOW = 250
+
+
+def fail(message):
+    sys.exit(f"{os.path.basename(sys.argv[0])}: {message}")
+
+
+# ----------------------------------------------------------------------
+# DEF sections
+# ----------------------------------------------------------------------
+
+def read_lines(path):
+    with open(path) as file:
+        return file.read().split("\n")
+
+
+def section(lines, name):
+    """Index of the section's header line and of its END line."""
+    start = end = None
+    for index, line in enumerate(lines):
+        if start is None and re.match(rf"^{name} \d+ ;", line):
+            start = index
+        elif start is not None and line.strip() == f"END {name}":
+            end = index
+            break
+    if start is None or end is None:
+        fail(f"no {name} section")
+    return start, end
+
+
+def entries(lines, start, end):
+    """Entries between a header and its END: (name, first, last) line
+    indexes; an entry starts with '- NAME' and ends at a line ending in
+    ';'."""
+    found = []
+    index = start + 1
+    while index < end:
+        line = lines[index]
+        match = re.match(r"^\s*- (\S+)", line)
+        if not match:
+            fail(f"line {index + 1}: expected an entry, read '{line.strip()[:60]}'")
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+            if index >= end:
+                fail(f"entry {match.group(1)} does not end")
+        found.append((match.group(1), first, index))
+        index += 1
+    return found
+
+
+def read_nets(path):
+    names = []
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields and fields[0] == "net":
+                names.append(fields[1])
+    if not names:
+        fail(f"{path} names no net")
+    return set(names)
+
+
+# ----------------------------------------------------------------------
+# Widths
+# ----------------------------------------------------------------------
+
+def layer_widths(tech_lef, dbu):
+    """Default width of each routing layer in database units."""
+    widths = {}
+    layer = None
+    routing = False
+    with open(tech_lef) as file:
+        for line in file:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "LAYER" and len(fields) == 2:
+                layer, routing = fields[1], False
+            elif fields[0] == "TYPE" and layer:
+                routing = fields[1] == "ROUTING"
+            elif fields[0] == "WIDTH" and routing and layer not in widths:
+                widths[layer] = round(float(fields[1]) * dbu)
+            elif fields[0] == "END" and len(fields) == 2 and fields[1] == layer:
+                layer = None
+    if not widths:
+        fail(f"no routing layer widths in {tech_lef}")
+    return widths
+
+
+def rule_widths(lines):
+    """Widths of each non-default rule, by rule and layer."""
+    rules = {}
+    try:
+        start, end = section(lines, "NONDEFAULTRULES")
+    except SystemExit:
+        return rules
+    rule = None
+    for line in lines[start + 1:end]:
+        match = re.match(r"^\s*- (\S+)", line)
+        if match:
+            rule = rules.setdefault(match.group(1), {})
+        match = re.search(r"\+ LAYER (\S+) WIDTH (\d+)", line)
+        if match and rule is not None:
+            rule[match.group(1)] = int(match.group(2))
+    return rules
+
+
+# ----------------------------------------------------------------------
+# Regular wiring to special wiring
+# ----------------------------------------------------------------------
+
+def tokens_of(text):
+    return text.replace("(", " ( ").replace(")", " ) ").split()
+
+
+def special_wiring(name, tokens, widths, rule):
+    """Special wiring statements for the regular wiring tokens of a net
+    (from '+ ROUTED' to the end of the entry)."""
+    statements = []
+    index = 0
+    layer = None
+    width = None
+    point = None
+
+    def take_point():
+        nonlocal index
+        if tokens[index] != "(":
+            fail(f"{name}: expected a point at '{' '.join(tokens[index:index + 6])}'")
+        close = tokens.index(")", index)
+        values = tokens[index + 1:close]
+        index = close + 1
+        return values
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("+", ";"):
+            index += 1
+            continue
+        if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+            index += 1
+            layer = tokens[index]
+            index += 1
+            width = rule.get(layer, widths.get(layer)) if rule else widths.get(layer)
+            if tokens[index] == "TAPER":
+                width = widths.get(layer)
+                index += 1
+            if width is None:
+                fail(f"{name}: no width for layer {layer}")
+            if tokens[index] in ("TAPERRULE", "STYLE", "MASK", "VIRTUAL"):
+                fail(f"{name}: {tokens[index]} is not handled")
+            values = take_point()
+            if len(values) not in (2, 3) or "*" in values[:2]:
+                fail(f"{name}: first point of a path '{values}'")
+            point = [int(values[0]), int(values[1])]
+            extension = int(values[2]) if len(values) == 3 else width // 2
+            point_extension = extension
+            last_was_point = True
+            while index < len(tokens) and tokens[index] not in ("NEW", "+", ";"):
+                token = tokens[index]
+                if token == "(":
+                    values = take_point()
+                    nxt = [point[0] if values[0] == "*" else int(values[0]),
+                           point[1] if values[1] == "*" else int(values[1])]
+                    extension = int(values[2]) if len(values) == 3 else width // 2
+                    statements.append(f"{layer} {width} ( {point[0]} {point[1]} {point_extension} ) "
+                                      f"( {nxt[0]} {nxt[1]} {extension} )")
+                    point, point_extension = nxt, extension
+                elif token == "RECT":
+                    index += 1
+                    values = take_point()
+                    dx1, dy1, dx2, dy2 = (int(value) for value in values)
+                    x1, y1, x2, y2 = point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2
+                    statements.append(("RECT", layer, x1, y1, x2, y2))
+                elif token in ("MASK", "VIRTUAL", "STYLE", "TAPERRULE"):
+                    fail(f"{name}: {token} is not handled")
+                else:
+                    # A via at the current point; a path that goes on after
+                    # it would change layer, which the router never writes
+                    index += 1
+                    orient = ""
+                    if index < len(tokens) and tokens[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                        orient = " " + tokens[index]
+                        index += 1
+                    if index < len(tokens) and tokens[index] not in ("NEW", "+", ";"):
+                        fail(f"{name}: path goes on after via {token}")
+                    statements.append(f"{layer} 0 ( {point[0]} {point[1]} ) {token}{orient}")
+            continue
+        fail(f"{name}: unexpected '{token}'")
+    return statements
+
+
+def rect_statement(rect):
+    """A patch as a special segment of its own width, ends flush."""
+    _, layer, x1, y1, x2, y2 = rect
+    x1, x2 = sorted((x1, x2))
+    y1, y2 = sorted((y1, y2))
+    if x2 - x1 >= y2 - y1:
+        height = y2 - y1 + (y2 - y1) % 2
+        middle = (y1 + y2 + 1) // 2
+        return f"{layer} {height} ( {x1} {middle} 0 ) ( {x2} {middle} 0 )"
+    width = x2 - x1 + (x2 - x1) % 2
+    middle = (x1 + x2 + 1) // 2
+    return f"{layer} {width} ( {middle} {y1} 0 ) ( {middle} {y2} 0 )"
 
 
 # ----------------------------------------------------------------------
@@ -119,6 +319,19 @@ def generated_vias(lines, vias):
         vias[name] = [(bottom, x1 - enc[0], y1 - enc[1], x2 + enc[0], y2 + enc[1]),
                       (cut, x1, y1, x2, y2),
                       (top, x1 - enc[2], y1 - enc[3], x2 + enc[2], y2 + enc[3])]
+
+
+def geometry(lines, tech_lef):
+    """Database units, routing and cut layers, the kit's spacing, via
+    shapes (the kit's and the DEF's own) and default widths."""
+    units = next((re.match(r"^UNITS DISTANCE MICRONS (\d+)", line) for line in lines
+                  if line.startswith("UNITS DISTANCE")), None)
+    if not units:
+        fail("no UNITS line")
+    dbu = int(units.group(1))
+    order, spacing, vias = tech_layers(tech_lef, dbu)
+    generated_vias(lines, vias)
+    return dbu, order, spacing, vias, layer_widths(tech_lef, dbu)
 
 
 def cell_pins(lef_paths, dbu, wanted):
@@ -370,11 +583,7 @@ def hold(a0_def, patched_def, nets_file, tech_lef, cell_lefs, layer_list, out, p
     a0_lines = read_lines(a0_def)
     touched = read_nets(nets_file)
     allowed = [layer for layer in layer_list.split(",") if layer]
-    dbu = int(next(re.match(r"^UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in lines if line.startswith("UNITS DISTANCE")))
-    order, spacing, vias = tech_layers(tech_lef, dbu)
-    generated_vias(lines, vias)
-    widths = layer_widths(tech_lef, dbu)
+    dbu, order, spacing, vias, widths = geometry(lines, tech_lef)
     rules = rule_widths(lines)
     metals = [layer for layer in allowed if layer in widths]
     if not metals:
@@ -770,11 +979,7 @@ def splice(patched_def, routed_def, plan_path, tech_lef, out):
     routed_lines = read_lines(routed_def)
     with open(plan_path) as file:
         plan = json.load(file)
-    dbu = int(next(re.match(r"^UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in lines if line.startswith("UNITS DISTANCE")))
-    _, _, vias = tech_layers(tech_lef, dbu)
-    generated_vias(lines, vias)
-    widths = layer_widths(tech_lef, dbu)
+    dbu, _, _, vias, widths = geometry(lines, tech_lef)
 
     routed = {}
     start, end = section(routed_lines, "NETS")
@@ -898,11 +1103,7 @@ def review(patched_def, tech_lef, plan_path, a0_report, b1_report, avoid_path):
     lines = read_lines(patched_def)
     with open(plan_path) as file:
         plan = json.load(file)
-    dbu = int(next(re.match(r"^UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in lines if line.startswith("UNITS DISTANCE")))
-    _, _, vias = tech_layers(tech_lef, dbu)
-    generated_vias(lines, vias)
-    widths = layer_widths(tech_lef, dbu)
+    dbu, _, _, vias, widths = geometry(lines, tech_lef)
     before = set(drc_markers(a0_report))
     new = [marker for marker in drc_markers(b1_report) if marker not in before]
     added = []
