@@ -67,12 +67,23 @@ Release 1.1, top                      top         signoff    +88.9 s    0       
 Release 1.1, tile B1                  tile B1     signoff    +32.1 s    0          +13.7 s   0, 0       3,961 / 54.0%
 Release 1.1, update B1                update B1   signoff    +28.0 s    0          +3.9 s    0, 0       3,284 / 51.9%
 Release 1.1, top B1                   top B1      signoff    +88.9 s    0          +10.3 s   0, 0       2,145 / band 42%
+B1 Kept Wires, flag flop by change    tile B1     routed     -65.9      -65.9      +14.4     0, 0       3,961 / 54.0%
+B1 Kept Wires, flag flop by port      tile B1     routed     +22.4      0          +14.4     0, 0       3,961 / 54.0%
+B1 Kept Wires, update                 update B1   routed     +4.35      0          +17.9     0, 0       3,284 / 51.9%
+Release 1.2, tile                     tile        signoff    +46.9 s    0          +13.7 s   0, 0       3,961 / 54.0%
+Release 1.2, update                   update      signoff    +27.3 s    0          +3.9 s    0, 0       3,284 / 51.9%
+Release 1.2, top                      top         signoff    +88.9 s    0          +10.3 s   0, 0       2,145 / band 42%
+Release 1.2, tile B1                  tile B1     signoff    +31.1 s    0          +13.7 s   0, 0       3,961 / 54.0%
+Release 1.2, update B1                update B1   signoff    +27.3 s    0          +3.9 s    0, 0       3,284 / 51.9%
+Release 1.2, top B1                   top B1      signoff    +88.9 s    0          +10.3 s   0, 0       2,145 / band 42%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
 from ``memory_landings.rst``, B1 Change and B1 Alone from
-``b1_change.rst``, Closing from ``closing.rst`` (release 1.0) and Release
-1.1 from ``release_1_1.rst``; the DRC window draws are in ``drc_draws.rst``. Their setup
+``b1_change.rst`` (release 1.1's record for B1 Alone), B1 Kept Wires
+from ``b1_change.rst``, Closing from ``closing.rst`` (release 1.0),
+Release 1.1 from ``release_1_1.rst`` and Release 1.2 from
+``release_1_2.rst``; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.

@@ -26,7 +26,7 @@ ids_slice_b1,hold_slack_ns,0.010342
 ids_slice_b1,iteration_bound_ratio,0.922069
 ids_slice_b1,max_delays_ns,1.5
 ids_slice_b1,period_ns,1
-ids_slice_b1,power_mw,182.786
+ids_slice_b1,power_mw,182.782
 ids_slice_b1,setup_slack_ns,0.08889
 ids_slice_b1,synth_cells,7845
 ids_slice_b1,timed_endpoints,13630
@@ -54,11 +54,11 @@ ids_tile_b1,excepted_endpoints,0
 ids_tile_b1,exceptions,2
 ids_tile_b1,hold_slack_ns,0.013677
 ids_tile_b1,period_ns,1
-ids_tile_b1,power_mw,38.5075
-ids_tile_b1,setup_slack_ns,0.032119
+ids_tile_b1,power_mw,38.5065
+ids_tile_b1,setup_slack_ns,0.031136
 ids_tile_b1,synth_cells,21493
 ids_tile_b1,timed_endpoints,18916
-ids_tile_b1,wire_length_um,155386
+ids_tile_b1,wire_length_um,155463
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
 ids_update,cell_area_um2,3283.52
@@ -80,10 +80,10 @@ ids_update_b1,core_area_um2,13776.1
 ids_update_b1,die_area_um2,14382.6
 ids_update_b1,excepted_endpoints,0
 ids_update_b1,exceptions,2
-ids_update_b1,hold_slack_ns,0.003906
+ids_update_b1,hold_slack_ns,0.003897
 ids_update_b1,period_ns,1
-ids_update_b1,power_mw,23.3329
-ids_update_b1,setup_slack_ns,0.02797
+ids_update_b1,power_mw,23.3328
+ids_update_b1,setup_slack_ns,0.027339
 ids_update_b1,synth_cells,15785
 ids_update_b1,timed_endpoints,14600
-ids_update_b1,wire_length_um,234138
+ids_update_b1,wire_length_um,234177
