@@ -16,9 +16,9 @@ partitions: the update partition in the centre column, the tiles on both
 sides with `u_tile1` and `u_tile3` mirrored, and the band of port
 registers, distributor and sequencer along the north edge.
 
-**Status: release 1.1.** Both revisions are signed off at every level.
-The closing run of release 1.1 (`make signoff` from a clean checkout of
-commit `d322b8a`, recorded in `runs/release_1_1.rst`) gives SIGNOFF
+**Status: release 1.2.** Both revisions are signed off at every level.
+The closing run of release 1.2 (`make signoff` from a clean checkout of
+commit `20ba0e0`, recorded in `runs/release_1_2.rst`) gives SIGNOFF
 PASS at all six runs, the partitions and the top of A0 and of B1, every
 one of the project's own checks passes, and each of the six levels
 passes `signoff run --release` as well. Revision B1, the metal-only
@@ -27,24 +27,26 @@ overflow flag to each tile, is signed off as a layout but still awaits
 the force-field team's numerical approval before it may be taped out.
 It is made from A0's routed partitions by rewiring spare cells, proved
 equal to its patched RTL, equal to A0 through M1 at every level, and
-changes the eight masks V1 to M5.
+changes the four masks V1, M2, V2 and M3.
 
-Release 1.1 adds to release 1.0: B1 routes only the nets that its change
-touches (32 in the tile, 12 in the update partition), with every other
-net's A0 wires held in place, where release 1.0's router also moved 69
-neighbouring nets; each B1 partition's frozen check names the change's
-own nets, net by net, and passes, so that no B1 row stands open; the
-XOR of the streams lists the masks that B1 changes at each level; and
-the tile's flag reaches its port through a spare inverter half way,
-which keeps the longer wire within the slew limit. A0's RTL, scripts and
-layout are those of release 1.0.
+Release 1.2 adds to release 1.1: B1 keeps every A0 wire of the nets that
+it touches, cuts each pin that leaves a net at its V1 via and reaches
+each pin that joins one by a branch on M2 and M3 from the net's nearest
+A0 wire, so that it changes four masks where release 1.1 changed eight
+(V1 to M5); the B1 settings declare the masks that B1 may change at each
+level, and the XOR fails on any other; each B1 partition's frozen check
+judges every layer from V3 up; the routing session keeps the clock
+rule's spacing, and an own check measures it on the final database;
+the tile's flag register stands by its status port; and the B1 DRC
+windows are drawn with two more seeds. A0's RTL, scripts and layout are
+those of release 1.0.
 
 ## Targets and results
 
 The following table compares the requirements' targets with the measured
 figures of A0. Each figure names the target of `make` that gives it, and
-every figure comes from the closing run of release 1.1 at commit
-`d322b8a` unless the row names another run; each equals release 1.0's. The run records are in `runs/`, and the sign-off
+every figure comes from the closing run of release 1.2 at commit
+`20ba0e0` unless the row names another run; each equals release 1.0's. The run records are in `runs/`, and the sign-off
 reports are excerpted in `runs/signoff_LEVEL.txt`.
 
 | Target | Required | Measured | Run |
@@ -66,7 +68,7 @@ reports are excerpted in `runs/signoff_LEVEL.txt`.
 | SLVT share, top / tile / update | at most 35% | 3.3% / 6.4% / 9.4% | `make check-slice` |
 | Static IR drop, top / tile / update | 1.5% each (3% in all) | 1.46% / 0.76% / 0.48% | `make signoff-LEVEL` |
 | Spare cells, tile / update / top | 2% of cell area, 15 um reach | 2.63% / 2.21% / 2.02%, at most 13.8 um | `make check-final-LEVEL`, `make check-slice` |
-| DRC windows, three draws | deck clean | all pass | `runs/drc_draws.rst` |
+| DRC windows, three draws | deck clean | all pass, A0 and B1 | `runs/drc_draws.rst` |
 | Mutants caught, slice / tile / update | 85% | 90% / 90% / 90% | `make signoff-LEVEL` |
 | RTL coverage, lines / branches | 90% | 100% / 99.8% at the slice, 100% in each partition | `make signoff-LEVEL` |
 
@@ -82,18 +84,22 @@ below (the top's VSS drop is 1.46% in both).
 B1 is specified in section 9 of the specification, its RTL and bench
 changes are patches in `eco/`, and `runs/b1_change.rst` records the
 change. The following table gives its figures from the closing run of
-release 1.1.
+release 1.2 (commit `20ba0e0`), with the masks of release 1.1 (closing run of
+commit `d322b8a`) beside them. The tile's worst B1 path is a memory write
+path through the touched net `_05863_` (+55.7 ps in A0).
 
 | Figure | Tile | Update | Top |
 |---|---|---|---|
 | Sign-off verdict (closing run / `--release`) | PASS, 28 / 30 passed | PASS, 28 / 30 passed | PASS, 28 / 30 passed |
-| Spare cells taken (limit 30) | 16 | 0 | 0 |
-| Nets rerouted (goal: the nets touched) | 32, goal 32 | 12, goal 12 | none of its own (no [frozen] table) |
-| Setup / hold, routed | +32.1 ps / +13.7 ps | +28.0 ps / +3.9 ps | +88.9 ps / +10.3 ps |
+| Spare cells taken (limit 30) | 18 | 0 | 0 |
+| Nets rerouted (goal: the nets touched) | 36, goal 36 | 12, goal 12 | none of its own (no [frozen] table) |
+| Setup / hold, routed | +31.1 ps / +13.7 ps | +27.3 ps / +3.9 ps | +88.9 ps / +10.3 ps |
 | Static IR drop, VDD / VSS | 0.76% / 0.41% | 0.48% / 0.30% | 1.39% / 1.46% |
 | Equal to the patched RTL | proved | proved | unchanged netlist |
 | XOR with A0 through M1 | 0 differences | 0 differences | 0 differences |
-| Masks that differ from A0 | V1 to M5 | V1 to M5 | V1 to M5 (the partitions') |
+| Masks that differ from A0, release 1.2 | V1, M2, V2, M3 | V1, M2, V2, M3 | V1, M2, V2, M3 (the partitions') |
+| Masks that differed, release 1.1 | V1 to M5 | V1 to M5 | V1 to M5 |
+| Router DRC at clock nets, clock-rule gaps | 0, 0 | 0, 0 (release 1.1: 0, 2) | none of its own |
 
 ## RTL freeze
 
@@ -115,8 +121,8 @@ checks at every level, the partitions' flow through placement, the
 equivalence check of the placed tile netlist against the RTL, the early
 sign-off run of every level, and the project's floorplan, scan and spare
 checks, each with a demonstration on a deliberately wrong design. It
-takes about 15 minutes (909 s in the last rehearsal of `.ci/run` in a clean
-clone with an empty HOME, at commit `ce6515d`).
+takes about 16 minutes (943 s in the last rehearsal of `.ci/run` in a clean
+clone with an empty HOME, at commit `20ba0e0`).
 
 `make signoff` rebuilds both revisions of every level from a clean
 checkout to GDS, runs the sign-off command on each (the four partition
@@ -126,11 +132,13 @@ both modes, the routed partitions' utilization and spare checks, the
 slice's channel, pin, layer, threshold and spare check, the four-state
 simulation of the control outputs, the scan shift simulation through
 every chain of the routed netlists, and for B1 its bench, the
-equivalence proofs, the spare count and the XOR through M1, which also
-lists the masks that B1 changes. Each own
+equivalence proofs, the spare count, the XOR through M1 and against the
+level's mask list, the pin under each V1 difference, the paths through
+the touched nets, and the router's DRC and the clock rule's spacing at
+the clock nets. Each own
 check is also run once on a wrong input and must fail there. The whole
-run takes about an hour on 15 cores (64 minutes in the closing run of
-release 1.1).
+run takes about an hour on 15 cores (66 minutes in the closing run of
+release 1.2).
 
 | Target | What it builds |
 |---|---|
@@ -139,7 +147,7 @@ release 1.1).
 | `make route gds views` | the partitions to GDS, with their abstracts and timing views |
 | `make route-ids_slice gds-ids_slice` | the top to GDS |
 | `make b1-layout` | B1 of every level from the routed A0 databases |
-| `make b1-checks` | B1's equivalence proofs, spare count and XOR, with their demonstrations |
+| `make b1-checks` | B1's equivalence proofs, spare count, XOR and mask list, V1 pins, paths and clock-rule check, with their demonstrations |
 | `make b1-bench` | every bench run on the patched RTL |
 | `make signoff-LEVEL`, `make signoff-LEVEL_b1` | one level's sign-off run, in `build/signoff/` |
 | `make flat-timing`, `make flat-timing-b1` | flat timing of the slice across the hierarchy |
@@ -187,25 +195,23 @@ is never committed.
 
 - B1 awaits the force-field team's numerical approval of its rounding
   and flag (specification, section 9); its layout is signed off.
-- B1 changes eight masks, V1 to M5, at each partition: every net that
-  the change touches is laid anew from pin to pin, and some of them ran
-  on M4 and M5 in A0. Keeping each touched net's A0 wire up to the pin
-  that moves, which could spare the upper masks, was not tried
+- The frozen check's `except` lists name the touched nets on which the
+  command sees a V1 change: 32 of the tile's 36 and 2 of the update
+  partition's 12. On the others each new V1 via stands where a V1 via
+  stood in A0, and the command refuses a name that matches no change.
+  All touched nets count in `nets_rerouted`.
+- The router's DRC (`check_drc`) leaves a non-default rule's spacing
+  out, so the clock rule on the final B1 databases rests on the
+  project's own gap measurement in `make b1-clock-drc`
   (`runs/b1_change.rst`, section 4).
-- B1's new wires keep the kit's spacing from held clock wires, not the
-  clock's double-spacing rule, since the router reads held nets as
-  special wiring. The DRC deck passes and the coupling is in the
-  extracted timing.
-- In the update partition the frozen check reports a V1 change on 7 of
-  the 12 touched nets; on the other five the vias stand where they stood
-  in A0, and the command refuses a name that matches no change, so its
-  except list names seven nets. All twelve count in `nets_rerouted`.
 - The B1 top has no [frozen] table, since the command refuses a start
   equal to the final layout, which the top's own layout is.
-- The DRC deck runs on sampled windows: three draws at every A0 level
-  (`runs/drc_draws.rst`) leave at least 13 of the tile's 121 windows,
-  46 of the update partition's 154 and 297 of the top's 744 unchecked;
-  each B1 level's run draws the default seed only.
+- The DRC deck runs on sampled windows: three draws at every level of
+  both revisions (`runs/drc_draws.rst`) leave at least 13 of a tile's
+  121 windows, 46 of the update partition's 154 and 297 of the top's
+  744 unchecked. Each B1 draw gave the stock-marker count of the A0
+  draw with the same seed, so B1's draws most likely checked the same
+  windows as A0's.
 - Timing that passes through a memory rests on the kit's typical-only
   memory views with a 10% derate, so those figures are estimates.
 - Surviving mutants, each with its reason in the bench notes
