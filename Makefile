@@ -13,12 +13,20 @@ LEVELS     := $(PARTITIONS) ids_slice
 GRADE            := _1100
 GRADE_PARTITIONS := $(PARTITIONS:%=%$(GRADE))
 GRADE_LEVELS     := $(LEVELS:%=%$(GRADE))
+
+# The low-power build: A0's constraints and floorplan, with the RTL of
+# a patch for finer clock gating
+LP            := _lp
+LP_PARTITIONS := $(PARTITIONS:%=%$(LP))
+LP_LEVELS     := $(LEVELS:%=%$(LP))
+LP_DIR        := build/lp
+LP_SRC        := $(LP_DIR)/src
 STAGES     := floorplan scan global stitched spares placed cts grouted routed final
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade handoff \
+.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade ci-lp handoff \
         cts route gds views signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -37,56 +45,62 @@ content_stamp = $(shell mkdir -p $(dir $(1)) && \
   hash=$$( { cat $(2) 2>&1; echo '$(3)'; } | sha256sum ) && \
   { [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); })
 
-# A level's settings, with A0's beneath a grade's, and its macro plan
-level_base     = $(patsubst %$(GRADE),%,$(1))
+# A level's settings, with A0's beneath a build's, and its macro plan
+level_base     = $(patsubst %$(LP),%,$(patsubst %$(GRADE),%,$(1)))
 level_settings = $(sort flow/$(1).tcl flow/$(call level_base,$(1)).tcl) flow/$(call level_base,$(1))_plan.tcl
 
+# A level's constraints of one mode, A0's where it has none of its own
+level_sdc = $(firstword $(wildcard constraints/$(1)_$(or $(2),func).sdc) constraints/$(call level_base,$(1))_$(or $(2),func).sdc)
+
+# A level's RTL: the low-power build's is a patched copy of A0's
+level_rtl = rtl/*.sv$(if $(filter %$(LP),$(1)), eco/lp_rtl.patch)
+
 define level_stamps
-$$(call content_stamp,build/$(1)/synth.stamp,rtl/*.sv designs/$(1).json constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/synth.stamp,$(call level_rtl,$(1)) designs/$(1).json $(call level_sdc,$(1)) \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth)
 $$(call content_stamp,build/$(1)/floorplan.stamp,flow/common.tcl $(call level_settings,$(1)) \
   flow/floorplan.tcl flow/power.tcl build/$(1)/synth.stamp,floorplan)
 $$(call content_stamp,build/$(1)/scan.stamp,flow/common.tcl $(call level_settings,$(1)) flow/scan_swap.tcl \
   build/$(1)/floorplan.stamp,scan)
-$$(call content_stamp,build/$(1)/global.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/global.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/global_place.tcl build/$(1)/scan.stamp,global)
-$$(call content_stamp,build/$(1)/stitched.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/stitched.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/scan_stitch.tcl build/$(1)/global.stamp,stitched)
 $$(call content_stamp,build/$(1)/spares.stamp,flow/common.tcl $(call level_settings,$(1)) flow/spares.tcl \
   build/$(1)/stitched.stamp,spares)
-$$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/place.tcl build/$(1)/spares.stamp,placed)
-$$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/report.tcl build/$(1)/placed.stamp,report)
-$$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/cts.tcl build/$(1)/placed.stamp,cts)
-$$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/global_route.tcl build/$(1)/cts.stamp,grouted)
-$$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/route.tcl flow/detailed_route.tcl build/$(1)/grouted.stamp,routed)
-$$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/eco.tcl flow/detailed_route.tcl build/$(1)/routed.stamp,eco)
 $$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/eco.stamp,gds)
 $$(foreach stage,cts grouted,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
-  $(call level_settings,$(1)) constraints/$(1)_func.sdc flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))
-$$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl $(call level_settings,$(1)) constraints/$(1)_func.sdc \
+  $(call level_settings,$(1)) $(call level_sdc,$(1)) flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))
+$$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/report.tcl build/$(1)/eco.stamp,final_report)
 endef
 
-$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS),$(eval $(call level_stamps,$(level))))
+$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS),$(eval $(call level_stamps,$(level))))
 # The top's stages hash its own scripts and the partitions' views; a
 # grade's top also hashes its settings
 define slice_stamp
 $$(call content_stamp,build/$(4)/$(1).stamp,flow/slice/common.tcl $(wildcard flow/slice/$(4).tcl) \
-  flow/slice/$(2).tcl constraints/$(4)_func.sdc $(3),$(1))
+  flow/slice/$(2).tcl $(call level_sdc,$(4)) $(3),$(1))
 endef
-$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp, \
-  flow/slice/views.tcl constraints/$(level)_func.sdc build/$(level)/eco.stamp,views)))
+$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp, \
+  flow/slice/views.tcl $(call level_sdc,$(level)) build/$(level)/eco.stamp,views)))
 
 # $(call slice_stamps,LEVEL,PARTITIONS)
 define slice_stamps
-$$(call content_stamp,build/$(1)/synth.stamp,rtl/*.sv designs/$(1).json \
-  constraints/$(1)_func.sdc tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth)
+$$(call content_stamp,build/$(1)/synth.stamp,$(call level_rtl,$(1)) designs/$(1).json \
+  $(call level_sdc,$(1)) tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth)
 $(call slice_stamp,floorplan,floorplan,build/$(1)/synth.stamp $(2:%=build/%/views.stamp),$(1))
 $(call slice_stamp,scan,scan_swap,build/$(1)/floorplan.stamp,$(1))
 $(call slice_stamp,global,global_place,build/$(1)/scan.stamp,$(1))
@@ -97,12 +111,13 @@ $(call slice_stamp,report,report,build/$(1)/placed.stamp,$(1))
 endef
 $(eval $(call slice_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
+$(eval $(call slice_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
 
 # $(call layout,LEVEL,SCRIPT[,STAGE]) runs one flow script and keeps its log
 define layout
 @start=$$SECONDS; \
 FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_NETLIST=build/$(1)/synth.v \
-FLOW_SDC=constraints/$(1)_func.sdc FLOW_STAGE=$(or $(3),placed) \
+FLOW_SDC=$(call level_sdc,$(1)) FLOW_STAGE=$(or $(3),placed) \
 $(PNR) flow/$(2).tcl > build/$(1)/$(2)$(if $(3),_$(3)).log 2>&1 \
   || { tail -25 build/$(1)/$(2)$(if $(3),_$(3)).log; echo "$(1) $(strip $(2) $(3)): FAILED, see build/$(1)/$(2)$(if $(3),_$(3)).log"; exit 1; }; \
 echo "$(1) $(strip $(2) $(3)): $$((SECONDS - start)) s"
@@ -118,6 +133,9 @@ build/%/synth.v: build/%/synth.stamp
 	echo "$* synth: $$((SECONDS - start)) s"
 
 synth: $(LEVELS:%=build/%/synth.v)
+
+# The low-power build synthesizes its patched copy
+$(LP_LEVELS:%=build/%/synth.v): $(LP_SRC)/patched
 $(LEVELS:%=synth-%): synth-%: build/%/synth.v
 
 # ----------------------------------------------------------------------
@@ -168,15 +186,15 @@ floorplan: $(PARTITIONS:%=build/%/floorplan.odb)
 place: $(PARTITIONS:%=build/%/placed.odb)
 reports: $(PARTITIONS:%=build/%/placed_summary.txt)
 
-$(PARTITIONS:%=floorplan-%) $(GRADE_PARTITIONS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
-$(PARTITIONS:%=scan-%) $(GRADE_PARTITIONS:%=scan-%): scan-%: build/%/scan.odb
-$(PARTITIONS:%=global-%) $(GRADE_PARTITIONS:%=global-%): global-%: build/%/global.odb
-$(PARTITIONS:%=stitch-%) $(GRADE_PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
-$(PARTITIONS:%=spares-%) $(GRADE_PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
-$(PARTITIONS:%=place-%) $(GRADE_PARTITIONS:%=place-%): place-%: build/%/placed.odb
-$(PARTITIONS:%=report-%) $(GRADE_PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
-$(PARTITIONS:%=cts-%) $(GRADE_PARTITIONS:%=cts-%): cts-%: build/%/cts_summary.txt
-$(PARTITIONS:%=route-%) $(GRADE_PARTITIONS:%=route-%): route-%: build/%/grouted_summary.txt build/%/final_summary.txt
+$(PARTITIONS:%=floorplan-%) $(GRADE_PARTITIONS:%=floorplan-%) $(LP_PARTITIONS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
+$(PARTITIONS:%=scan-%) $(GRADE_PARTITIONS:%=scan-%) $(LP_PARTITIONS:%=scan-%): scan-%: build/%/scan.odb
+$(PARTITIONS:%=global-%) $(GRADE_PARTITIONS:%=global-%) $(LP_PARTITIONS:%=global-%): global-%: build/%/global.odb
+$(PARTITIONS:%=stitch-%) $(GRADE_PARTITIONS:%=stitch-%) $(LP_PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
+$(PARTITIONS:%=spares-%) $(GRADE_PARTITIONS:%=spares-%) $(LP_PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
+$(PARTITIONS:%=place-%) $(GRADE_PARTITIONS:%=place-%) $(LP_PARTITIONS:%=place-%): place-%: build/%/placed.odb
+$(PARTITIONS:%=report-%) $(GRADE_PARTITIONS:%=report-%) $(LP_PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
+$(PARTITIONS:%=cts-%) $(GRADE_PARTITIONS:%=cts-%) $(LP_PARTITIONS:%=cts-%): cts-%: build/%/cts_summary.txt
+$(PARTITIONS:%=route-%) $(GRADE_PARTITIONS:%=route-%) $(LP_PARTITIONS:%=route-%): route-%: build/%/grouted_summary.txt build/%/final_summary.txt
 
 cts: $(PARTITIONS:%=cts-%)
 route: $(PARTITIONS:%=route-%)
@@ -193,7 +211,7 @@ build/%/final.gds: build/%/gds.stamp build/%/final.odb
 	echo "$* gds: $$((SECONDS - start)) s"
 
 gds: $(PARTITIONS:%=build/%/final.gds)
-$(PARTITIONS:%=gds-%) $(GRADE_PARTITIONS:%=gds-%): gds-%: build/%/final.gds
+$(PARTITIONS:%=gds-%) $(GRADE_PARTITIONS:%=gds-%) $(LP_PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
 # ----------------------------------------------------------------------
 # Top level
@@ -204,12 +222,12 @@ $(PARTITIONS:%=gds-%) $(GRADE_PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 build/%/views.done: build/%/views.stamp build/%/final.odb
 	@start=$$SECONDS; for corner in slow typical fast; do \
 	  FLOW_LEVEL=$(call level_base,$*) FLOW_OUT=build/$* VIEW_DIR=build/$* VIEW_CORNER=$$corner \
-	  FLOW_SDC=constraints/$*_func.sdc $(PNR) flow/slice/views.tcl > build/$*/views_$$corner.log 2>&1 \
+	  FLOW_SDC=$(call level_sdc,$*) $(PNR) flow/slice/views.tcl > build/$*/views_$$corner.log 2>&1 \
 	    || { tail -25 build/$*/views_$$corner.log; echo "$* views $$corner: FAILED"; exit 1; }; \
 	done; touch $@; echo "$* views: $$((SECONDS - start)) s"
 
 views: $(PARTITIONS:%=build/%/views.done)
-$(PARTITIONS:%=views-%) $(GRADE_PARTITIONS:%=views-%): views-%: build/%/views.done
+$(PARTITIONS:%=views-%) $(GRADE_PARTITIONS:%=views-%) $(LP_PARTITIONS:%=views-%): views-%: build/%/views.done
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -232,7 +250,7 @@ $(LEVELS:%=handoff-%): handoff-%: build/%/views.done build/%/final.gds build/%/f
 define slice_layout
 @mkdir -p build/$(or $(2),ids_slice); start=$$SECONDS; \
 FLOW_LEVEL=$(or $(2),ids_slice) FLOW_OUT=build/$(or $(2),ids_slice) FLOW_NETLIST=build/$(or $(2),ids_slice)/synth.v \
-FLOW_SDC=constraints/$(or $(2),ids_slice)_func.sdc FLOW_STAGE=placed \
+FLOW_SDC=$(call level_sdc,$(or $(2),ids_slice)) FLOW_STAGE=placed \
 $(PNR) flow/slice/$(1).tcl > build/$(or $(2),ids_slice)/$(1).log 2>&1 \
   || { tail -25 build/$(or $(2),ids_slice)/$(1).log; echo "$(or $(2),ids_slice) $(1): FAILED"; exit 1; }; \
 echo "$(or $(2),ids_slice) $(1): $$((SECONDS - start)) s"
@@ -261,6 +279,7 @@ report-$(1): build/$(1)/placed_summary.txt
 endef
 $(eval $(call slice_rules,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
+$(eval $(call slice_rules,ids_slice$(LP),$(LP_PARTITIONS)))
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -273,7 +292,7 @@ build/%/placed.png: build/%/placed.odb flow/picture.tcl
 	@test -s $@
 
 pictures: $(PARTITIONS:%=build/%/placed.png)
-$(PARTITIONS:%=picture-%) $(GRADE_PARTITIONS:%=picture-%): picture-%: build/%/placed.png
+$(PARTITIONS:%=picture-%) $(GRADE_PARTITIONS:%=picture-%) $(LP_PARTITIONS:%=picture-%): picture-%: build/%/placed.png
 
 # ----------------------------------------------------------------------
 # Own checks
@@ -293,7 +312,7 @@ checks: $(PARTITIONS:%=check-%)
 
 # The same checks on the routed partitions, where utilization must come
 # within one point of its target
-$(PARTITIONS:%=check-final-%) $(GRADE_PARTITIONS:%=check-final-%): check-final-%: build/%/final.odb
+$(PARTITIONS:%=check-final-%) $(GRADE_PARTITIONS:%=check-final-%) $(LP_PARTITIONS:%=check-final-%): check-final-%: build/%/final.odb
 	$(call check,$*,check_floorplan,build/$*/final.odb)
 	$(call check,$*,check_spares,build/$*/final.odb)
 
@@ -350,9 +369,21 @@ $(GRADE_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
+# The low-power build's levels in the same way, on its patched copy
+ci-lp:
+	@$(MAKE) --no-print-directory -k -j3 $(LP_LEVELS:%=ci-bench-%) $(LP_LEVELS:%=ci-early-%)
+$(LP_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
+	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
+	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench: $$((SECONDS - start)) s"
+$(LP_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
+	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --early build/$*/synth.v --out build/ci/early/$* \
+	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
+	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
+
 # Every step runs, so one failure does not hide the next; the verdict
 # comes at the end with the time of each step.
-CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade
+CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp
 
 ci:
 	@mkdir -p build/ci; failed=""; total=$$SECONDS; \
@@ -378,7 +409,7 @@ echo $$status > build/signoff/$(1).status; tail -1 build/signoff/$(1).log; \
 echo "$(1) signoff: $$((SECONDS - start)) s"; exit $$status
 endef
 
-$(PARTITIONS:%=signoff-%) $(GRADE_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
+$(PARTITIONS:%=signoff-%) $(GRADE_PARTITIONS:%=signoff-%) $(LP_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
 	$(call run_signoff,$*)
 
 # The partitions' runs of both revisions go side by side, then the two
@@ -387,8 +418,8 @@ $(PARTITIONS:%=signoff-%) $(GRADE_PARTITIONS:%=signoff-%): signoff-%: build/%/sy
 # each on whatever the runs before gave, and the verdict comes at the end.
 SIGNOFF_JOBS          := 3
 SIGNOFF_PARTITION_RUNS := signoff-ids_tile signoff-ids_update signoff-ids_tile_b1 signoff-ids_update_b1 \
-                          $(GRADE_PARTITIONS:%=signoff-%)
-SIGNOFF_TOP_RUNS       := signoff-ids_slice signoff-ids_slice_b1 signoff-ids_slice$(GRADE)
+                          $(GRADE_PARTITIONS:%=signoff-%) $(LP_PARTITIONS:%=signoff-%)
+SIGNOFF_TOP_RUNS       := signoff-ids_slice signoff-ids_slice_b1 signoff-ids_slice$(GRADE) signoff-ids_slice$(LP)
 SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                  xcheck xcheck-demo scan-shift scan-shift-demo \
@@ -397,7 +428,9 @@ SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-final-b1-demo \
                  check-slice-b1 xcheck-b1 scan-shift-b1 \
                  handoff-1100 flat-timing-1100 $(GRADE_PARTITIONS:%=check-final-%) check-slice-1100 \
-                 xcheck-1100 scan-shift-1100
+                 xcheck-1100 scan-shift-1100 \
+                 handoff-lp flat-timing-lp $(LP_PARTITIONS:%=check-final-%) check-slice-lp \
+                 xcheck-lp scan-shift-lp lp-src-demo lp-ports lp-ports-demo lp-gates lp-gates-demo
 
 signoff:
 	@rm -f build/signoff/*.status; \
@@ -414,7 +447,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every check passed; open on listed items only:$$open"; exit 0; fi; \
-	echo "signoff: every level of A0, B1 and the grade and every check passed"
+	echo "signoff: every level of A0, B1, the grade and the low-power build and every check passed"
 
 
 clean-layout:
@@ -432,9 +465,14 @@ include scripts/targets.mk
 
 # Metal-only revision B1: patched sources, bench, layout change and checks
 include eco/b1.mk
+include eco/lp.mk
 include flow/b1.mk
 include scripts/b1_checks.mk
 include scripts/clock_drc.mk
 
 # The 1.1 GHz grade's own checks and hand-off
 include scripts/grade_checks.mk
+
+# The low-power build's own checks and hand-off
+include scripts/lp_checks.mk
+include scripts/lp_gates.mk

@@ -43,6 +43,40 @@ foreach iterm $memory_pins {
 }
 puts "clock: [llength $memory_pins] memory pins held back, [llength $ungated_flops] ungated flops"
 
+# A gate that clocks memories alone (the low-power build's memory
+# wrappers) is held back in the same way, by its clock pin
+proc memory_loads {gate} {
+  set loads {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {![[[$load getInst] getMaster] isBlock]} {
+          return {}
+        }
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+set memory_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [memory_loads $inst]] > 0} {
+    lappend memory_gates $iterm
+  }
+}
+foreach iterm $memory_gates {
+  $iterm disconnect
+}
+if {[llength $memory_gates] > 0} {
+  puts "clock: [llength $memory_gates] memory gates held back"
+}
+
 # ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
@@ -52,6 +86,9 @@ set_max_transition -clock_path $clock_slew [all_clocks]
 set tree_options {}
 if {[info exists clock_max_skew]} {
   lappend tree_options -max_skew $clock_max_skew
+}
+if {[info exists clock_leaf_cell]} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_cell -sink_clustering_size $clock_cluster_size
 }
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -82,11 +119,11 @@ proc net_driver_place {net} {
   return {}
 }
 
-foreach iterm $memory_pins {
-  lassign [$iterm getAvgXY] found x y
+# The leaf whose driver is nearest a point, and that distance
+proc nearest_leaf {x y} {
   set best ""
   set best_distance 1e18
-  foreach net $leaves {
+  foreach net $::leaves {
     set place [net_driver_place $net]
     if {$place eq ""} {
       continue
@@ -97,6 +134,12 @@ foreach iterm $memory_pins {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance]
+}
+
+foreach iterm $memory_pins {
+  lassign [$iterm getAvgXY] found x y
+  lassign [nearest_leaf $x $y] best best_distance
   $iterm connect $best
   dict lappend memory_leaves "[[$iterm getInst] getName] [$best getName]" $iterm
   puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
@@ -115,6 +158,39 @@ dict for {key pins} $memory_leaves {
   insert_buffer -buffer_cell $clock_memory_cell -load_pins [get_pins $names] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
+  incr index
+}
+
+# Each memory gate moves beside its memory's clock pin and drives the
+# memory through a buffer of its own, since the gate cell alone gives
+# the memory pin too slow an edge. The gate joins the net that feeds the
+# leaf nearest that pin, one level above the leaf, so that gate and
+# buffer take the place of A0's leaf and memory buffer, and the memory
+# is clocked about when A0 clocks it.
+foreach iterm $memory_gates {
+  set gate  [$iterm getInst]
+  set loads [memory_loads $gate]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  lassign [nearest_leaf $x $y] best best_distance
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      foreach pin [[$leaf_pin getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set best [$pin getNet]
+        }
+      }
+    }
+  }
+  $gate setLocation $x $y
+  $iterm connect $best
+  set names [lmap load $loads {
+    string cat [[$load getInst] getName] / [[$load getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell $clock_memory_cell -load_pins [get_pins $names] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index
+  puts [format "clock: %s on %s, %.1f um from its driver, driving %d memory pins" [$gate getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}] [llength $loads]]
   incr index
 }
 

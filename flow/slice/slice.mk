@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 .PHONY: cts-ids_slice route-ids_slice gds-ids_slice picture-ids_slice signoff-ids_slice \
-        cts-ids_slice_1100 route-ids_slice_1100 gds-ids_slice_1100 signoff-ids_slice_1100
+        cts-ids_slice_1100 route-ids_slice_1100 gds-ids_slice_1100 signoff-ids_slice_1100 \
+        cts-ids_slice_lp route-ids_slice_lp gds-ids_slice_lp signoff-ids_slice_lp
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -17,21 +18,22 @@ $(call slice_stamp,cts,cts,build/$(1)/placed.stamp $(2:%=build/%/views.stamp),$(
 $(call slice_stamp,grouted,global_route,build/$(1)/cts.stamp,$(1))
 $(call slice_stamp,final,route,flow/detailed_route.tcl build/$(1)/grouted.stamp,$(1))
 $(foreach stage,cts grouted final,$$(call content_stamp,build/$(1)/$(stage)_report.stamp, \
-  flow/slice/common.tcl $(wildcard flow/slice/$(1).tcl) flow/slice/report.tcl constraints/$(1)_func.sdc \
+  flow/slice/common.tcl $(wildcard flow/slice/$(1).tcl) flow/slice/report.tcl $(call level_sdc,$(1)) \
   build/$(1)/$(stage).stamp,$(stage)_report))
 $$(call content_stamp,build/$(1)/gds.stamp,flow/slice/gds.py build/$(1)/final.stamp \
   $(2:%=build/%/gds.stamp),gds)
-$$(call content_stamp,build/$(1)/views.stamp,flow/slice/views.tcl constraints/$(1)_func.sdc \
+$$(call content_stamp,build/$(1)/views.stamp,flow/slice/views.tcl $(call level_sdc,$(1)) \
   build/$(1)/final.stamp $(2:%=build/%/views.stamp),views)
 endef
 $(eval $(call slice_late_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
+$(eval $(call slice_late_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
 
 # $(call slice_report,STAGE[,LEVEL]) times and counts one of the top's stages
 define slice_report
 @start=$$SECONDS; \
 FLOW_LEVEL=$(or $(2),ids_slice) FLOW_OUT=build/$(or $(2),ids_slice) FLOW_NETLIST=build/$(or $(2),ids_slice)/synth.v \
-FLOW_SDC=constraints/$(or $(2),ids_slice)_func.sdc FLOW_STAGE=$(1) \
+FLOW_SDC=$(call level_sdc,$(or $(2),ids_slice)) FLOW_STAGE=$(1) \
 $(PNR) flow/slice/report.tcl > build/$(or $(2),ids_slice)/report_$(1).log 2>&1 \
   || { tail -25 build/$(or $(2),ids_slice)/report_$(1).log; echo "$(or $(2),ids_slice) report $(1): FAILED"; exit 1; }; \
 echo "$(or $(2),ids_slice) report $(1): $$((SECONDS - start)) s"
@@ -70,6 +72,7 @@ gds-$(1): build/$(1)/final.gds
 endef
 $(eval $(call slice_late_rules,ids_slice,))
 $(eval $(call slice_late_rules,ids_slice$(GRADE),$(GRADE)))
+$(eval $(call slice_late_rules,ids_slice$(LP),$(LP)))
 
 # ----------------------------------------------------------------------
 # Picture
@@ -100,3 +103,4 @@ signoff-$(1): build/$(1)/synth.v build/$(1)/final.odb build/$(1)/final.gds
 endef
 $(eval $(call slice_signoff,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
+$(eval $(call slice_signoff,ids_slice$(LP),$(LP_PARTITIONS)))

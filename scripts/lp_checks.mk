@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------
+# lp_checks.mk
+# Own checks of the low-power build
+# ----------------------------------------------------------------------
+
+LP_PORTS_DIR     := build/lp_ports
+LP_PORTS_SHIFTED := $(LP_PORTS_DIR)/shifted/rtl
+LP_PORTS_SOURCE  ?= build/lp/src
+
+# Simulations side by side, so that they hold four threads together
+LP_PORTS_JOBS := $(shell jobs=$$((4 / $(TOOL_THREADS))); echo $$((jobs > 0 ? jobs : 1)))
+
+.PHONY: lp-ports lp-ports-demo
+
+# ----------------------------------------------------------------------
+# Port comparison
+# ----------------------------------------------------------------------
+
+# Every bench run on A0's RTL and on the patched copy, compared at every
+# port in every clk and ring_clk cycle
+lp-ports: $(LP_PORTS_SOURCE)/patched
+	@SIM="$(SIM)" PORT_JOBS=$(LP_PORTS_JOBS) \
+	  scripts/port_compare.sh rtl $(LP_PORTS_SOURCE)/rtl $(LP_PORTS_DIR)/lp
+
+# ----------------------------------------------------------------------
+# Demonstration on a shifted copy
+# ----------------------------------------------------------------------
+
+# The copy's pair path takes enter_pairs through one more register, so
+# pair_phase and pair_ready rise one cycle late at the start of every
+# list while the dealer and the sequencer keep A0's timing. The bench
+# still runs to its verdict, and the comparison must find the shift.
+lp-ports-demo:
+	@rm -rf $(LP_PORTS_SHIFTED) && mkdir -p $(LP_PORTS_SHIFTED) && cp rtl/*.sv $(LP_PORTS_SHIFTED)/
+	@sed -i \
+	  -e '/assign list_open_next = enter_pairs ||/i\  logic enter_pairs_late;\n  always_ff @(posedge clk) enter_pairs_late <= rst_n && enter_pairs;\n' \
+	  -e 's/assign list_open_next = enter_pairs ||/assign list_open_next = enter_pairs_late ||/' \
+	  $(LP_PORTS_SHIFTED)/ids_slice_pair_path.sv
+	@grep -q 'assign list_open_next = enter_pairs_late ||' $(LP_PORTS_SHIFTED)/ids_slice_pair_path.sv \
+	  || { echo "lp-ports-demo: shift not made in ids_slice_pair_path.sv: FAILED"; exit 1; }
+	@log=$(LP_PORTS_DIR)/demo.log; \
+	if SIM="$(SIM)" PORT_JOBS=$(LP_PORTS_JOBS) \
+	    scripts/port_compare.sh rtl $(LP_PORTS_SHIFTED) $(LP_PORTS_DIR)/demo workload > $$log 2>&1; then \
+	  cat $$log; echo "lp-ports-demo: the shifted copy passed the comparison, but must fail: FAILED"; exit 1; \
+	fi; \
+	for side in a0 build; do \
+	  grep -q -E '^BENCH (PASS|FAIL)' $(LP_PORTS_DIR)/demo/workload.$$side.log \
+	    || { cat $$log; echo "lp-ports-demo: the $$side run gave no verdict: FAILED"; exit 1; }; \
+	done; \
+	first=$$(grep -m 1 '^FAIL ports workload:' $$log | grep -o 'first difference at [^;]*' | head -1); \
+	[ -n "$$first" ] || { cat $$log; echo "lp-ports-demo: no first difference reported: FAILED"; exit 1; }; \
+	grep -E '^(PASS|FAIL) ports' $$log; \
+	echo "lp-ports-demo: the copy with pair_phase one cycle late fails, as it must: $$first"
+
+# ----------------------------------------------------------------------
+# Flat timing and slice floorplan
+# ----------------------------------------------------------------------
+
+LP_NAME       := $(LP:_%=%)
+LP_CHECKS_DIR := build/tbx$(LP)
+LP_FLAT_DIR   := build/flat$(LP)
+
+.PHONY: flat-timing-$(LP_NAME) check-slice-$(LP_NAME) xcheck-$(LP_NAME) scan-shift-$(LP_NAME) handoff-$(LP_NAME) \
+        $(LP_LEVELS:%=scan-shift-%) $(LP_LEVELS:%=handoff-%)
+
+# Every level's netlist and parasitics from the build's folders, timed
+# with A0's constraints of the top
+flat-timing-$(LP_NAME):
+	@PNR="$(PNR)" FLAT_SUFFIX=$(LP) scripts/flat_timing.sh $(FLAT_SOURCE) $(LP_FLAT_DIR)/$(FLAT_SOURCE)
+
+check-slice-$(LP_NAME):
+	@mkdir -p $(LP_FLAT_DIR); CHECK_DESIGN=build/ids_slice$(LP)/$(SLICE_STAGE).def CHECK_VIEW_SUFFIX=$(LP) \
+	  CHECK_PARTITIONS="ids_tile build/ids_tile$(LP)/final.def ids_update build/ids_update$(LP)/final.def" \
+	  $(PNR) scripts/check_slice.tcl > $(LP_FLAT_DIR)/check_slice.log 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL) ' $(LP_FLAT_DIR)/check_slice.log; \
+	grep -E '^slice check: (PASS|FAIL)' $(LP_FLAT_DIR)/check_slice.log || echo "slice check: no verdict"; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Four-state and scan shift simulation
+# ----------------------------------------------------------------------
+
+# The patched copy, with the bench files of the build's description
+xcheck-$(LP_NAME): $(LP_SRC)/patched
+	@SIM="$(SIM)" XCHECK_DESIGN=designs/ids_slice$(LP).json scripts/xcheck_run.sh $(LP_SRC)/rtl $(LP_CHECKS_DIR)/xcheck
+
+$(LP_PARTITIONS:%=scan-shift-%): scan-shift-%$(LP): build/%$(LP)/final.odb
+	@SIM="$(SIM)" scripts/scan_shift.sh $* build/$*$(LP)/final.v $(LP_CHECKS_DIR)/scan/$*$(LP)
+
+# The build's top around its own partitions' routed netlists
+scan-shift-ids_slice$(LP): build/ids_slice$(LP)/final.odb $(LP_PARTITIONS:%=build/%/final.odb)
+	@SIM="$(SIM)" SCAN_NETLIST_ids_tile=build/ids_tile$(LP)/final.v \
+	  SCAN_NETLIST_ids_update=build/ids_update$(LP)/final.v \
+	  scripts/scan_shift.sh ids_slice build/ids_slice$(LP)/final.v $(LP_CHECKS_DIR)/scan/ids_slice$(LP)
+
+scan-shift-$(LP_NAME): $(LP_LEVELS:%=scan-shift-%)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The top's own abstract and timing views take in its partitions' views
+# of the same corner, one session a corner
+build/ids_slice$(LP)/views.done: build/ids_slice$(LP)/views.stamp build/ids_slice$(LP)/final.odb \
+    $(LP_PARTITIONS:%=build/%/views.done)
+	@start=$$SECONDS; for corner in slow typical fast; do \
+	  FLOW_LEVEL=ids_slice FLOW_OUT=build/ids_slice$(LP) VIEW_DIR=build/ids_slice$(LP) VIEW_CORNER=$$corner \
+	  PARTITION_SUFFIX=$(LP) FLOW_SDC=$(call level_sdc,ids_slice$(LP)) $(PNR) flow/slice/views.tcl \
+	    > build/ids_slice$(LP)/views_$$corner.log 2>&1 \
+	    || { tail -25 build/ids_slice$(LP)/views_$$corner.log; echo "ids_slice$(LP) views $$corner: FAILED"; exit 1; }; \
+	done; touch $@; echo "ids_slice$(LP) views: $$((SECONDS - start)) s"
+
+# GDS, netlist, DEF, SPEF, abstract, Liberty of each corner and A0's
+# SDC of each mode, which the build reads unchanged, for every level of
+# the build, in build/handoff/lp/LEVEL
+$(LP_LEVELS:%=handoff-%): handoff-%$(LP): build/%$(LP)/views.done build/%$(LP)/final.gds \
+    build/%$(LP)/final_summary.txt
+	@dir=build/handoff/$(LP_NAME)/$*$(LP); mkdir -p $$dir; \
+	for file in $(call HANDOFF_FILES,$*); do \
+	  cp build/$*$(LP)/$$file $$dir/ || exit 1; \
+	done; \
+	cp $(call level_sdc,$*$(LP)) $(call level_sdc,$*$(LP),shift) $$dir/; \
+	echo "$*$(LP) hand-off: $$(ls $$dir | wc -l) files in $$dir"
+
+handoff-$(LP_NAME): $(LP_LEVELS:%=handoff-%)
+
+# ----------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------
+
+.PHONY: $(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) breakdown-demo
+
+# A level's sign-off power run by unit and cell class, with the census
+# of registers that load in some cycles only
+$(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%): breakdown-%:
+	@mkdir -p build/breakdown; \
+	UNIT_LEVEL=$* UNIT_DESIGN=build/$*/final.odb UNIT_OUT=build/breakdown/$*_units.tsv \
+	  $(PNR) scripts/unit_map.tcl > build/breakdown/$*_units.log 2>&1 \
+	  || { tail -5 build/breakdown/$*_units.log; echo "breakdown-$*: unit map FAILED"; exit 1; }; \
+	python3 scripts/power_breakdown.py build/breakdown/$*_units.tsv build/signoff/$*/power/instances.tsv \
+	  build/signoff/$*/report.json build/$*/final.v > build/breakdown/$*.txt \
+	  || { cat build/breakdown/$*.txt; exit 1; }; \
+	echo "breakdown-$*: build/breakdown/$*.txt"
+
+# A table of instances cut short in a line must stop the breakdown
+breakdown-demo: breakdown-ids_tile
+	@head -100 build/signoff/ids_tile/power/instances.tsv > build/breakdown/demo_instances.tsv; \
+	printf 'u_cut\tBUFx2_ASAP7_75t_R\t0.1\n' >> build/breakdown/demo_instances.tsv; \
+	if python3 scripts/power_breakdown.py build/breakdown/ids_tile_units.tsv build/breakdown/demo_instances.tsv \
+	    build/signoff/ids_tile/report.json build/ids_tile/final.v > build/breakdown/demo.txt; then \
+	  echo "breakdown-demo: a cut line passed, but must fail"; exit 1; \
+	fi; \
+	grep '^FAIL power breakdown' build/breakdown/demo.txt; echo "breakdown-demo: a cut line fails, as it must"
