@@ -206,3 +206,174 @@ budgets at 909 ps, the skew at the port registers, the memories'
 minimum period, memory power at 1.1 times, the update partition's room
 for cell area (about 150 um2), the iteration bound in cycles, the room
 under the SLVT ceiling and the outline goals.
+
+4. Review of the Low-Power Build
+================================
+
+4.1 Plan
+--------
+
+The plan of the low-power build was reviewed before design work from
+the requirements, the plan and A0's figures as built. Six findings
+were shown with a failing case, and the plan and the build's limits
+were fixed before design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - Nothing fixed how power is measured. The partitions' own runs
+       make up 177.3 of A0's 182.77 mW, and a flop's clock energy at SS
+       is about 0.80 of TT, so a power corner of SS at every level
+       gives about 154 mW, and the ``shift`` mode about 49 mW, with no
+       design change.
+     - high
+     - The limits of all three levels lock the ``func`` mode, the TT
+       corner and the run ``test=workload``. The build's configurations
+       read A0's settings unchanged, so there is no window, the tile's
+       activity comes from ``u_tile0`` and the slice has no memory
+       figure for its partitions.
+     - The ``lock`` and ``power`` checks of each of the build's sign-off
+       runs (``make signoff-ids_tile_lp``, ``-ids_update_lp``,
+       ``-ids_slice_lp``)
+   * - LP-2
+     - ``power_mw`` is an average over a run whose length was free. One
+       bubble in every 12 pair slots gives 14,437 cycles, passes the
+       bench and spreads the same energy over 7.4% more time.
+     - high
+     - Goals of ``bench_cycles`` at most 13,370 and
+       ``bench_pair_interval`` equal to 4 at every level, and an own
+       check that compares the ports of A0 and the build cycle by cycle.
+     - The ``goals`` check of each sign-off run, ``make lp-ports`` over
+       every bench run, and ``make lp-ports-demo`` on a copy with
+       ``pair_phase`` one cycle late
+   * - LP-3
+     - The tile's outline goal allowed a shrink of 0.33 um only, so its
+       cells could fall about 225 um2 before the 52% floor.
+     - medium
+     - The outline goals allow cells down to 10% under A0's, a tile
+       shrinks on its outer edge and the update partition on its south
+       edge, and the slice's die, pins and channels stay A0's.
+     - ``make check-final-ids_tile_lp``, ``check-final-ids_update_lp``
+       and ``check-slice-lp``. The build's cells did not fall, so both
+       partitions keep A0's outlines (specification, section 11).
+   * - LP-4
+     - Downsizing judged by the tile's own sign-off can use up the flat
+       margin. The multiplier path is +46.9 ps in the tile and +24.6 ps
+       flat, so a tile at +15 ps gives about -7 ps flat.
+     - medium
+     - Flat timing of the slice must pass on every layout whose power
+       is claimed, and the tile keeps A0's 45 ps repair margin on the
+       carry chains.
+     - ``make flat-timing-lp`` at SS and FF in both modes. The build's
+       tile keeps A0's repair settings.
+   * - LP-5
+     - The plan overstated operand holding. Seven multiplier units give
+       28 issue slots per interval and 25 are used.
+     - low
+     - Removed from the levers until the breakdown sizes it.
+     - The breakdown (run record A0 Power Breakdown, sections 6 and 7)
+   * - LP-6
+     - One reviewer fell short of the required review of an
+       architecture change.
+     - low
+     - An RTL change for power is reviewed as an architecture change by
+       a reviewer with no part in it, given the requirements and the
+       plan.
+     - Section 4.2
+
+4.2 Memory Clock Gating
+-----------------------
+
+The build's RTL change, a clock gate in every memory wrapper, was
+reviewed as a change of the architecture before it was laid out, by a
+reviewer with no part in it who worked from the requirements, the
+plan, the change and its patch. The reviewer ran the testbench and the
+port comparison on the patched RTL, counted accesses and gated clock
+edges over the workload, and tried copies with a gate tied open,
+without its reset term, without its read term and with the register
+file's read port 20 ps behind its write port. Four findings were
+shown with a failing case, and each was fixed before the build was
+laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LPR-1
+     - The clock-tree step held back memory pins on the clock port's
+       net only, so each gate drove its memory directly. The gate cell
+       gives a 25 fF memory pin a 357 to 385 ps edge at SS against its
+       320 ps limit, and 179 to 192 ps of delay against 64 to 107 ps
+       for A0's memory buffer. Placed on a leaf, that breaks setup from
+       the banks into ``u_jacc`` and hold on about 54 memory inputs a
+       tile; hooked near the root, the enable paths miss setup.
+     - high
+     - The clock-tree step holds each gate that clocks memories alone
+       back while the tree is built, moves it beside its memory, joins
+       it to the net that feeds the nearest leaf, and puts a memory
+       clock buffer between gate and memory. A0, which has no such
+       gate, builds the same tree as before.
+     - The tree step's log (one line a gate), the ``slack``,
+       ``clocks`` and ``electrical`` checks of the build's sign-off
+       runs, ``make flat-timing-lp``, and A0's layouts unchanged
+       (release record)
+   * - LPR-2
+     - Separate read and write gates give a register file's two clock
+       pins independent edges. The gather reads an odd atom's entry and
+       clears it with a full-mask write in the same cycle (256 times a
+       bank in the workload) and must read the old word. Neither the
+       memory model nor the timing view sees the order of the two
+       edges, and with the read port 20 ps late four of four bench runs
+       fail.
+     - medium
+     - One gate per register file, opened by a read or a write, drives
+       both clock pins. The predicted slice power rises by about 3 mW.
+     - The testbench and ``make lp-ports`` on the patched RTL; the tree
+       step's log shows each bank's gate driving two memory pins
+       through one buffer
+   * - LPR-3
+     - The whole saving rests on one figure of the abstract memory
+       views, 1.345 pJ a clock edge with no condition on the chip
+       enable, the same for every memory size. The plan's premise that
+       memory power is fixed at 34.5 mW does not hold, since the
+       command adds the views' 111.4 mW to the requirements' figures.
+     - medium
+     - The build's power figures and their margin to 164.5 mW are
+       marked as estimates that rest on the memory views, and the
+       memories' part is given apart from the rest. The specification's
+       section on the build corrects the premise and the shares.
+     - Run record A0 Power Breakdown, section 3, the build's record,
+       and the specification, section 11
+   * - LPR-4
+     - A memory gate stuck open, or one whose enable loses the reset
+       term, passes every bench run with identical ports. The whole
+       saving is then lost without a functional failure, and such
+       mutants survive.
+     - low
+     - An own check counts each gated memory clock's edges over every
+       bench run against the memory's accesses, reset and shift
+       cycles, and fails on a gate that is always open. The reset term
+       stays a listed survivor, because no port can show it.
+     - ``make lp-gates`` over every bench run, and ``make lp-gates-demo``
+       on a copy with every memory gate tied open
+
+The following were checked and found sound: the ports in every bench
+run, an access in the first cycle after a reset and a reset in
+mid-traffic, back-to-back accesses, read data used cycles after the
+read while the memory is idle, the four-state check, scan shift and
+capture, the rules for new gates (``scan_en`` as test enable and the
+synchronized reset in the enable), equivalence and crossings by
+reasoning, and the area and power grid. The recomputed saving is
+21.4 mW a tile and 10.6 mW in the update partition.

@@ -233,7 +233,13 @@ database with extracted wires, one for each corner: slow (SS, 0.63 V,
 * The partitions' insides. The slice's views, like its own sign-off
   run, see each partition through that partition's views. Flat timing
   of the whole slice across the hierarchy (``make flat-timing``) meets
-  setup with +5.1 ps at SS and hold with +9.2 ps at FF.
+  setup with +5.1 ps at SS and hold with +9.2 ps at FF. A flat session
+  reads the tiles' multiplier carry chains 22 to 40 ps slower than the
+  tile's own sign-off, because the flat session counts inputs of one
+  gate that carry one signal (the majority gates of the chains) as
+  switching together, and the partition's sign-off does not. The tile's
+  repair keeps 45 ps of setup margin on these chains for that reason,
+  and chip-level flat timing will show the same difference.
 * Extraction by corner. One set of extraction rules serves the slow and
   the fast corner.
 

@@ -248,7 +248,11 @@ chain of the three grade levels pass. The DRC windows drawn with seeds
 
 - The flat setup margin of +8.3 ps lies inside a tile, on a multiplier
   carry chain that reads about 40 ps slower flat than in the tile alone
-  (A0's tile settings keep a 45 ps repair margin for it).
+  (A0's tile settings keep a 45 ps repair margin for it). The cause is
+  the one that A0's closure found (run record First Sign-off Pass, section
+  6): the flat session counts inputs of one gate that carry one signal,
+  here the carry chain's majority gates, as switching together, and the
+  partition's sign-off does not.
 - The top's drop rose from 1.46% to 1.52% on VSS, within its 1.8%
   share; the chip's grid must stay within its own share.
 - The experiments of section 3 ran on scratch copies and are not

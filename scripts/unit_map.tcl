@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # a build's suffix (_lp, _1100); its base picks the table.
 set unit_rules {
   ids_tile {
-    {u_macro$}                                                        "memories"
+    {u_macro$|\.u_clock_gate\.}                                       "memories"
     {^u_engine\.u_(dot|scale|field|g3_step|g5_step)\.g_op}             "product capture"
     {^u_engine\.u_(dot|scale|field|g3_step|g5_step)\.}                 "multiplier units"
     {^u_engine\.(u_v_|u_nu_|u_a_|u_g3_scale|u_g5_scale|u_s_|u_context|g_g3_term)} "engine relays"
@@ -28,7 +28,7 @@ set unit_rules {
     {.}                                                               "pair and gather path"
   }
   ids_update {
-    {u_macro$}                                                        "memories"
+    {u_macro$|\.u_clock_gate\.}                                       "memories"
     {^u_mix\.g_component}                                             "mix components"
     {^u_mix}                                                          "mix control"
     {^u_output}                                                       "output"
