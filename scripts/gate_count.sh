@@ -10,6 +10,7 @@
 # GATE_TIME_LIMIT and GATE_DESIGN override the values set below.
 
 set -u -o pipefail
+source "$(dirname "$0")/bench_runs.sh"
 
 rtl_dir=${1:-build/lp/src/rtl}
 out_dir=${2:-build/lp_gates/lp}
@@ -38,58 +39,22 @@ mkdir -p "$out_dir"
 # Design sources from RTL_DIR, macro models and the bench, then the
 # monitor as a second top and the cell models for the clock gate
 monitor=scripts/gate_count.sv
-cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-python3 - "$design" "$rtl_dir" "$monitor" > "$out_dir/files.f" <<'PYTHON'
-import json
-import os
-import sys
-
-design = json.load(open(sys.argv[1]))
-folder = sys.argv[2]
-paths = [os.path.join(folder, os.path.basename(path)) for path in design["files"]]
-paths += sorted(os.path.join("models", name) for name in os.listdir("models") if name.endswith(".v"))
-paths += design["bench"]["files"]
-paths.append(sys.argv[3])
-for path in paths:
-    if not os.path.isfile(path):
-        sys.exit(f"missing file {path}")
-    print(path)
-PYTHON
-if [ $? -ne 0 ]; then
+if ! bench_file_list "$design" "$rtl_dir" "$monitor" "$out_dir/files.f"; then
   echo "FAIL gates: file list of $rtl_dir not written from $design"
   echo "gate count: FAIL (missing sources)"
   exit 1
 fi
-echo "-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$out_dir/files.f"
 
 # ----------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------
 
-mapfile -t runs < <(python3 -c 'import json, sys
-for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
-    print(entry)' "$design")
-if [ $# -gt 0 ]; then
-  wanted=" $* "
-  selected=()
-  for entry in "${runs[@]}"; do
-    name=${entry#+test=}
-    name=${name%% *}
-    [[ $wanted == *" $name "* ]] && selected+=("$entry")
-  done
-  runs=("${selected[@]}")
-fi
+mapfile -t runs < <(bench_run_list "$design" "$@")
 if [ ${#runs[@]} -eq 0 ]; then
   echo "FAIL gates: no run selected"
   echo "gate count: FAIL (no run)"
   exit 1
 fi
-
-run_name() {
-  local name=${1#+test=}
-  name=${name// /,}
-  echo "${name//+/}"
-}
 
 # ----------------------------------------------------------------------
 # Simulations

@@ -12,6 +12,7 @@
 # because the ten runs write about 900 MB.
 
 set -u -o pipefail
+source "$(dirname "$0")/bench_runs.sh"
 
 a0_dir=${1:-rtl}
 build_dir=${2:-build/lp/src/rtl}
@@ -43,61 +44,25 @@ mkdir -p "$out_dir"
 # Design sources from the side's folder, A0's macro models and bench,
 # then the monitor as a second top
 monitor=scripts/port_monitor.sv
-cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 for side in a0 build; do
   if [ $side = a0 ]; then folder=$a0_dir; else folder=$build_dir; fi
-  python3 - "$design" "$folder" "$monitor" > "$out_dir/$side.f" <<'PYTHON'
-import json
-import os
-import sys
-
-design = json.load(open(sys.argv[1]))
-folder = sys.argv[2]
-paths = [os.path.join(folder, os.path.basename(path)) for path in design["files"]]
-paths += sorted(os.path.join("models", name) for name in os.listdir("models") if name.endswith(".v"))
-paths += design["bench"]["files"]
-paths.append(sys.argv[3])
-for path in paths:
-    if not os.path.isfile(path):
-        sys.exit(f"missing file {path}")
-    print(path)
-PYTHON
-  if [ $? -ne 0 ]; then
+  if ! bench_file_list "$design" "$folder" "$monitor" "$out_dir/$side.f"; then
     echo "FAIL ports: file list of $folder not written from $design"
     echo "port comparison: FAIL (missing sources)"
     exit 1
   fi
-  echo "-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$out_dir/$side.f"
 done
 
 # ----------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------
 
-mapfile -t runs < <(python3 -c 'import json, sys
-for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
-    print(entry)' "$design")
-if [ $# -gt 0 ]; then
-  wanted=" $* "
-  selected=()
-  for entry in "${runs[@]}"; do
-    name=${entry#+test=}
-    name=${name%% *}
-    [[ $wanted == *" $name "* ]] && selected+=("$entry")
-  done
-  runs=("${selected[@]}")
-fi
+mapfile -t runs < <(bench_run_list "$design" "$@")
 if [ ${#runs[@]} -eq 0 ]; then
   echo "FAIL ports: no run selected"
   echo "port comparison: FAIL (no run)"
   exit 1
 fi
-
-run_name() {
-  local name=${1#+test=}
-  name=${name// /,}
-  echo "${name//+/}"
-}
 
 # ----------------------------------------------------------------------
 # Simulations
@@ -145,11 +110,9 @@ import sys
 name, prefix, top_source, build_top_source, time_limit = sys.argv[1:]
 problems = []
 
-
 def port_list(path):
     header = open(path).read().split(");", 1)[0]
     return re.findall(r"^\s*(?:input|output|inout)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header, re.M)
-
 
 # Ports of A0's top, in declaration order
 ports = port_list(top_source)
@@ -196,12 +159,10 @@ for side in ("a0", "build"):
 if None not in settings and settings[0] != settings[1]:
     problems.append(f"settings differ: A0 '{settings[0]}', build '{settings[1]}'")
 
-
 def shown(value):
     if re.fullmatch(r"[01]+", value):
         return f"{len(value)}'h{int(value, 2):0{(len(value) + 3) // 4}x}"
     return f"{len(value)}'b{value}"
-
 
 def compare(clock):
     files = {}
@@ -242,7 +203,6 @@ def compare(clock):
                               f"{port}: A0 {shown(a0_value)}, build {shown(build_value)}")
         return None, f"first difference at {clock} edge {edge} ({a0_fields[0]} ps): lines of different form"
     return len(a0_lines) - 1, None
-
 
 counts = {}
 for clock in ("clk", "ring_clk"):
