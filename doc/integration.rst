@@ -449,3 +449,59 @@ workload (``make signoff-ids_slice_1100``), with the clock at 909 ps
 and memory power at 1.1 times A0's figures (specification,
 section 10.5). This figure and the drops are estimates, for the
 reasons that section 7 gives.
+
+12. The Low-Power Build
+=======================
+
+The low-power build, which the Lacerta-IDS Slice Specification
+describes in section 11, is a drop-in for A0 in the same place in the
+chip. It has A0's outline, pins and pin order (sections 1 to 3), A0's
+function at every port in every cycle, A0's clocks, constraints and
+port budgets (sections 5 and 6), and A0's ring and scan chains. Inside,
+every memory is clocked only in cycles with an access, through a clock
+gate in its wrapper. A0 and B1 stay as released, and the chip takes the
+views of one of A0, B1, the grade or the build.
+
+12.1 Views
+----------
+
+``make handoff-lp`` copies the build's views into
+``build/handoff/lp/LEVEL`` (``ids_tile_lp``, ``ids_update_lp`` and
+``ids_slice_lp``), with the same items as section 9 and the grade's
+section 11.1. The SDC files are A0's, which the build reads unchanged,
+and the cells keep A0's names. The timing views are written as
+section 8 describes, one corner a session, from the functional
+constraints without their ``set_driving_cell``.
+
+12.2 Outline
+------------
+
+No outline changes. The build's cells did not fall, so both partitions
+keep A0's cores and dies, the tiles and the update partition stand at
+A0's places, and the channels stay 11.964 to 11.976 um.
+
+12.3 Power and Static IR Drop
+-----------------------------
+
+The build keeps A0's shares of static drop, 1.5% at the top and in
+each partition. The following table gives each level's power on the
+throughput workload at TT and its drops, from the build's sign-off
+runs, against A0's.
+
+==================  ========  ============  ============  =============  ================================
+Level               Budget    VDD           VSS           Power (A0)     Run
+==================  ========  ============  ============  =============  ================================
+Top                 1.5%      0.73%         0.71%         93.0 mW        ``make signoff-ids_slice_lp``
+                                                          (182.8 mW)
+Tile                1.5%      0.41%         0.42%         18.8 mW        ``make signoff-ids_tile_lp``
+                                                          (38.5 mW)
+Update partition    1.5%      0.37%         0.19%         12.7 mW        ``make signoff-ids_update_lp``
+                                                          (23.3 mW)
+==================  ========  ============  ============  =============  ================================
+
+The top's power is that of the whole slice. The figures rest on the
+memories' abstract views, whose clock energy ignores the chip enable,
+and are estimates for the reasons that section 7 gives. A memory of
+the build draws clock power only in the cycles in which it is
+accessed, so the slice's current follows the workload more closely than
+A0's, which clocks every memory in every cycle.

@@ -891,3 +891,162 @@ The update partition keeps its outline and memories. At 909 ps its
 placer filled the 14 um channel between the two field memories with
 logic, and global routes overflowed there, so the grade keeps that
 channel free of logic (run record 1.1 GHz Grade Closure, section 3).
+
+11. The Low-Power Build
+=======================
+
+The low-power build is a drop-in for A0 in the chip's next full-mask
+revision. It has A0's function, clocks, constraints, slice die and
+pins, and its slice must draw at most 164.5 mW on the workload at TT,
+10% under A0's 182.8 mW. It differs from A0 by a clock gate in every
+memory wrapper and by two settings of the clock tree. A0, B1 and the
+1.1 GHz grade stay as released.
+
+11.1 Levels
+-----------
+
+The following table lists the build's levels. Each builds the same
+module as the A0 level beside it, with limits and a sign-off run of its
+own.
+
+=================  ==============  ==============  ==================================
+Level              Module          A0 level        Sign-off run
+=================  ==============  ==============  ==================================
+``ids_tile_lp``    ``ids_tile``    ``ids_tile``    ``make signoff-ids_tile_lp``
+``ids_update_lp``  ``ids_update``  ``ids_update``  ``make signoff-ids_update_lp``
+``ids_slice_lp``   ``ids_slice``   ``ids_slice``   ``make signoff-ids_slice_lp``
+=================  ==============  ==============  ==================================
+
+11.2 How Power Is Measured
+--------------------------
+
+Power is measured exactly as A0's is, and the limits of all three
+levels lock it: the ``func`` mode, the TT corner and the run
+``test=workload`` over its whole length with no window. A tile's
+activity comes from ``u_tile0``, the memories count with the figures of
+section 6.3 besides their views' own power, and the slice counts each
+partition with the figure of that partition's own run. The build must
+be cycle-exact with A0 at every port in every bench run, so that the
+average is not lowered by a longer run. The limits hold the workload at
+13,370 cycles and the pair interval at 4 at every level, and the
+project's own port comparison (``make lp-ports``) holds every port of
+the slice to A0's at every edge of both clocks in every bench run.
+
+11.3 Where the Power Goes
+-------------------------
+
+The breakdown of A0's sign-off power runs (run record A0 Power
+Breakdown) comes first. Each memory view gives its clock pin 1.345 pJ
+on each edge whatever the chip enable does, so a memory draws 2.69 mW a
+clock pin at 1 GHz, accessed or not. Since A0 clocks every memory in
+every cycle, the memories' views account for 111.4 mW of the slice's
+182.8 mW, on top of the 34.5 mW of section 6.3. Logic, registers and
+clock trees draw only 36.9 mW (7.0 mW a tile, 3.55 mW in the update
+partition and 5.42 mW at the top), so the 18.3 mW to be saved cannot
+come from them alone, and the memories' clock is the lever. The tile's
+memories work in 10% to 12% of the cycles and the update partition's
+in 1% to 2.5%.
+
+The planning shares of 34.5 mW a tile, 21.2 mW in the update partition
+and 4.9 mW at the top assumed that the memories' power was fixed. They
+are replaced by the build's own figures in section 11.6.
+
+11.4 Changes
+------------
+
+The build's RTL is A0's with one patch (``eco/lp_rtl.patch``), which
+make applies to a copy, as it does for B1. It was reviewed as a change
+of the architecture before it was laid out (Lacerta-IDS Design Review,
+section 4.2). The following table lists the changes.
+
+================================  ==================================================
+Change                            Where
+================================  ==================================================
+A clock gate in each memory       ``ids_ram_256x64``, ``ids_ram_256x128``,
+wrapper, opened by a read, a      ``ids_ram_256x32``, ``ids_ram_64x28`` and
+write, the partition's            ``ids_regfile_128x64``, with ``rst_n`` and
+synchronized reset or             ``scan_en`` ports, connected in ``ids_tile`` and
+``scan_en`` (test enable)         ``ids_update`` (6 gates a tile, 4 in the update
+                                  partition)
+One gate for both ports of a      ``ids_regfile_128x64``, because a read and a
+register file                     full-mask write of one entry in the same cycle
+                                  must return the old word
+Memory gates held back while the  ``flow/cts.tcl``: each gate is placed beside its
+tree is built, then joined one    memory and drives it through a memory clock
+level above the nearest leaf      buffer, so the memory is clocked about when A0
+                                  clocks it
+The tile's leaves set to A0's     ``flow/ids_tile_lp.tcl``: up to 64 registers on a
+shape                             BUFx12 leaf
+The update partition's field      ``flow/ids_update_lp.tcl``, as in the 1.1 GHz
+channel kept free of logic        grade
+================================  ==================================================
+
+A memory's state changes only on a clock edge with its enable high, and
+the gate is open on every such edge, so the ports see A0's values in
+every cycle. The gates are open throughout reset and shift, as A0's
+clock is. The constraints are A0's files, read unchanged at every
+level, and the build's sign-off configurations take A0's settings.
+Registers that load once per pair interval keep their hold
+multiplexers. Gating them behind gates of their own was sized at about
+5 mW for the slice and took 9.8% of the tile's cell area away, so the
+tile would have had to shrink, and the build does without it.
+
+11.5 Floorplan
+--------------
+
+The build keeps A0's floorplan: the slice die and pins, the channels,
+every partition's outline and memory placement, the layers, the spare
+rules and the SLVT ceiling. Its cells did not fall, since the gates add
+cells and no multiplexer goes, so no partition shrinks. The tile's
+cells come to 3,940 um2 against A0's 3,961 um2 (53.8%, against 52% to
+54%) and the update partition's to 3,345 um2 against 3,284 um2 (52.3%,
+against 51% to 53%).
+
+11.6 Power
+----------
+
+The following table gives each level's power on the workload from the
+build's sign-off runs against A0's. The figures rest on the memories'
+abstract views, whose clock energy is the same for every size and
+ignores the chip enable, so they are estimates, and the saving in
+silicon depends on the real memories' clock energy while they are not
+accessed.
+
+=====================  ==========  ==========  ==============================
+Level                  A0 (mW)     Build (mW)  Memories' views, A0 / build
+=====================  ==========  ==========  ==============================
+Tile (each of four)    38.50       18.76       25.03 / 5.36
+Update partition       23.33       12.66       11.28 / 0.67
+Top's own cells        5.42        5.34
+Slice                  182.77      93.02       111.4 / 22.1
+=====================  ==========  ==========  ==============================
+
+The slice draws 93.0 mW, 71.5 mW under the goal. The register files
+are clocked in 22.6% of the cycles, since either port opens their gate,
+and the other memories in 0.8% to 12.4%. Logic, registers and clock
+trees draw what they draw in A0, within 0.2 mW a level. The static drop
+falls with the power, to 0.73% at the top (A0: 1.46%), 0.42% in a tile
+and 0.37% in the update partition, against 1.5% each.
+
+11.7 Timing
+-----------
+
+Every level is signed off at A0's clocks, budgets, uncertainty and
+on-chip variation. The tile keeps A0's 45 ps repair margin on the
+multiplier carry chains, and flat timing of the build's slice passes at
+SS and FF in both modes (``make flat-timing-lp``). The following table
+gives the worst slacks against A0's.
+
+==================  ===================  ===================
+Level               A0 setup / hold      Build setup / hold
+==================  ===================  ===================
+Tile                +46.9 / +13.7 ps     +45.9 / +12.6 ps
+Update partition    +27.3 / +3.9 ps      +26.6 / +17.2 ps
+Top                 +88.9 / +10.3 ps     +43.5 / +8.0 ps
+Slice, flat         +24.6 / +10.3 ps     +13.9 / +8.2 ps
+==================  ===================  ===================
+
+The flat setup figure is ``u_tile0``'s multiplier carry chain into
+``u_engine.u_dot.g_unit[2].u_mult.p[40]``, A0's worst flat path too,
+which the flat session reads 32 ps slower than the tile's own
+sign-off.

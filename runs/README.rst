@@ -86,6 +86,14 @@ Grade, top                            top G       routed     +34.9      0       
 Grade sign-off, tile                  tile G      signoff    +49.7 s    0          +13.9 s   0, 0       4,050 / 53.5%
 Grade sign-off, update                update G    signoff    +30.9 s    0          +17.5 s   0, 0       3,367 / 52.5%
 Grade sign-off, top                   top G       signoff    +40.2 s    0          +10.8 s   0, 0       2,112 / band 45%
+Low-power, update gates on leaves     update L    global     -173.9     -40,677.0  -268.9    0          not saved
+Low-power, update channel kept free   update L    routed     +29.9      0          +18.0     0, 0       3,388 / 52.6%
+Low-power, tile gates on leaves       tile L      routed     +44.8      0          +14.4     0, 0       3,997 / 54.3%
+Low-power, tile leaves and hookup     tile L      routed     +45.2      0          +12.8     0, 0       3,940 / 53.8%
+Low-power, update gate hookup         update L    routed     +17.1      0          +17.8     0, 0       3,345 / 52.3%
+Low-power, top                        top L       routed     +39.4      0          +9.5      0, 0       2,101 / band 42%
+Low-power sign-off, tile              tile L      signoff    +45.9 s    0          +12.6 s   0, 0       3,940 / 53.8%
+Low-power sign-off, update            update L    signoff    +26.6 s    0          +17.2 s   0, 0       3,345 / 52.3%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
@@ -95,7 +103,8 @@ from ``b1_change.rst``, Closing from ``closing.rst`` (release 1.0),
 Release 1.1 from ``release_1_1.rst``, Release 1.2 from
 ``release_1_2.rst``, and Grade and Grade sign-off from
 ``grade_1100.rst`` (level G is the 1.1 GHz grade, whose figures the
-closing run of ``release_1_3.rst`` repeats); the DRC window draws are in ``drc_draws.rst``. Their setup
+closing run of ``release_1_3.rst`` repeats), and Low-power from
+``lp_build.rst`` (level L is the low-power build); the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.

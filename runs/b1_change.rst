@@ -377,3 +377,30 @@ check now judges every layer from V3 to V9 as well, with no exception.
 The command refuses an ``except`` name that matches no change, so the
 tile lists 32 of its 36 touched nets and the update partition 2 of 12
 (the configurations give the reasons).
+
+9. Figures by Level
+===================
+
+The following table gives B1's figures at every level from the closing
+run of release 1.2 (commit ``20ba0e0``), which the closing runs of
+releases 1.3 and 1.4 repeat, with the masks of release 1.1 (closing run
+of commit ``d322b8a``) beside them. The tile's worst B1 path is a memory
+write path through the touched net ``_05863_`` (+55.7 ps in A0).
+
+=========================================  ===================  ===================  ============================
+Figure                                     Tile                 Update               Top
+=========================================  ===================  ===================  ============================
+Verdict (closing run / ``--release``)      PASS, 28 / 30        PASS, 28 / 30        PASS, 28 / 30
+Spare cells taken (limit 30)               18                   0                    0
+Nets rerouted (goal: the nets touched)     36, goal 36          12, goal 12          none of its own (no
+                                                                                     [frozen] table)
+Setup / hold, routed                       +31.1 / +13.7 ps     +27.3 / +3.9 ps      +88.9 / +10.3 ps
+Static IR drop, VDD / VSS                  0.76% / 0.41%        0.48% / 0.30%        1.39% / 1.46%
+Equal to the patched RTL                   proved               proved               unchanged netlist
+XOR with A0 through M1                     0 differences        0 differences        0 differences
+Masks that differ from A0, release 1.2     V1, M2, V2, M3       V1, M2, V2, M3       V1, M2, V2, M3 (the
+                                                                                     partitions')
+Masks that differed, release 1.1           V1 to M5             V1 to M5             V1 to M5
+Router DRC at clock nets, clock-rule gaps  0, 0                 0, 0 (release 1.1:   none of its own
+                                                                0, 2)
+=========================================  ===================  ===================  ============================
