@@ -135,3 +135,43 @@ No draw of the grade found a marker outside the stock rules. As in A0,
 the overlap between draws was not computed, so the windows that no draw
 reached are not known, and at most 108 of a tile's 121 windows, 108 of
 the update partition's 154 and 447 of the slice's 744 have been checked.
+
+5. The Low-Power Build
+======================
+
+On the build's layouts of commit ``a7e1557``, the layouts of release
+1.4's closing run, the deck ran with seeds 2 and 3 at every level of
+the build, each run with an output folder of its own, while the
+closing run and other runs used the machine:
+
+::
+
+    signoff run -j 2 signoff/ids_tile_lp.toml   --only drc --seed 2 --out build/drcseed/ids_tile_lp_2
+    signoff run -j 2 signoff/ids_tile_lp.toml   --only drc --seed 3 --out build/drcseed/ids_tile_lp_3
+    signoff run -j 2 signoff/ids_update_lp.toml --only drc --seed 2 --out build/drcseed/ids_update_lp_2
+    signoff run -j 2 signoff/ids_update_lp.toml --only drc --seed 3 --out build/drcseed/ids_update_lp_3
+    signoff run -j 3 signoff/ids_slice_lp.toml  --only drc --seed 2 --out build/drcseed/ids_slice_lp_2
+    signoff run -j 3 signoff/ids_slice_lp.toml  --only drc --seed 3 --out build/drcseed/ids_slice_lp_3
+
+The following table lists each draw, with the default draw of the
+build's whole sign-off runs in the working tree (``make
+signoff-LEVEL``) beside them. The times are those of loaded runs.
+
+================  =======  =================  =======  ===============  ========
+Level             Seed     Windows checked    Result   Stock markers    Time
+================  =======  =================  =======  ===============  ========
+ids_tile_lp       default  36 of 121          PASS     4,467 (5 rules)  in run
+ids_tile_lp       2        36 of 121          PASS     4,775 (5 rules)  2,596 s
+ids_tile_lp       3        36 of 121          PASS     4,758 (5 rules)  2,597 s
+ids_update_lp     default  36 of 154          PASS     3,132 (5 rules)  in run
+ids_update_lp     2        36 of 154          PASS     3,003 (5 rules)  2,345 s
+ids_update_lp     3        36 of 154          PASS     3,056 (6 rules)  2,413 s
+ids_slice_lp      default  149 of 744         PASS     76,663 (12)      in run
+ids_slice_lp      2        149 of 744         PASS     77,106 (14)      3,797 s
+ids_slice_lp      3        149 of 744         PASS     77,591 (12)      3,856 s
+================  =======  =================  =======  ===============  ========
+
+No draw of the build found a marker outside the stock rules. The
+overlap between draws was not computed, so at most 108 of a tile's 121
+windows, 108 of the update partition's 154 and 447 of the
+slice's 744 have been checked.

@@ -151,3 +151,39 @@ Downsizing where slack allows                   under 1 mW           Logic draws
                                                                      margin for flat timing
 Threshold recovery                              none                 Cell leakage is 0.03 mW a tile at TT
 ==============================================  ===================  =====================================================
+
+5. Figures Against A0
+=====================
+
+The following table compares the build's signed-off levels with A0's.
+Cell area and utilization are the floorplan check's, tree and buffer
+counts the unit map's classes (``make breakdown-LEVEL``), drops the
+sign-off runs'.
+
+==============  ==========  =======  =========  =====  =====  ======  =====  ======  ===============
+Level           Cell area   Util.    Die        Tree   Hold   Other   SLVT   Spares  Drop, VDD / VSS
+                (um2)                (um2)                    repair
+==============  ==========  =======  =========  =====  =====  ======  =====  ======  ===============
+Tile, A0        3,961       54.0%    10,975     113    1,975  1,677   6.4%   2.63%   0.76% / 0.41%
+Tile, build     3,940       53.8%    10,975     100    1,694  1,563   6.8%   2.64%   0.41% / 0.42%
+Update, A0      3,284       51.9%    14,383     160    4,168  3,075   9.4%   2.21%   0.48% / 0.30%
+Update, build   3,345       52.3%    14,383     194    4,644  2,913   9.1%   2.17%   0.37% / 0.19%
+Top, A0         2,145       band     70,631     176    1,418  4,408   3.3%   2.02%   1.39% / 1.46%
+Top, build      2,089       band     70,631     143    1,078  4,252   3.3%   2.08%   0.73% / 0.71%
+==============  ==========  =======  =========  =====  =====  ======  =====  ======  ===============
+
+The update partition carries 476 more hold buffers than A0, most on
+memory inputs, whose clocks now pass a gate and a buffer, and 34 more
+tree cells (its four gates with their buffers and the tree's own
+clusters). Both draw little power (0.02 mW of hold buffers and a clock
+tree 0.08 mW under A0's). The drops fall with the memories' power.
+
+6. Open
+=======
+
+- Every power figure rests on the memories' abstract views and is an
+  estimate (LPR-3).
+- The clock-tree trials of section 3 and the register-group gating of
+  section 4 ran on scratch copies and are recorded, not rebuilt by make.
+- The build's top holds +8.0 ps at FF (A0 +10.3 ps), and its flat setup
+  is +13.9 ps (A0 +24.6 ps), both met.

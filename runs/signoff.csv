@@ -47,6 +47,22 @@ ids_slice_b1,setup_slack_ns,0.08889
 ids_slice_b1,synth_cells,7845
 ids_slice_b1,timed_endpoints,13630
 ids_slice_b1,wire_length_um,151247
+ids_slice_lp,bench_cycles,13370
+ids_slice_lp,bench_pair_interval,4
+ids_slice_lp,cell_area_um2,2089.11
+ids_slice_lp,core_area_um2,69478.5
+ids_slice_lp,die_area_um2,70631.4
+ids_slice_lp,excepted_endpoints,192
+ids_slice_lp,exceptions,14
+ids_slice_lp,hold_slack_ns,0.007982
+ids_slice_lp,iteration_bound_ratio,0.922069
+ids_slice_lp,max_delays_ns,1.5
+ids_slice_lp,period_ns,1
+ids_slice_lp,power_mw,93.0171
+ids_slice_lp,setup_slack_ns,0.043526
+ids_slice_lp,synth_cells,7845
+ids_slice_lp,timed_endpoints,13630
+ids_slice_lp,wire_length_um,146828
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
 ids_tile,cell_area_um2,3960.98
@@ -89,6 +105,20 @@ ids_tile_b1,setup_slack_ns,0.031136
 ids_tile_b1,synth_cells,21493
 ids_tile_b1,timed_endpoints,18916
 ids_tile_b1,wire_length_um,155463
+ids_tile_lp,bench_cycles,13370
+ids_tile_lp,bench_pair_interval,4
+ids_tile_lp,cell_area_um2,3940.29
+ids_tile_lp,core_area_um2,10526.8
+ids_tile_lp,die_area_um2,10974.7
+ids_tile_lp,excepted_endpoints,0
+ids_tile_lp,exceptions,2
+ids_tile_lp,hold_slack_ns,0.012606
+ids_tile_lp,period_ns,1
+ids_tile_lp,power_mw,18.755
+ids_tile_lp,setup_slack_ns,0.045929
+ids_tile_lp,synth_cells,21605
+ids_tile_lp,timed_endpoints,18916
+ids_tile_lp,wire_length_um,155308
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
 ids_update,cell_area_um2,3283.52
@@ -131,3 +161,17 @@ ids_update_b1,setup_slack_ns,0.027339
 ids_update_b1,synth_cells,15785
 ids_update_b1,timed_endpoints,14600
 ids_update_b1,wire_length_um,234177
+ids_update_lp,bench_cycles,13370
+ids_update_lp,bench_pair_interval,4
+ids_update_lp,cell_area_um2,3345.24
+ids_update_lp,core_area_um2,13776.1
+ids_update_lp,die_area_um2,14382.6
+ids_update_lp,excepted_endpoints,0
+ids_update_lp,exceptions,2
+ids_update_lp,hold_slack_ns,0.017153
+ids_update_lp,period_ns,1
+ids_update_lp,power_mw,12.6587
+ids_update_lp,setup_slack_ns,0.026648
+ids_update_lp,synth_cells,16374
+ids_update_lp,timed_endpoints,14608
+ids_update_lp,wire_length_um,239960
