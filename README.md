@@ -16,23 +16,21 @@ partitions: the update partition in the centre column, the tiles on both
 sides with `u_tile1` and `u_tile3` mirrored, and the band of port
 registers, distributor and sequencer along the north edge.
 
-**Status: release 1.3, with the low-power build signed off; release
-1.4 not yet closed.** A0, its metal-only revision B1 and its 1.1 GHz
-grade are signed off at every level as in release 1.3. The low-power
-build of A0 (levels `ids_tile_lp`, `ids_update_lp` and `ids_slice_lp`,
-specification section 11) has A0's function at every port in every
-cycle, its clocks, constraints, die and pins, and clocks each memory
-only in cycles with an access. Its three levels give SIGNOFF PASS, also
-under `signoff run --release`, and every own check of the build passes.
-Its slice draws 93.0 mW on the workload at TT against A0's 182.8 mW and
-the goal of 164.5 mW, an estimate that rests on the memories' abstract
-views. The closing run of release 1.4 (`make signoff` from a clean
-checkout of commit `a7e1557`) had passed all eight partition runs, with
-A0's, B1's and the grade's layouts equal to release 1.3's at every
-level, but had not ended when this revision was recorded
-(`runs/release_1_4.rst`). B1 still awaits the force-field team's
-numerical approval before it may be taped out (`runs/b1_change.rst`
-gives its figures).
+**Status: release 1.4.** A0, its metal-only revision B1 and its 1.1 GHz
+grade are signed off at every level as in release 1.3, and release 1.4
+adds the low-power build of A0 (levels `ids_tile_lp`, `ids_update_lp`
+and `ids_slice_lp`, specification section 11): A0's function at every
+port in every cycle, its clocks, constraints, die and pins, with each
+memory clocked only in cycles with an access. Its slice draws 93.0 mW
+on the workload at TT against A0's 182.8 mW and the goal of 164.5 mW,
+an estimate that rests on the memories' abstract views. The closing run
+of release 1.4 (`make signoff` from a clean checkout of commit
+`a7e1557`, recorded in `runs/release_1_4.rst`) gives SIGNOFF PASS at all
+twelve runs, every one of the project's own checks passes, the layouts
+of A0, B1 and the grade equal release 1.3's at every level, and the
+build's three levels pass `signoff run --release`. B1 still awaits the
+force-field team's numerical approval before it may be taped out
+(`runs/b1_change.rst` gives its figures).
 
 ## Targets and results
 
@@ -40,12 +38,9 @@ The following table compares the requirements' targets with the measured
 figures of A0, the 1.1 GHz grade and the low-power build. A0's figures
 come from the closing run of release 1.2 at commit `20ba0e0`, which the
 closing run of release 1.3 repeats, the grade's from the closing run of
-release 1.3 at commit `0e3766b` (the partition runs of release 1.4's
-closing run repeat both), and
-the build's from its sign-off runs at commit `a7e1557` (`make
-signoff-LEVEL_lp`, on the layouts of release 1.4's closing run, whose
-partition runs gave the same figures), unless the row names another
-run. The last column names the target of
+release 1.3 at commit `0e3766b` (the closing run of release 1.4
+repeats both), and the build's from the closing run of release 1.4 at
+commit `a7e1557`, unless the row names another run. The last column names the target of
 `make` (`LEVEL_1100` for the grade, `LEVEL_lp` for the build). The run
 records are in `runs/`, and the sign-off reports are excerpted in
 `runs/signoff_LEVEL.txt`.
@@ -90,9 +85,9 @@ The test command, which CI runs through `.ci/run`, is
 
 `make signoff` rebuilds every level of A0, B1, the grade and the
 low-power build from a clean checkout, signs each off and runs the
-project's own checks, with one verdict at the end (82 minutes for
-A0, B1 and the grade in the closing run of release 1.3 on an idle
-machine). `doc/building.rst` lists the make targets,
+project's own checks, with one verdict at the end (3 h 57 min in the
+closing run of release 1.4, on a machine shared with other runs for its
+first three hours). `doc/building.rst` lists the make targets,
 what CI and `make signoff` run, and the hand-off views, and
 `doc/integration.rst` describes the views for chip integration.
 
