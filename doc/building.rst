@@ -33,7 +33,8 @@ four tops), and then the project's own checks:
 * the routed partitions' utilization and spare checks, and the slice's
   channel, pin, layer, threshold and spare check;
 * the four-state simulation of the control outputs and the scan shift
-  simulation through every chain of the routed netlists;
+  simulation through every chain of the routed netlists, in which every
+  memory's clock pins must rise once in every shift cycle;
 * for B1, its bench, the equivalence proofs, the spare count, the XOR
   through M1 and against the level's mask list, the pin under each V1
   difference, the paths through the touched nets, and the router's DRC

@@ -61,7 +61,7 @@ LP_CHECKS_DIR := build/tbx$(LP)
 LP_FLAT_DIR   := build/flat$(LP)
 
 .PHONY: flat-timing-$(LP_NAME) check-slice-$(LP_NAME) xcheck-$(LP_NAME) scan-shift-$(LP_NAME) handoff-$(LP_NAME) \
-        $(LP_LEVELS:%=scan-shift-%) $(LP_LEVELS:%=handoff-%)
+        $(LP_LEVELS:%=scan-shift-%) $(LP_LEVELS:%=handoff-%) scan-shift-gate-demo
 
 # Every level's netlist and parasitics from the build's folders, timed
 # with A0's constraints of the top
@@ -94,6 +94,34 @@ scan-shift-ids_slice$(LP): build/ids_slice$(LP)/final.odb $(LP_PARTITIONS:%=buil
 	  scripts/scan_shift.sh ids_slice build/ids_slice$(LP)/final.v $(LP_CHECKS_DIR)/scan/ids_slice$(LP)
 
 scan-shift-$(LP_NAME): $(LP_LEVELS:%=scan-shift-%)
+
+# A copy of the tile with its first memory clock gate's SE pin tied low.
+# The chains still shift, but that gate's memory must miss shift cycles
+# whenever the functional enable is low.
+LP_GATE_DEMO := $(LP_CHECKS_DIR)/scan_gate_demo
+
+scan-shift-gate-demo: build/ids_tile$(LP)/final.odb
+	@mkdir -p $(LP_GATE_DEMO)
+	@sed "/u_clock_gate\.u_gate /{:join;/;/!{N;bjoin};s/\.SE([^)]*)/.SE(1'b0)/;:rest;n;brest}" \
+	  build/ids_tile$(LP)/final.v > $(LP_GATE_DEMO)/se_low.v
+	@tied=$$(grep -c "\.SE(1'b0)" $(LP_GATE_DEMO)/se_low.v); \
+	[ "$$tied" -eq 1 ] || { echo "scan-shift-gate-demo: $$tied SE pins tied low, 1 expected: FAILED"; exit 1; }
+	@gate=$$(grep -m 1 -o '\\[^ ]*\.u_clock_gate\.u_gate ' build/ids_tile$(LP)/final.v); \
+	memory=$${gate#\\}; memory=$${memory%.u_clock_gate.u_gate }.u_macro; \
+	log=$(LP_GATE_DEMO)/se_low.log; \
+	if SIM="$(SIM)" scripts/scan_shift.sh ids_tile $(LP_GATE_DEMO)/se_low.v $(LP_GATE_DEMO)/se_low > $$log 2>&1; then \
+	  cat $$log; echo "scan-shift-gate-demo: the copy passed, but must fail: FAILED"; exit 1; \
+	fi; \
+	grep -q -x 'SCAN PASS' $(LP_GATE_DEMO)/se_low/scan_shift.log \
+	  || { cat $$log; echo "scan-shift-gate-demo: the chains did not shift on the copy: FAILED"; exit 1; }; \
+	grep -q '^FAIL scan_shift ids_tile: memory clocks: 5 of 6 ran on every shift cycle; see ' $$log \
+	  || { cat $$log; echo "scan-shift-gate-demo: no finding of one stopped memory clock: FAILED"; exit 1; }; \
+	named=$$(grep -c -F "MEMORY CLOCK FAIL $$memory." $$log); \
+	others=$$(grep '^MEMORY CLOCK FAIL ' $$log | grep -c -v -F "MEMORY CLOCK FAIL $$memory."); \
+	[ "$$named" -gt 0 ] && [ "$$others" -eq 0 ] \
+	  || { cat $$log; echo "scan-shift-gate-demo: the stopped clock is not that of $$memory: FAILED"; exit 1; }; \
+	grep -E '^(memory clocks|MEMORY CLOCK FAIL|FAIL)' $$log; \
+	echo "scan-shift-gate-demo: the tile with the SE pin of $$memory's gate tied low fails, as it must"
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -13,6 +13,7 @@ MARGIN = 320
 trace = json.load(open(sys.argv[1]))
 design = json.load(open(sys.argv[2]))
 chains = trace["chains"]
+memories = trace["memories"]
 clocks = {clock["port"] for clock in design["clocks"]}
 resets = {reset["port"]: reset["active"] for reset in [design["reset"]] + design.get("more_resets", [])}
 longest = max(chain["length"] for chain in chains)
@@ -57,6 +58,101 @@ emit(f"  {trace['module']} dut (")
 emit(",\n".join(f"    .{port['name']} ({port['name']})" for port in trace["ports"]))
 emit("  );")
 emit("")
+
+
+def reference(path, pin):
+    """Hierarchical name of a pin, with escaped names closed by a space."""
+    names = ["dut"] + path
+    return ".".join(name + " " if name.startswith("\\") else name for name in names) + "." + pin
+
+
+# Memory clock pins, each with the memory that it belongs to
+pins = []
+for index, memory in enumerate(memories):
+    for pin in memory["clocks"]:
+        name = ".".join(part.lstrip("\\") for part in memory["path"]) + "." + pin
+        pins.append((index, name, reference(memory["path"], pin)))
+
+if pins:
+    emit("  // Memory clock pins, each counted at its rising edges")
+    emit(f"  localparam int MEMORIES = {len(memories)};")
+    emit(f"  localparam int PINS = {len(pins)};")
+    emit("  localparam int OWNER [PINS] = '{" + ", ".join(str(index) for index, name, net in pins) + "};")
+    emit("  localparam string PIN_NAME [PINS] = '{")
+    emit(",\n".join(f'    "{name}"' for index, name, net in pins))
+    emit("  };")
+    emit("")
+    emit("  wire [PINS-1:0] memory_clock;")
+    for number, (index, name, net) in enumerate(pins):
+        emit(f"  assign memory_clock[{number}] = {net};")
+    emit("")
+    emit("""  int memory_edges [PINS];
+  int counted_edges [PINS];
+  int missed_cycles [PINS];
+  int extra_cycles [PINS];
+  int low_edges [PINS];
+  int first_missed [PINS];
+
+  initial
+    for (int pin = 0; pin < PINS; pin++) begin
+      memory_edges[pin]  = 0;
+      counted_edges[pin] = 0;
+      missed_cycles[pin] = 0;
+      extra_cycles[pin]  = 0;
+      low_edges[pin]     = 0;
+      first_missed[pin]  = 0;
+    end
+
+  // The models have no delay, so a memory clock that follows the shift
+  // clock rises in its high phase; one that rises in the low phase is
+  // inverted or glitches.
+  for (genvar pin = 0; pin < PINS; pin++) begin : g_memory_clock
+    always @(posedge memory_clock[pin])
+      if (memory_clock[pin] === 1'b1 && clock === 1'b1)
+        memory_edges[pin]++;
+      else if (memory_clock[pin] === 1'b1)
+        low_edges[pin]++;
+  end
+
+  // Each shift cycle must bring exactly one rising edge to every pin
+  task automatic count_memory_clocks(input int cycle);
+    for (int pin = 0; pin < PINS; pin++) begin
+      if (memory_edges[pin] == counted_edges[pin])
+        missed_cycles[pin]++;
+      else if (memory_edges[pin] > counted_edges[pin] + 1)
+        extra_cycles[pin]++;
+      if (memory_edges[pin] != counted_edges[pin] + 1 && first_missed[pin] == 0)
+        first_missed[pin] = cycle;
+      counted_edges[pin] = memory_edges[pin];
+    end
+  endtask
+
+  // A memory runs when every one of its clock pins does
+  task automatic report_memory_clocks();
+    bit stopped [MEMORIES];
+    int running;
+    for (int pin = 0; pin < PINS; pin++)
+      if (missed_cycles[pin] != 0 || extra_cycles[pin] != 0 || low_edges[pin] != 0) begin
+        stopped[OWNER[pin]] = 1'b1;
+        $display("MEMORY CLOCK FAIL %s: no rise in %0d of %0d cycles, more than one in %0d, %0d in the low phase, first at cycle %0d",
+                 PIN_NAME[pin], missed_cycles[pin], CYCLES, extra_cycles[pin], low_edges[pin], first_missed[pin]);
+      end
+    running = 0;
+    foreach (stopped[index])
+      running += !stopped[index];
+    $display("memory clocks: %0d of %0d ran on every shift cycle (cycles 1 to %0d)", running, MEMORIES, CYCLES);
+  endtask
+""")
+else:
+    emit("""  // No memory clock pin in this netlist
+  task automatic count_memory_clocks(input int cycle);
+  endtask
+
+  task automatic report_memory_clocks();
+    $display("memory clocks: 0 of 0 ran on every shift cycle (cycles 1 to %0d)", CYCLES);
+  endtask
+""")
+
 emit("""  // Walking one, then alternating bits, then a pseudo-random stream
   function automatic logic pattern(input int chain, input int cycle);
     int unsigned value;
@@ -86,6 +182,7 @@ emit("""  // Walking one, then alternating bits, then a pseudo-random stream
   always @(negedge clock) begin
     logic expected;
     edges++;
+    count_memory_clocks(edges);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (edges >= LENGTH[chain]) begin
         expected = pattern(chain, edges - LENGTH[chain] + 1) ^ INVERT[chain];
@@ -103,6 +200,7 @@ emit("""  // Walking one, then alternating bits, then a pseudo-random stream
       for (int chain = 0; chain < CHAINS; chain++)
         $display("chain %0d: %0d flops, %0s, %0d bits checked", chain, LENGTH[chain],
                  INVERT[chain] ? "inverted" : "not inverted", checked[chain]);
+      report_memory_clocks();
       if (errors == 0) begin
         $display("SCAN PASS");
       end else begin

@@ -24,6 +24,16 @@ fail() {
 [ -s "$netlist" ] || fail "no netlist $netlist"
 mkdir -p "$out_dir"
 
+# Memory macros of each level, the partitions' included
+case $level in
+  ids_tile)   memories=6 ;;
+  ids_update) memories=4 ;;
+  ids_slice)  memories=28 ;;
+  *)          fail "no memory count for level $level" ;;
+esac
+models=(models/*.v)
+[ -s "${models[0]}" ] || fail "no memory models in models/"
+
 # Chains of the partitions below the top, from their own netlists
 partitions=()
 partition_netlists=()
@@ -31,7 +41,7 @@ if [ "$level" = ids_slice ]; then
   for partition in ids_tile ids_update; do
     override="SCAN_NETLIST_$partition"
     partition_netlist=${!override:-build/$partition/stitched.v}
-    python3 scripts/scan_trace.py "$partition_netlist" > "$out_dir/$partition.json" \
+    python3 scripts/scan_trace.py "$partition_netlist" "${models[@]}" > "$out_dir/$partition.json" \
       || fail "chains of $partition not traced"
     partitions+=("$partition=$out_dir/$partition.json")
     partition_netlists+=("$partition_netlist")
@@ -39,7 +49,7 @@ if [ "$level" = ids_slice ]; then
 fi
 
 # Chains of this level
-python3 scripts/scan_trace.py "$netlist" "${partitions[@]}" > "$out_dir/chains.json" \
+python3 scripts/scan_trace.py "$netlist" "${partitions[@]}" "${models[@]}" > "$out_dir/chains.json" \
   || fail "chains not traced: $(grep -o '"error": "[^"]*"' "$out_dir/chains.json" | head -3)"
 python3 scripts/scan_bench.py "$out_dir/chains.json" "designs/$level.json" > "$out_dir/scan_shift_tb.sv" \
   || fail "testbench not written"
@@ -55,7 +65,7 @@ for model in "$cell_dir"/asap7sc7p5t_*_RVT_*.v; do
     echo "$copy" >> "$list"
   done
 done
-ls models/*.v >> "$list"
+printf '%s\n' "${models[@]}" >> "$list"
 for partition_netlist in "${partition_netlists[@]}"; do
   echo "$partition_netlist" >> "$list"
 done
@@ -68,9 +78,29 @@ start=$SECONDS
 $SIM -f "$list" --top scan_shift_tb > "$log" 2>&1
 status=$?
 grep -E '^chain [0-9]+:' "$log"
+
+# Chain verdict, then the memory clocks, both reported before a failure
+problems=()
 last=$(grep -E '^SCAN (PASS|FAIL)' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$last" != "SCAN PASS" ]; then
   grep -E 'SCAN FAIL' "$log" | head -5
-  fail "exit $status, '${last:-no verdict}', see $log"
+  problems+=("exit $status, '${last:-no verdict}'")
 fi
-echo "PASS scan_shift $level: every chain shifts its pattern through ($((SECONDS - start)) s)"
+count=$(grep -E '^memory clocks: [0-9]+ of [0-9]+ ran on every shift cycle' "$log" | tail -1)
+if [ -z "$count" ]; then
+  problems+=("no memory clock count")
+else
+  echo "$count"
+  read -r running found < <(echo "$count" | sed -E 's/^memory clocks: ([0-9]+) of ([0-9]+) .*/\1 \2/')
+  if [ "$running" -ne "$found" ]; then
+    grep -E '^MEMORY CLOCK FAIL' "$log" | head -10
+    problems+=("memory clocks: $running of $found ran on every shift cycle")
+  fi
+  if [ "$found" -ne "$memories" ]; then
+    problems+=("$found memories in the netlist, $memories expected")
+  fi
+fi
+if [ ${#problems[@]} -ne 0 ]; then
+  fail "$(printf '%s; ' "${problems[@]}")see $log"
+fi
+echo "PASS scan_shift $level: every chain shifts its pattern through, every memory clock runs ($((SECONDS - start)) s)"

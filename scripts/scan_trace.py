@@ -3,7 +3,7 @@
 # Scan chain lengths and polarity from a netlist
 # ----------------------------------------------------------------------
 #
-# Usage: scan_trace.py NETLIST [PARTITION=TRACE.json ...] > TRACE.json
+# Usage: scan_trace.py NETLIST [PARTITION=TRACE.json ...] [MODEL.v ...] > TRACE.json
 
 import json
 import re
@@ -14,6 +14,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?
 PIN = re.compile(r"\.(\w+)\(\s*(\{.*?\}|[^()]*?)\s*\)", re.DOTALL)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.MULTILINE)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.MULTILINE)
+MODEL = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\);", re.DOTALL | re.MULTILINE)
+MODEL_CLOCK = re.compile(r"\binput\s+(?:wire\s+)?(\w*clk)\b")
 
 
 def bits(connection):
@@ -28,9 +30,17 @@ def bits(connection):
 def main():
     netlist = open(sys.argv[1]).read()
     partitions = {}
+    partition_memories = {}
+    models = {}
     for argument in sys.argv[2:]:
-        name, path = argument.split("=", 1)
-        partitions[name] = {chain["index"]: chain for chain in json.load(open(path))["chains"]}
+        if "=" in argument:
+            name, path = argument.split("=", 1)
+            trace = json.load(open(path))
+            partitions[name] = {chain["index"]: chain for chain in trace["chains"]}
+            partition_memories[name] = trace["memories"]
+        else:
+            for name, header in MODEL.findall(open(argument).read()):
+                models[name] = MODEL_CLOCK.findall(header)
 
     module = re.search(r"^module\s+(\w+)", netlist, re.MULTILINE).group(1)
     ports = [{"direction": direction, "name": name,
@@ -60,6 +70,22 @@ def main():
         elif cell.startswith(("INV", "CKINV")):
             # Repair may drive a chain's net with a clock inverter
             drivers[pins["Y"][0]] = ("inverter", name, pins["A"][0])
+
+    # Memory macros and their clock pins, those of the partitions below
+    # included, each as a path of instance names
+    memories = []
+    problems = []
+    for name, (cell, pins) in instances.items():
+        if cell in models:
+            unconnected = [pin for pin in models[cell] if not pins.get(pin, [""])[0]]
+            if not models[cell]:
+                problems.append(f"memory {name} of {cell} has no clock pin in its model")
+            for pin in unconnected:
+                problems.append(f"memory {name} has clock pin {pin} unconnected")
+            memories.append({"path": [name], "cell": cell, "clocks": models[cell]})
+        elif cell in partition_memories:
+            for memory in partition_memories[cell]:
+                memories.append(dict(memory, path=[name] + memory["path"]))
 
     # Walk every chain back from its output to its input
     width = next(port["width"] for port in ports if port["name"] == "scan_out")
@@ -110,12 +136,12 @@ def main():
     for chain in chains:
         if not chain["error"] and chain["source"] != chain["index"]:
             chain["error"] = f"chain {chain['index']} starts at scan_in[{chain['source']}]"
-    problems = [chain["error"] for chain in chains if chain["error"]]
+    problems += [chain["error"] for chain in chains if chain["error"]]
     if own != flops:
         problems.append(f"{own} flops on the chains, {flops} scan flops in the netlist")
 
     json.dump({"module": module, "ports": ports, "chains": chains, "scan_flops": flops,
-               "problems": problems}, sys.stdout, indent=1)
+               "memories": memories, "problems": problems}, sys.stdout, indent=1)
     print()
     for problem in problems:
         print(f"scan_trace: {problem}", file=sys.stderr)
