@@ -21,6 +21,15 @@ LP_PARTITIONS := $(PARTITIONS:%=%$(LP))
 LP_LEVELS     := $(LEVELS:%=%$(LP))
 LP_DIR        := build/lp
 LP_SRC        := $(LP_DIR)/src
+
+# The narrow derivative: the low-power build's RTL and settings in a
+# slice whose north edge is at most 240 um
+NARROW            := _narrow
+NARROW_PARTITIONS := $(PARTITIONS:%=%$(NARROW))
+NARROW_LEVELS     := $(LEVELS:%=%$(NARROW))
+
+# Every build's partitions
+ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS) $(NARROW_PARTITIONS)
 STAGES     := floorplan scan global stitched spares placed cts grouted routed final
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -46,14 +55,16 @@ content_stamp = $(shell mkdir -p $(dir $(1)) && \
   { [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); })
 
 # A level's settings, with A0's beneath a build's, and its macro plan
-level_base     = $(patsubst %$(LP),%,$(patsubst %$(GRADE),%,$(1)))
-level_settings = $(sort flow/$(1).tcl flow/$(call level_base,$(1)).tcl) flow/$(call level_base,$(1))_plan.tcl
+level_base     = $(patsubst %$(NARROW),%,$(patsubst %$(LP),%,$(patsubst %$(GRADE),%,$(1))))
+level_settings = $(sort flow/$(1).tcl $(if $(filter %$(NARROW),$(1)),flow/$(call level_base,$(1))$(LP).tcl) \
+  flow/$(call level_base,$(1)).tcl) flow/$(call level_base,$(1))_plan.tcl
 
 # A level's constraints of one mode, A0's where it has none of its own
 level_sdc = $(firstword $(wildcard constraints/$(1)_$(or $(2),func).sdc) constraints/$(call level_base,$(1))_$(or $(2),func).sdc)
 
-# A level's RTL: the low-power build's is a patched copy of A0's
-level_rtl = rtl/*.sv$(if $(filter %$(LP),$(1)), eco/lp_rtl.patch)
+# A level's RTL: the low-power build's and the derivative's is a patched
+# copy of A0's
+level_rtl = rtl/*.sv$(if $(filter %$(LP) %$(NARROW),$(1)), eco/lp_rtl.patch)
 
 define level_stamps
 $$(call content_stamp,build/$(1)/synth.stamp,$(call level_rtl,$(1)) designs/$(1).json $(call level_sdc,$(1)) \
@@ -87,14 +98,14 @@ $$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl $(call level
   flow/report.tcl build/$(1)/eco.stamp,final_report)
 endef
 
-$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS),$(eval $(call level_stamps,$(level))))
+$(foreach level,$(ALL_PARTITIONS),$(eval $(call level_stamps,$(level))))
 # The top's stages hash its own scripts and the partitions' views; a
 # grade's top also hashes its settings
 define slice_stamp
 $$(call content_stamp,build/$(4)/$(1).stamp,flow/slice/common.tcl $(wildcard flow/slice/$(4).tcl) \
   flow/slice/$(2).tcl $(call level_sdc,$(4)) $(3),$(1))
 endef
-$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp, \
+$(foreach level,$(ALL_PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp, \
   flow/slice/views.tcl $(call level_sdc,$(level)) build/$(level)/eco.stamp,views)))
 
 # $(call slice_stamps,LEVEL,PARTITIONS)
@@ -112,6 +123,7 @@ endef
 $(eval $(call slice_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
+$(eval $(call slice_stamps,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
 
 # $(call layout,LEVEL,SCRIPT[,STAGE]) runs one flow script and keeps its log
 define layout
@@ -134,9 +146,9 @@ build/%/synth.v: build/%/synth.stamp
 
 synth: $(LEVELS:%=build/%/synth.v)
 
-# The low-power build synthesizes its patched copy
-$(LP_LEVELS:%=build/%/synth.v): $(LP_SRC)/patched
-$(LEVELS:%=synth-%): synth-%: build/%/synth.v
+# The low-power build and the derivative synthesize its patched copy
+$(LP_LEVELS:%=build/%/synth.v) $(NARROW_LEVELS:%=build/%/synth.v): $(LP_SRC)/patched
+$(LEVELS:%=synth-%) $(NARROW_LEVELS:%=synth-%): synth-%: build/%/synth.v
 
 # ----------------------------------------------------------------------
 # Layout stages, one database each
@@ -186,15 +198,15 @@ floorplan: $(PARTITIONS:%=build/%/floorplan.odb)
 place: $(PARTITIONS:%=build/%/placed.odb)
 reports: $(PARTITIONS:%=build/%/placed_summary.txt)
 
-$(PARTITIONS:%=floorplan-%) $(GRADE_PARTITIONS:%=floorplan-%) $(LP_PARTITIONS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
-$(PARTITIONS:%=scan-%) $(GRADE_PARTITIONS:%=scan-%) $(LP_PARTITIONS:%=scan-%): scan-%: build/%/scan.odb
-$(PARTITIONS:%=global-%) $(GRADE_PARTITIONS:%=global-%) $(LP_PARTITIONS:%=global-%): global-%: build/%/global.odb
-$(PARTITIONS:%=stitch-%) $(GRADE_PARTITIONS:%=stitch-%) $(LP_PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
-$(PARTITIONS:%=spares-%) $(GRADE_PARTITIONS:%=spares-%) $(LP_PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
-$(PARTITIONS:%=place-%) $(GRADE_PARTITIONS:%=place-%) $(LP_PARTITIONS:%=place-%): place-%: build/%/placed.odb
-$(PARTITIONS:%=report-%) $(GRADE_PARTITIONS:%=report-%) $(LP_PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
-$(PARTITIONS:%=cts-%) $(GRADE_PARTITIONS:%=cts-%) $(LP_PARTITIONS:%=cts-%): cts-%: build/%/cts_summary.txt
-$(PARTITIONS:%=route-%) $(GRADE_PARTITIONS:%=route-%) $(LP_PARTITIONS:%=route-%): route-%: build/%/grouted_summary.txt build/%/final_summary.txt
+$(ALL_PARTITIONS:%=floorplan-%): floorplan-%: build/%/floorplan.odb
+$(ALL_PARTITIONS:%=scan-%): scan-%: build/%/scan.odb
+$(ALL_PARTITIONS:%=global-%): global-%: build/%/global.odb
+$(ALL_PARTITIONS:%=stitch-%): stitch-%: build/%/stitched.odb
+$(ALL_PARTITIONS:%=spares-%): spares-%: build/%/spares.odb
+$(ALL_PARTITIONS:%=place-%): place-%: build/%/placed.odb
+$(ALL_PARTITIONS:%=report-%): report-%: build/%/placed_summary.txt
+$(ALL_PARTITIONS:%=cts-%): cts-%: build/%/cts_summary.txt
+$(ALL_PARTITIONS:%=route-%): route-%: build/%/grouted_summary.txt build/%/final_summary.txt
 
 cts: $(PARTITIONS:%=cts-%)
 route: $(PARTITIONS:%=route-%)
@@ -211,7 +223,7 @@ build/%/final.gds: build/%/gds.stamp build/%/final.odb
 	echo "$* gds: $$((SECONDS - start)) s"
 
 gds: $(PARTITIONS:%=build/%/final.gds)
-$(PARTITIONS:%=gds-%) $(GRADE_PARTITIONS:%=gds-%) $(LP_PARTITIONS:%=gds-%): gds-%: build/%/final.gds
+$(ALL_PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
 # ----------------------------------------------------------------------
 # Top level
@@ -227,7 +239,7 @@ build/%/views.done: build/%/views.stamp build/%/final.odb
 	done; touch $@; echo "$* views: $$((SECONDS - start)) s"
 
 views: $(PARTITIONS:%=build/%/views.done)
-$(PARTITIONS:%=views-%) $(GRADE_PARTITIONS:%=views-%) $(LP_PARTITIONS:%=views-%): views-%: build/%/views.done
+$(ALL_PARTITIONS:%=views-%): views-%: build/%/views.done
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -280,6 +292,7 @@ endef
 $(eval $(call slice_rules,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(LP),$(LP_PARTITIONS)))
+$(eval $(call slice_rules,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -292,7 +305,7 @@ build/%/placed.png: build/%/placed.odb flow/picture.tcl
 	@test -s $@
 
 pictures: $(PARTITIONS:%=build/%/placed.png)
-$(PARTITIONS:%=picture-%) $(GRADE_PARTITIONS:%=picture-%) $(LP_PARTITIONS:%=picture-%): picture-%: build/%/placed.png
+$(ALL_PARTITIONS:%=picture-%): picture-%: build/%/placed.png
 
 # ----------------------------------------------------------------------
 # Own checks
@@ -312,7 +325,7 @@ checks: $(PARTITIONS:%=check-%)
 
 # The same checks on the routed partitions, where utilization must come
 # within one point of its target
-$(PARTITIONS:%=check-final-%) $(GRADE_PARTITIONS:%=check-final-%) $(LP_PARTITIONS:%=check-final-%): check-final-%: build/%/final.odb
+$(ALL_PARTITIONS:%=check-final-%): check-final-%: build/%/final.odb
 	$(call check,$*,check_floorplan,build/$*/final.odb)
 	$(call check,$*,check_spares,build/$*/final.odb)
 
@@ -409,17 +422,25 @@ echo $$status > build/signoff/$(1).status; tail -1 build/signoff/$(1).log; \
 echo "$(1) signoff: $$((SECONDS - start)) s"; exit $$status
 endef
 
-$(PARTITIONS:%=signoff-%) $(GRADE_PARTITIONS:%=signoff-%) $(LP_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
+$(ALL_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
 	$(call run_signoff,$*)
 
-# The partitions' runs of both revisions go side by side, then the two
-# tops, each of which needs its partitions' runs of the same streams;
-# three runs at a time fit in memory. The project's own checks follow,
-# each on whatever the runs before gave, and the verdict comes at the end.
-SIGNOFF_JOBS          := 3
-SIGNOFF_PARTITION_RUNS := signoff-ids_tile signoff-ids_update signoff-ids_tile_b1 signoff-ids_update_b1 \
-                          $(GRADE_PARTITIONS:%=signoff-%) $(LP_PARTITIONS:%=signoff-%)
-SIGNOFF_TOP_RUNS       := signoff-ids_slice signoff-ids_slice_b1 signoff-ids_slice$(GRADE) signoff-ids_slice$(LP)
+# Every build's runs go side by side, three at a time, which holds
+# twelve of the fifteen cores and fits in memory. A build's top waits
+# for its own partitions' runs only, so it starts while other builds'
+# partitions still run; one whose partition failed is not run. The
+# project's own checks follow, each on whatever the runs before gave,
+# and the verdict comes at the end.
+SIGNOFF_JOBS   := 3
+SIGNOFF_BUILDS := a0 _b1 $(GRADE) $(LP) $(NARROW)
+build_suffix    = $(patsubst a0,,$(1))
+SIGNOFF_RUNS   := $(foreach build,$(SIGNOFF_BUILDS),$(LEVELS:%=signoff-%$(call build_suffix,$(build))))
+
+ifdef SIGNOFF_ORDER
+$(foreach build,$(SIGNOFF_BUILDS),$(eval signoff-ids_slice$(call build_suffix,$(build)): | \
+  $(PARTITIONS:%=signoff-%$(call build_suffix,$(build)))))
+endif
+
 SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                  xcheck xcheck-demo scan-shift scan-shift-demo \
@@ -430,24 +451,26 @@ SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
                  handoff-1100 flat-timing-1100 $(GRADE_PARTITIONS:%=check-final-%) check-slice-1100 \
                  xcheck-1100 scan-shift-1100 \
                  handoff-lp flat-timing-lp $(LP_PARTITIONS:%=check-final-%) check-slice-lp \
-                 xcheck-lp scan-shift-lp lp-src-demo lp-ports lp-ports-demo lp-gates lp-gates-demo
+                 xcheck-lp scan-shift-lp scan-shift-gate-demo lp-src-demo lp-ports lp-ports-demo lp-gates lp-gates-demo \
+                 handoff-narrow flat-timing-narrow $(NARROW_PARTITIONS:%=check-final-%) check-slice-narrow \
+                 check-slice-narrow-demo xcheck-narrow scan-shift-narrow crossing-times-narrow
 
 signoff:
-	@rm -f build/signoff/*.status; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_PARTITION_RUNS); \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_TOP_RUNS); \
-	failed=""; for run in $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS); do \
+	@rm -f build/signoff/*.status; start=$$SECONDS; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_RUNS); \
+	echo "signoff: $(words $(SIGNOFF_RUNS)) runs in $$((SECONDS - start)) s"; \
+	failed=""; for run in $(SIGNOFF_RUNS); do \
 	  [ "$$(cat build/signoff/$${run#signoff-}.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	open=""; for run in $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS); do \
+	open=""; for run in $(SIGNOFF_RUNS); do \
 	  tail -1 build/signoff/$${run#signoff-}.log | grep -q '^SIGNOFF OPEN' && open="$$open $${run#signoff-}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every check passed; open on listed items only:$$open"; exit 0; fi; \
-	echo "signoff: every level of A0, B1, the grade and the low-power build and every check passed"
+	echo "signoff: every level of A0, B1, the grade, the low-power build and the narrow derivative and every check passed"
 
 
 clean-layout:
@@ -476,3 +499,6 @@ include scripts/grade_checks.mk
 # The low-power build's own checks and hand-off
 include scripts/lp_checks.mk
 include scripts/lp_gates.mk
+
+# The narrow derivative's own checks and hand-off
+include scripts/build_checks.mk

@@ -38,6 +38,11 @@ set jacc_density   0.5
 # Tap pitch, against the 30 um well-tap rule
 set tap_distance 20
 
+# Pins: the pairs' span on the north edge, and the scale of the inner
+# edge's pin positions, which follow the tile's height
+set pair_pin_span {46.0 92.0}
+set pin_scale     1.0
+
 # ----------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------

@@ -136,12 +136,16 @@ foreach name $tables {
 # ----------------------------------------------------------------------
 
 # Pairs arrive from the band on the north edge, over the inner half
-put_pins [concat pair_valid pair_ready [bits pair_data 76]] north 46.0 92.0
+put_pins [concat pair_valid pair_ready [bits pair_data 76]] north {*}$pair_pin_span
 
-# Inner edge, south to north: gather, clock and scan, broadcast, registers
-put_pins [bits gather_field 96] east 5.0 46.0
-put_pins [concat gather_valid [bits gather_atom 8]] east 47.0 51.0
-put_pins [concat clk rst_n scan_en [bits scan_in 2] [bits scan_out 2]] east 52.0 55.0
-put_pins [concat bcast_valid [bits bcast_atom 8] [bits bcast_nu 63]] east 56.5 82.0
-put_pins [concat reg_req reg_we [bits reg_addr 7] [bits reg_wdata 16] reg_ack [bits reg_rdata 16]] east 83.0 92.5
-put_pins {seq_idle seq_clear_done seq_overflow} east 93.0 94.5
+# Inner edge, south to north: gather, clock and scan, broadcast,
+# registers, at positions that scale with the tile's height
+proc inner_pins {names from to} {
+  put_pins $names east [expr {$from * $::pin_scale}] [expr {$to * $::pin_scale}]
+}
+inner_pins [bits gather_field 96] 5.0 46.0
+inner_pins [concat gather_valid [bits gather_atom 8]] 47.0 51.0
+inner_pins [concat clk rst_n scan_en [bits scan_in 2] [bits scan_out 2]] 52.0 55.0
+inner_pins [concat bcast_valid [bits bcast_atom 8] [bits bcast_nu 63]] 56.5 82.0
+inner_pins [concat reg_req reg_we [bits reg_addr 7] [bits reg_wdata 16] reg_ack [bits reg_rdata 16]] 83.0 92.5
+inner_pins {seq_idle seq_clear_done seq_overflow} 93.0 94.5

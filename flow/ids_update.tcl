@@ -44,6 +44,16 @@ set macro_gap 0.54
 # Tile die height and one 12 um channel, for the gather pins
 set tile_pitch 116.76
 
+# Scale of the edge pins' positions, which follow the tiles' height
+set pin_scale 1.0
+
+# Memories beside each other as above; a narrow outline stacks all
+# four in one column (macro_column 1)
+set macro_column 0
+set column_top   0.0
+set column_orients {R0 R0 MY R0}
+set alpha_gap      0.54
+
 # Tap pitch, against the 30 um well-tap rule
 set tap_distance 20
 

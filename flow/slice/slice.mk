@@ -5,7 +5,8 @@
 
 .PHONY: cts-ids_slice route-ids_slice gds-ids_slice picture-ids_slice signoff-ids_slice \
         cts-ids_slice_1100 route-ids_slice_1100 gds-ids_slice_1100 signoff-ids_slice_1100 \
-        cts-ids_slice_lp route-ids_slice_lp gds-ids_slice_lp signoff-ids_slice_lp
+        cts-ids_slice_lp route-ids_slice_lp gds-ids_slice_lp signoff-ids_slice_lp \
+        cts-ids_slice_narrow route-ids_slice_narrow gds-ids_slice_narrow signoff-ids_slice_narrow
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -28,6 +29,7 @@ endef
 $(eval $(call slice_late_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
+$(eval $(call slice_late_stamps,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
 
 # $(call slice_report,STAGE[,LEVEL]) times and counts one of the top's stages
 define slice_report
@@ -73,6 +75,7 @@ endef
 $(eval $(call slice_late_rules,ids_slice,))
 $(eval $(call slice_late_rules,ids_slice$(GRADE),$(GRADE)))
 $(eval $(call slice_late_rules,ids_slice$(LP),$(LP)))
+$(eval $(call slice_late_rules,ids_slice$(NARROW),$(NARROW)))
 
 # ----------------------------------------------------------------------
 # Picture
@@ -104,3 +107,4 @@ endef
 $(eval $(call slice_signoff,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(LP),$(LP_PARTITIONS)))
+$(eval $(call slice_signoff,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
