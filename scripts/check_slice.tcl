@@ -128,6 +128,25 @@ proc overlaps {a b} {
 }
 
 # ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# A derivative's slot bounds the north edge and the aspect, height over
+# width, when the run names them
+set width  [um [$die dx]]
+set height [um [$die dy]]
+if {[info exists ::env(CHECK_NORTH_EDGE_MAX)]} {
+  set limit $::env(CHECK_NORTH_EDGE_MAX)
+  judge [expr {$width <= $limit}] [format "north edge %.3f um, at most %.1f um" $width $limit]
+}
+if {[info exists ::env(CHECK_ASPECT)]} {
+  lassign $::env(CHECK_ASPECT) low high
+  set aspect [expr {$height / $width}]
+  judge [expr {$aspect >= $low && $aspect <= $high}] \
+    [format "aspect %.3f (%.3f x %.3f um), from %.1f to %.1f" $aspect $width $height $low $high]
+}
+
+# ----------------------------------------------------------------------
 # Partition placement
 # ----------------------------------------------------------------------
 
