@@ -35,7 +35,7 @@ STAGES     := floorplan scan global stitched spares placed cts grouted routed fi
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade ci-lp handoff \
+.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade ci-lp ci-narrow handoff \
         cts route gds views signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -382,21 +382,24 @@ $(GRADE_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
-# The low-power build's levels in the same way, on its patched copy
+# The low-power build's and the narrow derivative's levels in the same
+# way, on their patched copy
 ci-lp:
 	@$(MAKE) --no-print-directory -k -j3 $(LP_LEVELS:%=ci-bench-%) $(LP_LEVELS:%=ci-early-%)
-$(LP_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
+ci-narrow:
+	@$(MAKE) --no-print-directory -k -j3 $(NARROW_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-early-%)
+$(LP_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
 	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench: $$((SECONDS - start)) s"
-$(LP_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
+$(LP_LEVELS:%=ci-early-%) $(NARROW_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --early build/$*/synth.v --out build/ci/early/$* \
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
 # Every step runs, so one failure does not hide the next; the verdict
 # comes at the end with the time of each step.
-CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp
+CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp ci-narrow
 
 ci:
 	@mkdir -p build/ci; failed=""; total=$$SECONDS; \
@@ -441,32 +444,45 @@ $(foreach build,$(SIGNOFF_BUILDS),$(eval signoff-ids_slice$(call build_suffix,$(
   $(PARTITIONS:%=signoff-%$(call build_suffix,$(build)))))
 endif
 
-SIGNOFF_STEPS := handoff handoff-b1 flat-timing flat-timing-demo \
-                 check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
-                 xcheck xcheck-demo scan-shift scan-shift-demo \
-                 b1-bench b1-bench-demo b1-equiv b1-spares b1-spares-demo b1-xor b1-xor-demo b1-xor-masks-demo \
-                 b1-vias b1-vias-demo b1-paths b1-clock-drc b1-clock-drc-demo \
-                 flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 check-final-b1-demo \
-                 check-slice-b1 xcheck-b1 scan-shift-b1 \
-                 handoff-1100 flat-timing-1100 $(GRADE_PARTITIONS:%=check-final-%) check-slice-1100 \
-                 xcheck-1100 scan-shift-1100 \
-                 handoff-lp flat-timing-lp $(LP_PARTITIONS:%=check-final-%) check-slice-lp \
-                 xcheck-lp scan-shift-lp scan-shift-gate-demo lp-src-demo lp-ports lp-ports-demo lp-gates lp-gates-demo \
-                 handoff-narrow flat-timing-narrow $(NARROW_PARTITIONS:%=check-final-%) check-slice-narrow \
-                 check-slice-narrow-demo xcheck-narrow scan-shift-narrow crossing-times-narrow
+# Each build's own checks, which start once that build's runs have
+# ended, while the later builds' runs go on
+SIGNOFF_STEPS_a0     := handoff flat-timing flat-timing-demo \
+                        check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
+                        xcheck xcheck-demo scan-shift scan-shift-demo
+SIGNOFF_STEPS_b1     := handoff-b1 b1-bench b1-bench-demo b1-equiv b1-spares b1-spares-demo \
+                        b1-xor b1-xor-demo b1-xor-masks-demo b1-vias b1-vias-demo b1-paths b1-clock-drc \
+                        b1-clock-drc-demo flat-timing-b1 check-final-ids_tile_b1 check-final-ids_update_b1 \
+                        check-final-b1-demo check-slice-b1 xcheck-b1 scan-shift-b1
+SIGNOFF_STEPS_1100   := handoff-1100 flat-timing-1100 $(GRADE_PARTITIONS:%=check-final-%) check-slice-1100 \
+                        xcheck-1100 scan-shift-1100
+SIGNOFF_STEPS_lp     := handoff-lp flat-timing-lp $(LP_PARTITIONS:%=check-final-%) check-slice-lp \
+                        xcheck-lp scan-shift-lp scan-shift-gate-demo lp-src-demo lp-ports lp-ports-demo \
+                        lp-gates lp-gates-demo
+SIGNOFF_STEPS_narrow := handoff-narrow flat-timing-narrow $(NARROW_PARTITIONS:%=check-final-%) check-slice-narrow \
+                        check-slice-narrow-demo xcheck-narrow scan-shift-narrow crossing-times-narrow
+SIGNOFF_STEPS := $(foreach build,$(SIGNOFF_BUILDS),$(SIGNOFF_STEPS_$(build:_%=%)))
 
+# A build's checks wait for the status files of its three runs, or for
+# the end of all runs, since a top whose partition failed is not run
 signoff:
-	@rm -f build/signoff/*.status; start=$$SECONDS; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_RUNS); \
-	echo "signoff: $(words $(SIGNOFF_RUNS)) runs in $$((SECONDS - start)) s"; \
-	failed=""; for run in $(SIGNOFF_RUNS); do \
+	@rm -f build/signoff/*.status; mkdir -p build/signoff; start=$$SECONDS; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_RUNS) & runs=$$!; \
+	failed=""; \
+	$(foreach build,$(SIGNOFF_BUILDS), \
+	  while kill -0 $$runs 2>/dev/null && \
+	    ! { $(foreach level,$(LEVELS),[ -e build/signoff/$(level)$(call build_suffix,$(build)).status ] &&) true; }; do \
+	    sleep 20; \
+	  done; \
+	  for step in $(SIGNOFF_STEPS_$(build:_%=%)); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done;) \
+	wait $$runs; \
+	echo "signoff: $(words $(SIGNOFF_RUNS)) runs and $(words $(SIGNOFF_STEPS)) checks in $$((SECONDS - start)) s"; \
+	for run in $(SIGNOFF_RUNS); do \
 	  [ "$$(cat build/signoff/$${run#signoff-}.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
 	open=""; for run in $(SIGNOFF_RUNS); do \
-	  tail -1 build/signoff/$${run#signoff-}.log | grep -q '^SIGNOFF OPEN' && open="$$open $${run#signoff-}"; \
+	  tail -1 build/signoff/$${run#signoff-}.log 2>/dev/null | grep -q '^SIGNOFF OPEN' && open="$$open $${run#signoff-}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every check passed; open on listed items only:$$open"; exit 0; fi; \
@@ -493,12 +509,9 @@ include flow/b1.mk
 include scripts/b1_checks.mk
 include scripts/clock_drc.mk
 
-# The 1.1 GHz grade's own checks and hand-off
-include scripts/grade_checks.mk
-
-# The low-power build's own checks and hand-off
+# The low-power build's port comparison, gate count and breakdown
 include scripts/lp_checks.mk
 include scripts/lp_gates.mk
 
-# The narrow derivative's own checks and hand-off
+# Each build's flat timing, slice check, simulations and hand-off
 include scripts/build_checks.mk

@@ -3,7 +3,7 @@
 # Own checks and hand-off of a build's three levels
 # ----------------------------------------------------------------------
 
-# $(call build_checks,SUFFIX,RTL,RTL_PREREQUISITE,SLICE_CHECK_SETTINGS)
+# $(call build_checks,SUFFIX,RTL,RTL_PREREQUISITE,SLICE_CHECK_SETTINGS,FLAT_SETTINGS)
 # gives a build's flat timing, slice check, four-state and scan shift
 # simulation, top views and hand-off, on the folders with its suffix
 define build_checks
@@ -12,7 +12,7 @@ define build_checks
 
 # Flat timing
 flat-timing-$(1:_%=%):
-	@PNR="$$(PNR)" FLAT_SUFFIX=$(1) scripts/flat_timing.sh $$(FLAT_SOURCE) build/flat$(1)/$$(FLAT_SOURCE)
+	@PNR="$$(PNR)" FLAT_SUFFIX=$(1) $(5) scripts/flat_timing.sh $$(FLAT_SOURCE) build/flat$(1)/$$(FLAT_SOURCE)
 
 # Slice floorplan
 check-slice-$(1:_%=%):
@@ -62,18 +62,24 @@ $(LEVELS:%=handoff-%$(1)): handoff-%$(1): build/%$(1)/views.done build/%$(1)/fin
 	echo "$$*$(1) hand-off: $$$$(ls $$$$dir | wc -l) files in $$$$dir"
 
 handoff-$(1:_%=%): $(LEVELS:%=handoff-%$(1))
-
-# Outside time of each partition port group on the routed top, from
-# which the partitions' port budgets are derived
-crossing-times-$(1:_%=%): build/ids_slice$(1)/final.odb
-	@FLOW_LEVEL=ids_slice$(1) FLOW_OUT=build/ids_slice$(1) FLOW_SDC=$$(call level_sdc,ids_slice$(1)) \
-	  $$(PNR) scripts/crossing_times.tcl > build/ids_slice$(1)/crossing_times.log 2>&1 \
-	  || { tail -5 build/ids_slice$(1)/crossing_times.log; echo "crossing-times-$(1:_%=%): FAILED"; exit 1; }; \
-	cat build/ids_slice$(1)/crossing_times.rpt
 endef
 
-# The narrow derivative's slot: a north edge of at most 240 um and an
-# aspect, height over width, from 1.0 to 1.4
+# Outside time of each partition port group on a routed top, from which
+# the partitions' port budgets are derived: the low-power build's top
+# has A0's floorplan
+.PHONY: crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%)
+crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%): crossing-times-%: build/ids_slice_%/final.odb
+	@FLOW_LEVEL=ids_slice_$* FLOW_OUT=build/ids_slice_$* FLOW_SDC=$(call level_sdc,ids_slice_$*) \
+	  $(PNR) scripts/crossing_times.tcl > build/ids_slice_$*/crossing_times.log 2>&1 \
+	  || { tail -5 build/ids_slice_$*/crossing_times.log; echo "crossing-times-$*: FAILED"; exit 1; }; \
+	cat build/ids_slice_$*/crossing_times.rpt
+
+# The grade builds A0's RTL at its own clock, whose constraints the flat
+# timing reads; the low-power build and the narrow derivative build the
+# patched copy, and the derivative's slot bounds the north edge at
+# 240 um and the aspect, height over width, from 1.0 to 1.4
+$(eval $(call build_checks,$(GRADE),rtl,,,FLAT_GRADE=$(GRADE)))
+$(eval $(call build_checks,$(LP),$(LP_SRC)/rtl,$(LP_SRC)/patched))
 $(eval $(call build_checks,$(NARROW),$(LP_SRC)/rtl,$(LP_SRC)/patched,CHECK_NORTH_EDGE_MAX=240 CHECK_ASPECT="1.0 1.4"))
 
 # The low-power build's slice, 302 um wide, must fail the slot's north

@@ -53,47 +53,12 @@ lp-ports-demo:
 	echo "lp-ports-demo: the copy with pair_phase one cycle late fails, as it must: $$first"
 
 # ----------------------------------------------------------------------
-# Flat timing and slice floorplan
+# Memory gates in scan shift
 # ----------------------------------------------------------------------
 
-LP_NAME       := $(LP:_%=%)
 LP_CHECKS_DIR := build/tbx$(LP)
-LP_FLAT_DIR   := build/flat$(LP)
 
-.PHONY: flat-timing-$(LP_NAME) check-slice-$(LP_NAME) xcheck-$(LP_NAME) scan-shift-$(LP_NAME) handoff-$(LP_NAME) \
-        $(LP_LEVELS:%=scan-shift-%) $(LP_LEVELS:%=handoff-%) scan-shift-gate-demo
-
-# Every level's netlist and parasitics from the build's folders, timed
-# with A0's constraints of the top
-flat-timing-$(LP_NAME):
-	@PNR="$(PNR)" FLAT_SUFFIX=$(LP) scripts/flat_timing.sh $(FLAT_SOURCE) $(LP_FLAT_DIR)/$(FLAT_SOURCE)
-
-check-slice-$(LP_NAME):
-	@mkdir -p $(LP_FLAT_DIR); CHECK_DESIGN=build/ids_slice$(LP)/$(SLICE_STAGE).def CHECK_VIEW_SUFFIX=$(LP) \
-	  CHECK_PARTITIONS="ids_tile build/ids_tile$(LP)/final.def ids_update build/ids_update$(LP)/final.def" \
-	  $(PNR) scripts/check_slice.tcl > $(LP_FLAT_DIR)/check_slice.log 2>&1; status=$$?; \
-	grep -E '^(ok|FAIL) ' $(LP_FLAT_DIR)/check_slice.log; \
-	grep -E '^slice check: (PASS|FAIL)' $(LP_FLAT_DIR)/check_slice.log || echo "slice check: no verdict"; \
-	exit $$status
-
-# ----------------------------------------------------------------------
-# Four-state and scan shift simulation
-# ----------------------------------------------------------------------
-
-# The patched copy, with the bench files of the build's description
-xcheck-$(LP_NAME): $(LP_SRC)/patched
-	@SIM="$(SIM)" XCHECK_DESIGN=designs/ids_slice$(LP).json scripts/xcheck_run.sh $(LP_SRC)/rtl $(LP_CHECKS_DIR)/xcheck
-
-$(LP_PARTITIONS:%=scan-shift-%): scan-shift-%$(LP): build/%$(LP)/final.odb
-	@SIM="$(SIM)" scripts/scan_shift.sh $* build/$*$(LP)/final.v $(LP_CHECKS_DIR)/scan/$*$(LP)
-
-# The build's top around its own partitions' routed netlists
-scan-shift-ids_slice$(LP): build/ids_slice$(LP)/final.odb $(LP_PARTITIONS:%=build/%/final.odb)
-	@SIM="$(SIM)" SCAN_NETLIST_ids_tile=build/ids_tile$(LP)/final.v \
-	  SCAN_NETLIST_ids_update=build/ids_update$(LP)/final.v \
-	  scripts/scan_shift.sh ids_slice build/ids_slice$(LP)/final.v $(LP_CHECKS_DIR)/scan/ids_slice$(LP)
-
-scan-shift-$(LP_NAME): $(LP_LEVELS:%=scan-shift-%)
+.PHONY: scan-shift-gate-demo
 
 # A copy of the tile with its first memory clock gate's SE pin tied low.
 # The chains still shift, but that gate's memory must miss shift cycles
@@ -124,43 +89,14 @@ scan-shift-gate-demo: build/ids_tile$(LP)/final.odb
 	echo "scan-shift-gate-demo: the tile with the SE pin of $$memory's gate tied low fails, as it must"
 
 # ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-# The top's own abstract and timing views take in its partitions' views
-# of the same corner, one session a corner
-build/ids_slice$(LP)/views.done: build/ids_slice$(LP)/views.stamp build/ids_slice$(LP)/final.odb \
-    $(LP_PARTITIONS:%=build/%/views.done)
-	@start=$$SECONDS; for corner in slow typical fast; do \
-	  FLOW_LEVEL=ids_slice FLOW_OUT=build/ids_slice$(LP) VIEW_DIR=build/ids_slice$(LP) VIEW_CORNER=$$corner \
-	  PARTITION_SUFFIX=$(LP) FLOW_SDC=$(call level_sdc,ids_slice$(LP)) $(PNR) flow/slice/views.tcl \
-	    > build/ids_slice$(LP)/views_$$corner.log 2>&1 \
-	    || { tail -25 build/ids_slice$(LP)/views_$$corner.log; echo "ids_slice$(LP) views $$corner: FAILED"; exit 1; }; \
-	done; touch $@; echo "ids_slice$(LP) views: $$((SECONDS - start)) s"
-
-# GDS, netlist, DEF, SPEF, abstract, Liberty of each corner and A0's
-# SDC of each mode, which the build reads unchanged, for every level of
-# the build, in build/handoff/lp/LEVEL
-$(LP_LEVELS:%=handoff-%): handoff-%$(LP): build/%$(LP)/views.done build/%$(LP)/final.gds \
-    build/%$(LP)/final_summary.txt
-	@dir=build/handoff/$(LP_NAME)/$*$(LP); mkdir -p $$dir; \
-	for file in $(call HANDOFF_FILES,$*); do \
-	  cp build/$*$(LP)/$$file $$dir/ || exit 1; \
-	done; \
-	cp $(call level_sdc,$*$(LP)) $(call level_sdc,$*$(LP),shift) $$dir/; \
-	echo "$*$(LP) hand-off: $$(ls $$dir | wc -l) files in $$dir"
-
-handoff-$(LP_NAME): $(LP_LEVELS:%=handoff-%)
-
-# ----------------------------------------------------------------------
 # Power breakdown
 # ----------------------------------------------------------------------
 
-.PHONY: $(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) breakdown-demo
+.PHONY: $(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%) breakdown-demo
 
 # A level's sign-off power run by unit and cell class, with the census
 # of registers that load in some cycles only
-$(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%): breakdown-%:
+$(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%): breakdown-%:
 	@mkdir -p build/breakdown; \
 	UNIT_LEVEL=$* UNIT_DESIGN=build/$*/final.odb UNIT_OUT=build/breakdown/$*_units.tsv \
 	  $(PNR) scripts/unit_map.tcl > build/breakdown/$*_units.log 2>&1 \
