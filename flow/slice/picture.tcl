@@ -13,8 +13,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
+set suffix ""
+if {[info exists ::env(PICTURE_SUFFIX)]} {
+  set suffix $::env(PICTURE_SUFFIX)
+}
 foreach partition {ids_tile ids_update} {
-  read_lef $view_root/$partition/$partition.lef
+  read_lef $view_root/$partition$suffix/$partition.lef
 }
 read_def $::env(PICTURE_DEF)
 

@@ -6,7 +6,7 @@
 .PHONY: cts-ids_slice route-ids_slice gds-ids_slice picture-ids_slice signoff-ids_slice \
         cts-ids_slice_1100 route-ids_slice_1100 gds-ids_slice_1100 signoff-ids_slice_1100 \
         cts-ids_slice_lp route-ids_slice_lp gds-ids_slice_lp signoff-ids_slice_lp \
-        cts-ids_slice_narrow route-ids_slice_narrow gds-ids_slice_narrow signoff-ids_slice_narrow
+        cts-ids_slice_narrow route-ids_slice_narrow gds-ids_slice_narrow signoff-ids_slice_narrow pictures-narrow
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -89,6 +89,22 @@ runs/ids_slice_routed.png: build/ids_slice/final.odb flow/slice/picture.tcl
 	@test -s $@
 
 picture-ids_slice: runs/ids_slice_routed.png
+
+# The narrow derivative's three levels for its run record: the placed
+# partitions, the placed slice as a density map and the routed slice
+NARROW_PICTURES := $(NARROW_PARTITIONS:%=runs/%_placed.png) runs/ids_slice$(NARROW)_placed.png \
+                   runs/ids_slice$(NARROW)_routed.png
+
+$(NARROW_PARTITIONS:%=runs/%_placed.png): runs/%_placed.png: build/%/placed.png
+	cp $< $@
+runs/ids_slice$(NARROW)_placed.png runs/ids_slice$(NARROW)_routed.png: runs/ids_slice$(NARROW)_%.png: \
+    build/ids_slice$(NARROW)/final.odb flow/slice/picture.tcl
+	PICTURE_DEF=build/ids_slice$(NARROW)/$(if $(filter routed,$*),final,placed).def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=520 PICTURE_SUFFIX=$(NARROW) \
+	$(if $(filter routed,$*),PICTURE_LAYERS="M2 M3 M4 M5 M6 M7") QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui flow/slice/picture.tcl > build/ids_slice$(NARROW)/picture_$*.log 2>&1
+	@test -s $@
+
+pictures-narrow: $(NARROW_PICTURES)
 
 # ----------------------------------------------------------------------
 # Sign-off
