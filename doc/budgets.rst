@@ -113,3 +113,43 @@ to 10 on ``clk`` take 40% of the period in the functional mode, which
 is 364 ps where A0 has 400 ps. The top's other budgets stay A0's in
 picoseconds, as the Lacerta-IDS Slice Specification, section 10.3,
 explains.
+
+6. The Narrow Derivative
+========================
+
+The narrow derivative's partitions are reshaped tall, so every crossing
+at the top changes length. The budgets are derived again from the
+routed narrow top, where each outside time is measured rather than
+estimated: ``make crossing-times-narrow`` times the worst path into each
+port group at SS on the top's extracted wires with the partitions'
+timing views, from the clock arrival at the launching register (or from
+the arrival at the driving partition's pin, where a partition drives
+the group) to the receiving pin. That figure holds the register's clock
+to output, the port buffers, the top's repeaters and the wire, with the
+5% late derate. The insertion mismatch of section 2, 100 ps, comes on
+top. The following table gives the figures of the low-power build's
+top of release 1.4 (``make crossing-times-lp``), which has A0's
+floorplan, beside the derivative's, in picoseconds.
+
+================  ==================  ==================  ========  ===========
+Group             Outside, A0 plan    Outside, narrow     Budget    Narrow
+                  (distance)          (distance)                    margin
+================  ==================  ==================  ========  ===========
+pairs, u_tile0    81.4 (16 um)        152.8 (2 um)        600       347.2
+pairs, u_tile2    367.5 (144 um)      216.2 (94 um)       600       283.8
+pairs, u_tile3    311.1 (123 um)      423.6 (81 um)       600       76.4
+atoms, u_update   137.3 (22 um)       196.0 (67 um)       450       154.0
+registers, tile   241.3 (147 um)      434.8 (195 um)      550       15.2
+gather, channel   0.3 (12 um)         0.3 (12 um)         550       449.7
+broadcast, west   96.4 (17 um)        43.4 (16 um)        550       406.6
+broadcast, east   88.9 (83 um)        119.9 (65 um)       550       330.1
+================  ==================  ==================  ========  ===========
+
+The distance is the Manhattan distance from the launching pin to the
+receiving pin, and the margin is the budget less the outside time and
+the 100 ps mismatch. The register bus to ``u_tile3`` is the longest
+crossing (195 um from the band to the tile's inner edge) and leaves the
+smallest margin, 15.2 ps. Every margin is positive, so the derivative
+keeps A0's budgets of section 3 at both partitions, and A0's partition
+constraints are read unchanged. The scan ports keep their 4000 ps in
+shift mode.

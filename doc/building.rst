@@ -18,18 +18,20 @@ early sign-off run of every level, and the project's floorplan, scan
 and spare checks, each with a demonstration on a deliberately wrong
 design. It then runs the lock, design and bench checks and the early
 sign-off run, on the synthesized netlist, of each level of the 1.1 GHz
-grade and of the low-power build.
+grade, the low-power build and the narrow derivative.
 
 2. Sign-off
 ===========
 
-``make signoff`` rebuilds A0, B1, the 1.1 GHz grade and the low-power
-build at every level from a clean checkout to GDS, runs the sign-off
-command on each (the eight partition runs three at a time, then the
-four tops), and then the project's own checks:
+``make signoff`` rebuilds A0, B1, the 1.1 GHz grade, the low-power
+build and the narrow derivative at every level from a clean checkout to
+GDS and runs the sign-off command on each, three runs at a time. Each
+build's top starts once its own partitions' runs have ended, and each
+build's own checks start once its three runs have ended, while the
+later builds' runs go on. The own checks are:
 
-* flat timing of the whole slice at SS and FF in both modes, for A0,
-  B1, the grade and the low-power build;
+* flat timing of the whole slice at SS and FF in both modes, for every
+  build;
 * the routed partitions' utilization and spare checks, and the slice's
   channel, pin, layer, threshold and spare check;
 * the four-state simulation of the control outputs and the scan shift
@@ -41,7 +43,11 @@ four tops), and then the project's own checks:
   and the clock rule's spacing at the clock nets;
 * for the low-power build, the patch's demonstration, the port
   comparison with A0 over every bench run and the memory clock gate
-  count, each with its demonstration.
+  count, each with its demonstration, and a tile whose memory gate has
+  its test enable tied low, which the scan shift must fail;
+* for the narrow derivative, the slice's north edge and aspect, with
+  the low-power slice as the demonstration, and the outside time of
+  each partition port group at the top.
 
 Each own check is also run once on a wrong input and must fail there.
 The verdict comes at the end, with every failed run or check named.
@@ -73,6 +79,10 @@ Target                                                          What it builds
 ``make lp-ports lp-gates``                                      port comparison with A0 and memory gate count
 ``make handoff-lp``                                             the build's hand-off views
 ``make breakdown-LEVEL``, ``make breakdown-LEVEL_lp``           a level's power by unit and cell class
+``make route-LEVEL_narrow``, ``make signoff-LEVEL_narrow``      a level of the narrow derivative, and its sign-off run
+``make flat-timing-narrow check-slice-narrow``                  the derivative's own checks
+``make xcheck-narrow scan-shift-narrow handoff-narrow``         the derivative's simulations and hand-off views
+``make crossing-times-narrow``, ``make pictures-narrow``        the top's crossing times and the derivative's pictures
 ``make signoff``                                                all of the above, with one verdict at the end
 ==============================================================  ==========================================================
 
@@ -84,6 +94,8 @@ Target                                                          What it builds
 ``build/handoff/b1/LEVEL`` with the patches and change scripts in
 ``build/handoff/b1/eco``, ``make handoff-1100`` the grade's into
 ``build/handoff/1100/LEVEL`` and ``make handoff-lp`` the low-power
-build's into ``build/handoff/lp/LEVEL``. Each folder holds the GDS,
+build's into ``build/handoff/lp/LEVEL``, and ``make handoff-narrow``
+the narrow derivative's into ``build/handoff/narrow/LEVEL``. Each
+folder holds the GDS,
 netlist, DEF and SPEF, the abstract, a Liberty timing view a corner and
 the SDC of each mode. The integration notes describe them.

@@ -377,3 +377,83 @@ capture, the rules for new gates (``scan_en`` as test enable and the
 synchronized reset in the enable), equivalence and crossings by
 reasoning, and the area and power grid. The recomputed saving is
 21.4 mW a tile and 10.6 mW in the update partition.
+
+5. Review of the Narrow Derivative
+==================================
+
+The plan of the narrow derivative was reviewed before design work from
+the requirements, the whole plan, the derivative's draft limits beside
+A0's and the low-power build's, and the figures of both as built. The
+outline, partition shapes, crossings, power, drop, spares and the
+sign-off schedule were recomputed. Five findings and four minor ones
+were fixed in the plan and the limits before design work. The
+following table gives each finding with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - NR-1
+     - Nothing locked held the 240 um north edge. The low-power build's
+       layout (302.1 x 233.8 um, 70,631 um2, 93.0 mW) passed every
+       draft limit of the derivative.
+     - high
+     - The slice's limits hold ``die_width_um`` at most 240 and the
+       aspect, ``die_height_um / die_width_um``, from 1.0 to 1.4.
+     - The ``goals`` check of ``make signoff-ids_slice_narrow``; the
+       project's own ``make check-slice-narrow`` measures the north
+       edge and aspect too, and ``make check-slice-narrow-demo`` fails
+       the low-power slice on both
+   * - NR-2
+     - A power goal of 97.7 mW allowed 4.7 mW over 93.0 mW, 88% of the
+       top's own cells, against about 0.5 mW for the added top wiring.
+     - medium
+     - At most 95.0 mW at the slice, 0.5 mW for the wiring and 1.5 mW
+       for the reshaped partitions.
+     - The ``power`` goal of ``make signoff-ids_slice_narrow``, with the
+       breakdown against the low-power build (``make
+       breakdown-ids_slice_narrow``, run record Narrow Derivative
+       Build)
+   * - NR-3
+     - Fifteen sign-off runs at release 1.4's 19.75 min a run take
+       about 4 h 56 min, which leaves no room to repeat a failed run
+       within a session.
+     - medium
+     - ``make signoff`` builds the five builds side by side, each top
+       after its own partitions, three runs at a time, and its time on
+       an idle machine is measured.
+     - The release run's recorded time
+   * - NR-4
+     - The tile's repair margin assumed a 22 ps flat penalty that
+       measures about 40 ps, so a tile repaired to 45 ps reads about
+       +5 ps flat.
+     - medium
+     - The narrow tile repairs to 60 ps on extracted wires, so that its
+       own sign-off keeps at least 55 ps, and flat timing runs on the
+       first routed narrow levels.
+     - ``make flat-timing-narrow`` at SS and FF in both modes, with
+       ``FLAT_SOURCE=flow`` on the first routed levels and on the
+       sign-off output of every layout whose figures are claimed
+   * - NR-5
+     - A 14,900 um2 update partition at 52 um wide gives a slice of
+       about 72,640 um2, over A0's 72,450 um2 bound.
+     - low
+     - Update partition 14,000 to 14,800 um2 and tile 10,700 to
+       11,390 um2, which fit the slice bound at 240 um.
+     - The ``goals`` checks of the three levels, and ``make
+       check-final-ids_tile_narrow`` and ``check-final-ids_update_narrow``
+
+The minor findings were the arithmetic for 138 um tiles, partition
+minima that allowed a tile at 57.9%, and ``bench_cycles`` held at most
+rather than exactly at 13,370, all fixed in the plan and the limits. The
+``bench_cycles`` goal of each derivative level now holds exactly 13,370
+(``goals`` check of each sign-off run). The reviewer also noted that the
+command's ``utilisation_pct`` counts taps, unlike the specification's
+utilization (the tile reads 54.1% there and 53.5% in ``make
+check-final-ids_tile_narrow``), and that the band's fill rises because
+the band is shorter (section 12 of the specification gives it).

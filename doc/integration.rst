@@ -505,3 +505,295 @@ and are estimates for the reasons that section 7 gives. A memory of
 the build draws clock power only in the cycles in which it is
 accessed, so the slice's current follows the workload more closely than
 A0's, which clocks every memory in every cycle.
+
+13. The Narrow Derivative
+=========================
+
+The narrow derivative, which the Lacerta-IDS Slice Specification
+describes in section 12, is the low-power build in a slice whose north
+edge is at most 240 um, for a chip that places its slices at a 240 um
+pitch under a neighbor-list block drawn to that pitch. It has the
+low-power build's function at every port in every cycle, A0's clocks,
+constraints and port budgets (sections 5 and 6), A0's ring and scan
+chains, and A0's 446 pins in A0's order. It is not a drop-in for A0.
+The die is narrower and taller, so the west pins move, while the north
+pins keep A0's positions from the west edge (section 13.2). A0, B1, the
+grade and the low-power build stay as released.
+
+13.1 Outline
+------------
+
+Both partitions are reshaped tall at about the low-power build's
+utilization and keep A0's topology. The update partition stands in the
+centre column, two tiles are stacked on each side across channels, the
+east tiles are mirrored so that one abstract serves all four, and the
+band above the update partition holds the port registers, the
+distributor and the sequencer. The following table gives the outline
+as built, from the floorplan record (``floorplan.rpt``) and the routed
+DEF of ``make route-ids_slice_narrow``.
+
+===========================  ==================================================
+Figure                       Value
+===========================  ==================================================
+Die                          239.328 x 300.240 um (71,856 um2), aspect 1.25,
+                             height over width
+Core                         237.168 x 298.080 um, 1.08 um inside the die
+West channel                 11.976 um, from ``u_tile0`` and ``u_tile2`` to
+                             ``u_update``
+East channel                 11.982 um, from ``u_update`` to ``u_tile1`` and
+                             ``u_tile3``
+Channel between tiles        11.976 um on each side, from y = 138.264 to
+                             150.240 um
+Band                         15.096 um, from the top edge of ``u_update``
+                             (y = 284.064 um) to that of the core
+                             (299.160 um), and 11.760 um over the tile
+                             columns, which end at y = 287.400 um
+Signal pins                  383 on the north edge (M5), 63 on the west edge (M4)
+Supply pins                  M7 straps, 0.544 um wide, one every 5.4 um for
+                             each net, 43 for VDD (x = 6.48 to 233.28 um) and
+                             44 for VSS (x = 3.78 to 235.98 um), from
+                             y = 1.071 to 299.169 um
+Layers used                  M1 to M7 at the top, M1 to M5 in the partitions
+===========================  ==================================================
+
+The following table gives the partitions' places in the slice, as the
+lower-left and upper-right corners of each partition's outline. The DEF
+writes the mirrored orientation MY as FN.
+
+============  ==============  ===================  ===================  ===========
+Instance      Cell            Lower left (um)      Upper right (um)     Orientation
+============  ==============  ===================  ===================  ===========
+``u_tile0``   ``ids_tile``    (1.104, 150.240)     (81.672, 287.400)    R0
+``u_tile1``   ``ids_tile``    (157.632, 150.240)   (238.200, 287.400)   MY
+``u_tile2``   ``ids_tile``    (1.104, 1.104)       (81.672, 138.264)    R0
+``u_tile3``   ``ids_tile``    (157.632, 1.104)     (238.200, 138.264)   MY
+``u_update``  ``ids_update``  (93.648, 1.104)      (145.650, 284.064)   R0
+============  ==============  ===================  ===================  ===========
+
+The margins are 1.104 um on the west and south, 1.128 um on the east
+and 1.08 um on the north. The Lacerta-IDS Slice Specification,
+section 12.2, derives this outline from the partitions, the channels
+and the band. ``make check-slice-narrow`` holds the north edge to
+240 um, the aspect to 1.0 to 1.4 and every channel to 12 um.
+
+13.2 North Pins
+---------------
+
+The north edge carries the pair, atom and dipole interfaces in the
+neighbor-list block's order of section 2, west to east, each bus with
+ascending bit numbers from west to east. The following table gives the
+groups as placed in the routed DEF of ``make route-ids_slice_narrow``.
+Positions are pin centres from the die's west edge.
+
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+Order  Pins                                            As built (um)        Pitch (um)   Layer  Count  A0
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+1      ``pair_phase``, ``pair_valid``, ``pair_ready``  8.028 to 9.468       0.720        M5     3      equal
+2      ``pair_data[0]`` to ``pair_data[151]``          10.044 to 109.980    0.624 to     M5     152    equal
+                                                                            0.672
+3      ``atom_valid``, ``atom_ready``                  116.028 to 117.468   1.440        M5     2      equal
+4      ``atom_data[0]`` to ``atom_data[151]``          118.044 to 171.996   0.336 to     M5     152    equal
+                                                                            0.384
+5      ``dipole_valid``, ``dipole_ready``              178.044 to 179.484   1.440        M5     2      equal
+6      ``dipole_data[0]`` to ``dipole_data[71]``       180.012 to 229.980   0.672 to     M5     72     equal
+                                                                            0.720
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+
+Every north pin stands at exactly its x position in A0's routed DEF
+(``make route-ids_slice``), with A0's shape, an M5 rectangle 0.024 um
+wide and 0.084 um deep on the M5 track grid. Only the edge moves, to
+y = 300.240 um. A neighbor-list block drawn for A0's north pins
+therefore meets the derivative's without change, and the 9.3 um of the
+edge east of the dipole group carry no pins. ``make check-slice-narrow``
+holds all 383 pins to their order and spans.
+
+Because the pins keep A0's places while the partitions move, the groups
+stand over different logic than in A0. The pair group stands over
+``u_tile0``, the west channel and the west 16 um of ``u_update``. The
+atom group stands over the east 30 um of ``u_update``, the east channel
+and the inner 14 um of ``u_tile1``. The dipole group stands over
+``u_tile1`` alone. The update partition's own atom pins lie 21 to
+44 um west of the slice's atom pins, and its dipole pins 50 to 86 um
+west of the slice's dipole pins, so the band carries both groups
+sideways through the port registers.
+
+13.3 West Pins
+--------------
+
+The west edge carries the clock, reset, ring and scan pins in A0's
+order, north to south, in the strip of the band above ``u_tile0``.
+Each bus runs with its highest bit northmost. The following table gives
+the pins' heights above the die's south edge in the routed DEF of
+``make route-ids_slice_narrow``.
+
+=====  ==============================================  =====  ===================  =====  =====
+Order  Pins                                            Dir    As built, y (um)     Layer  Count
+=====  ==============================================  =====  ===================  =====  =====
+1      ``clk``                                         in     298.620              M4     1
+2      ``rst_n``                                       in     298.524              M4     1
+3      ``ring_clk``                                    in     298.332              M4     1
+4      ``ring_rst_n``                                  in     298.188              M4     1
+5      ``ring_in_valid``                               in     298.044              M4     1
+6      ``ring_in_data[15]`` to ``ring_in_data[0]``     in     297.900 to 295.548   M4     16
+7      ``ring_out_valid``                              out    295.356              M4     1
+8      ``ring_out_data[15]`` to ``ring_out_data[0]``   out    295.212 to 292.860   M4     16
+9      ``scan_en``                                     in     292.716              M4     1
+10     ``scan_in[11]`` to ``scan_in[0]``               in     292.524 to 290.844   M4     12
+11     ``scan_out[11]`` to ``scan_out[0]``             out    290.652 to 288.972   M4     12
+=====  ==============================================  =====  ===================  =====  =====
+
+Every west pin is an M4 shape 0.084 um deep and 0.024 um wide on the M4
+track grid. The 63 pins are spread evenly from y = 298.66 down to
+288.94 um and rounded to tracks, so neighbours are 0.144 or 0.192 um
+apart, and 0.096 um between ``clk`` and ``rst_n``. The lowest pin is
+1.572 um above the top edge of ``u_tile0``. A0's west pins lie at
+y = 224.172 to 232.236 um, so every west pin moves 64.8 to 66.4 um
+north.
+
+13.4 Partition Abstracts
+------------------------
+
+Each partition's abstract (``ids_tile.lef`` and ``ids_update.lef``)
+closes M1 to M5 and the threshold-voltage layers over its whole
+outline, so the top crosses a partition only on M6 and M7. Pins are on
+M5 on the north edge and on M4 on the east and west edges, each a
+shape 0.084 um deep on its layer's track grid, and keep the order of
+A0's partitions on every edge. The supply pins are vertical M5 straps,
+0.216 um wide, one every 5.4 um for each net over the partition's
+whole width, onto which the top's M6 lands. The following table gives
+the abstracts against A0's.
+
+===================  ============================================  ============================================
+Figure               ``ids_tile``                                  ``ids_update``
+===================  ============================================  ============================================
+Outline (SIZE)       80.568 x 137.160 um (A0 104.760 x 104.760)    52.002 x 282.960 um (A0 66.420 x 216.540)
+Signal pins          307                                           747
+Layers closed        M1 to M5                                      M1 to M5
+VDD straps           14, x = 5.139 to 75.339 um                    9, x = 5.139 to 48.339 um
+VSS straps           15, x = 2.439 to 78.039 um                    8, x = 2.439 to 45.639 um, none at 34.839 um
+Strap length         y = 1.071 to 136.089 um                       y = 1.071 to 281.889 um
+===================  ============================================  ============================================
+
+The update partition has no VSS strap at x = 34.839 um, where the pitch
+would place one just east of its memory column, so its VSS straps on
+either side of that place are 10.8 um apart.
+
+The tile's pair pins lie on the north edge between 38.0 and 74.0 um
+from the west edge of the tile's core, which is 39.084 to 75.084 um
+from the abstract's west edge, east of the third field bank. The inner
+edge's pins keep A0's order at A0's positions scaled by 135.0 / 102.6,
+the ratio of the cores' heights, to within 0.05 um of track rounding.
+The following table gives the tile's pins, from the abstract's own
+lower-left corner in R0. In ``u_tile1`` and ``u_tile3`` the east edge
+faces west and the pair pins run from 41.484 down to 5.484 um from the
+tile's west edge, so in the slice the pair pins of ``u_tile0`` span
+x = 40.188 to 76.188 um and those of ``u_tile1`` x = 199.116 down to
+163.116 um.
+
+======  ==============================================================  ===================  =====  =====
+Edge    Pins                                                            Span (um)            Layer  Count
+======  ==============================================================  ===================  =====  =====
+North   ``pair_valid``, ``pair_ready``                                  39.084, 39.564       M5     2
+North   ``pair_data[75:0]``                                             39.996 to 75.084     M5     76
+East    ``gather_field[95:0]``                                          7.644 to 61.596      M4     96
+East    ``gather_valid``, ``gather_atom[7:0]``                          62.940 to 68.172     M4     9
+East    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,              69.516 to 73.452     M4     7
+        ``scan_out[1:0]``
+East    ``bcast_valid``, ``bcast_atom[7:0]``, ``bcast_nu[62:0]``        75.420 to 108.972    M4     72
+East    ``reg_req``, ``reg_we``, ``reg_addr[6:0]``,                     110.268 to 122.796   M4     42
+        ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``
+East    ``seq_idle``, ``seq_clear_done``, ``seq_overflow``              123.468 to 125.436   M4     3
+======  ==============================================================  ===================  =====  =====
+
+The update partition's gather pins stand at the heights of the tiles'
+own, so every gather bus crosses its channel straight.
+``gather_field2`` and ``gather_field3`` lie level with ``u_tile2`` and
+``u_tile3``, and ``gather_field0`` and ``gather_field1`` 149.136 um
+higher (a tile and a channel), level with ``u_tile0`` and ``u_tile1``.
+The broadcast and the gather reads leave from the west edge beside
+``u_tile2``, and the top carries them over the partition to the eastern
+tiles. The atom and dipole pins spread over the whole north edge, the
+atom pins over the western strip and the memory column and the dipole
+pins over the eastern strip. The following table gives the update
+partition's pins, from the abstract's lower-left corner.
+
+======  ==============================================================  ===================  =====  =====
+Edge    Pins                                                            Span (um)            Layer  Count
+======  ==============================================================  ===================  =====  =====
+North   ``atom_valid``, ``atom_ready``, ``atom_data[151:0]``            1.596 to 34.572      M5     154
+North   ``dipole_valid``, ``dipole_ready``, ``dipole_data[71:0]``       34.764 to 50.412     M5     74
+West    ``gather_field2[95:0]``                                         7.644 to 61.596      M4     96
+West    ``bcast_valid``, ``bcast_atom[7:0]``, ``bcast_nu[62:0]``,       66.876 to 127.404    M4     81
+        ``gather_valid``, ``gather_atom[7:0]``
+West    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,              132.636 to 140.556   M4     7
+        ``scan_out[1:0]``
+West    ``gather_field0[95:0]``                                         156.780 to 210.732   M4     96
+West    ``reg_req``, ``reg_we``, ``reg_addr[6:0]``,                     213.372 to 238.332   M4     47
+        ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``,
+        ``seq_phase[2:0]``, ``seq_done``, ``seq_converged``
+East    ``gather_field3[95:0]``                                         7.644 to 61.596      M4     96
+East    ``gather_field1[95:0]``                                         156.780 to 210.732   M4     96
+======  ==============================================================  ===================  =====  =====
+
+13.5 Views
+----------
+
+``make handoff-narrow`` copies the derivative's views into
+``build/handoff/narrow/LEVEL`` (``ids_tile_narrow``,
+``ids_update_narrow`` and ``ids_slice_narrow``) once each level's
+timing views, GDS and final report are built, with the same items as
+section 9. The following table lists what each folder holds, with the
+slice's file names. The cells keep A0's names (``ids_slice``,
+``ids_tile`` and ``ids_update``), and each partition's folder holds
+the same set under its own cell's name.
+
+=====================  ===========================================================================
+Item                   File
+=====================  ===========================================================================
+GDS                    ``final.gds``, at the top with the narrow partitions' streams merged in
+Netlist                ``final.v``, routed netlist of the level
+DEF                    ``final.def``, routed level, with the partitions as blocks at the top
+SPEF                   ``final.spef``, extracted wires of the level
+Abstract LEF           ``ids_slice.lef``, with the pins of sections 13.2 and 13.3
+Liberty                ``ids_slice_slow.lib``, ``ids_slice_typical.lib``, ``ids_slice_fast.lib``
+SDC                    ``ids_slice_func.sdc`` and ``ids_slice_shift.sdc``
+=====================  ===========================================================================
+
+Each corner's Liberty is written in a session of its own from the
+routed database with its extracted wires, from the functional
+constraints without their ``set_driving_cell``, as section 8 describes,
+and leaves out the same items. The abstract is written in the slow
+corner's session. The top's views read the narrow partitions' views of
+the same corner. The SDC files are A0's, which the derivative reads
+unchanged at every level.
+
+13.6 Power, Static IR Drop and Timing
+-------------------------------------
+
+The derivative keeps A0's shares of static drop, 1.5% at the top and in
+each partition, and its power is measured as the low-power build's
+(Lacerta-IDS Slice Specification, section 11.2). The following figures
+come from the derivative's sign-off runs
+(``make signoff-ids_tile_narrow``, ``make signoff-ids_update_narrow``
+and ``make signoff-ids_slice_narrow``) and from flat timing of the
+slice (``make flat-timing-narrow``). They are estimates for the reasons
+that section 7 gives.
+
+The slice draws 93.3 mW on the workload at TT against the goal of
+95.0 mW (the low-power build: 93.0 mW), of which each tile takes
+18.77 mW, the update partition 12.79 mW and the top's own cells
+5.41 mW. The memories' views account for 11.86 mW of a tile and
+9.17 mW of the update partition.
+
+The static drop with the assumed chip grid's feed points on the M7
+straps reads 0.95% on VDD and 0.80% on VSS at the top, 0.30% and 0.21%
+in a tile and 0.19% and 0.38% in the update partition, each against
+its 1.5%.
+
+The worst slacks, setup at SS and hold at FF in both modes, are
++64.1 / +13.6 ps in the tile, +28.8 / +17.7 ps in the update partition
+and +84.1 / +10.4 ps at the top. Flat timing of the whole slice reads
++28.3 / +10.4 ps, its worst setup path inside the update partition.
+The partitions' Liberty views give their pins the timing that the top
+sees from A0's budgets, which the derivative keeps (Lacerta-IDS
+Partition Port Budgets, section 6).

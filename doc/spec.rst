@@ -1050,3 +1050,171 @@ The flat setup figure is ``u_tile0``'s multiplier carry chain into
 ``u_engine.u_dot.g_unit[2].u_mult.p[40]``, A0's worst flat path too,
 which the flat session reads 32 ps slower than the tile's own
 sign-off.
+
+12. The Narrow Derivative
+=========================
+
+The narrow derivative is the low-power build in a slice whose north
+edge is at most 240 um, for a chip that places its slices at a 240 um
+pitch under a neighbor-list and electrostatics block of that pitch. It
+has the build's RTL, constraints, clocks and settings, A0's 446 top
+pins in A0's order, and A0's bound on the slice's die area, so that the
+narrower outline costs no area. A0, B1, the 1.1 GHz grade and the
+low-power build stay as released.
+
+12.1 Levels
+-----------
+
+The following table lists the derivative's levels. Each builds the
+same module as the low-power level beside it, from the same patched
+copy of A0's RTL.
+
+=====================  ==============  =================  ======================================
+Level                  Module          Low-power level    Sign-off run
+=====================  ==============  =================  ======================================
+``ids_tile_narrow``    ``ids_tile``    ``ids_tile_lp``    ``make signoff-ids_tile_narrow``
+``ids_update_narrow``  ``ids_update``  ``ids_update_lp``  ``make signoff-ids_update_narrow``
+``ids_slice_narrow``   ``ids_slice``   ``ids_slice_lp``   ``make signoff-ids_slice_narrow``
+=====================  ==============  =================  ======================================
+
+Power is measured as the low-power build's is (section 11.2), and the
+limits hold the slice to 95.0 mW, the build's 93.0 mW with 0.5 mW for
+the longer top wiring and 1.5 mW for the reshaped partitions. The
+workload stays at exactly 13,370 cycles with a pair interval of 4.
+
+12.2 Outline
+------------
+
+The slice keeps A0's topology: the update partition in the centre
+column, two tiles stacked on each side across channels of at most
+12 um, the east tiles mirrored, and the band of port registers above
+the update partition. Both partitions are reshaped tall at about the
+low-power build's utilization. The tile's width is the widest that
+leaves the slice within 240 um beside an update partition of about
+52 um, and it is 24 nm above a multiple of the 48 nm track pitch, so
+that the north pins of the mirrored tiles stay on tracks. The update
+partition takes the height that the slice's area bound leaves, since
+the wires between its two strips cross its memory column only where
+rows cross it (section 12.3). The following table derives both
+partitions from the low-power build's routed cells and macros.
+
+=================================  ======================  ======================
+Figure                             ``ids_tile_narrow``     ``ids_update_narrow``
+=================================  ======================  ======================
+Cells and macros, low-power build  5,664 um2               7,205 um2
+Target utilization                 53%                     52%
+Core, sites by rows                1,452 by 500            923 by 1,040
+Core                               78.408 x 135.0 um       49.842 x 280.8 um
+Core area                          10,585 um2              13,996 um2
+Utilization at the build's cells   53.5%                   51.5%
+Die                                80.568 x 137.16 um      52.002 x 282.96 um
+Die area                           11,051 um2              14,714 um2
+Bound on ``die_area_um2``          10,700 to 11,390 um2    14,000 to 14,800 um2
+=================================  ======================  ======================
+
+The slice floorplan places the partitions as it does A0's (section 8):
+corners on the 48 nm track pitch, channels the widest gap on that pitch
+within 12 um, and the core rounded up to whole sites and rows. The
+following table derives the slice's die as built (``floorplan.rpt`` of
+``make floorplan-ids_slice_narrow``) beside A0's.
+
+=======================================  ==================  ==================
+Figure (um)                              A0                  Derivative
+=======================================  ==================  ==================
+West margin                              1.104               1.104
+Tile dies                                2 x 104.760         2 x 80.568
+Update die, width                        66.420              52.002
+Channels, west and east                  11.976, 11.964      11.976, 11.982
+East margin, with the site rounding      1.092               1.128
+Width                                    302.076             239.328
+South margin                             1.104               1.104
+Update die, height                       216.54              282.96
+Band, with the row rounding              15.096              15.096
+North margin                             1.08                1.08
+Height                                   233.82              300.24
+Die area                                 70,631 um2          71,856 um2
+Aspect, height over width                0.774               1.255
+=======================================  ==================  ==================
+
+The tile column (two tile dies and the 11.976 um channel, 286.3 um)
+ends 11.8 um under the core's top edge, and the 63 west pins sit beside
+that strip. The die lies within A0's bound of 69,600 to 72,450 um2 and
+the slot's 240 um, with its aspect inside 1.0 to 1.4.
+
+12.3 Partition Interiors
+------------------------
+
+The tile keeps the low-power build's arrangement from the same
+floorplan script: two field banks stacked on the west edge and the
+third across the j-accumulate strip, all flush north, and the dipole
+copy with its two tables in the south, under the third bank. The pair
+pins lie on the north edge between 39.08 and 75.08 um from its west
+corner, clear of the third bank. The inner edge's pins keep A0's order, at
+positions scaled by the tile's height (135.0 / 102.6).
+
+The update partition stands its four memories in one column down the
+middle: the permanent field memory at the foot, the summed field
+memory above it, then the polarizability and dipole memories. The
+permanent and dipole memories face their pins west and the summed and
+polarizability memories east, so each 15.5 um strip serves one field
+memory. Rows cross the column at its foot (3.24 um), between the field
+memories (8.64 um), under and over the polarizability memory (10.98 and
+3.24 um) and above the dipole memory (2.7 um), and the placer keeps
+logic out of the two middle channels where they cross the column. The
+gather pins face the tiles' own at the same heights, and the atom and
+dipole pins spread over the whole north edge. Run record Narrow
+Derivative Build gives the attempts that led to this arrangement.
+
+12.4 Power
+----------
+
+The following table gives each level's power on the workload from the
+derivative's sign-off runs against the low-power build's. Like the
+build's, the figures rest on the memories' abstract views, so they are
+estimates.
+
+=====================  ===============  ==============  ===================
+Level                  Low-power (mW)   Narrow (mW)     Static drop,
+                                                        VDD / VSS
+=====================  ===============  ==============  ===================
+Tile (each of four)    18.755           18.770          0.30% / 0.21%
+Update partition       12.659           12.786          0.19% / 0.38%
+Top's own cells        5.34             5.41            0.95% / 0.80%
+Slice                  93.017           93.273
+=====================  ===============  ==============  ===================
+
+The slice draws 93.3 mW against the goal of 95.0 mW, 0.26 mW over the
+build. The top's own cells take 0.07 mW more, mostly in its clock tree
+(176 cells against 143), which reaches the band and channels of the
+taller die. The update partition's clock tree takes 0.12 mW more (210
+cells against 194), since its registers spread along two strips of
+280 um. The drop at the top rises from 0.73% to 0.95% on VDD, and
+every level stays under its 1.5%. The update partition's VSS drop is
+twice its VDD drop. One of its M5 VSS straps, beside the memory column,
+is not drawn (run record Narrow Derivative Build, section 3.2).
+
+12.5 Timing
+-----------
+
+Every level is signed off at A0's clocks, budgets, uncertainty and
+on-chip variation. The narrow tile repairs setup to 60 ps on extracted
+wires, so that its multiplier carry chains keep at least 55 ps in its
+own sign-off. The port budgets stay A0's, as the Lacerta-IDS Partition
+Port Budgets, section 6, derives from the narrow top's crossings. The
+following table gives the worst slacks against the build's, setup at SS
+and hold at FF, in both modes.
+
+==================  ===================  ===================
+Level               Low-power            Narrow
+==================  ===================  ===================
+Tile                +45.9 / +12.6 ps     +64.1 / +13.6 ps
+Update partition    +26.6 / +17.2 ps     +28.8 / +17.7 ps
+Top                 +43.5 / +8.0 ps      +84.1 / +10.4 ps
+Slice, flat         +13.9 / +8.2 ps      +28.3 / +10.4 ps
+==================  ===================  ===================
+
+The flat setup figure is inside the update partition, at
+``u_mix.g_component[0].sum_high[31]``, which its own sign-off reads
+within 0.5 ps. The tile's carry chain into
+``u_engine.u_dot.g_unit[2].u_mult.p[40]`` reads +33.3 ps flat, 31 ps
+under the tile's own +64.1 ps (``make flat-timing-narrow``).

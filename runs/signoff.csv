@@ -63,6 +63,23 @@ ids_slice_lp,setup_slack_ns,0.043526
 ids_slice_lp,synth_cells,7845
 ids_slice_lp,timed_endpoints,13630
 ids_slice_lp,wire_length_um,146828
+ids_slice_narrow,aspect,1.25451
+ids_slice_narrow,bench_cycles,13370
+ids_slice_narrow,bench_pair_interval,4
+ids_slice_narrow,cell_area_um2,2212.91
+ids_slice_narrow,core_area_um2,70695
+ids_slice_narrow,die_area_um2,71855.8
+ids_slice_narrow,excepted_endpoints,192
+ids_slice_narrow,exceptions,14
+ids_slice_narrow,hold_slack_ns,0.010397
+ids_slice_narrow,iteration_bound_ratio,0.922069
+ids_slice_narrow,max_delays_ns,1.5
+ids_slice_narrow,period_ns,1
+ids_slice_narrow,power_mw,93.273
+ids_slice_narrow,setup_slack_ns,0.084111
+ids_slice_narrow,synth_cells,7845
+ids_slice_narrow,timed_endpoints,13632
+ids_slice_narrow,wire_length_um,151903
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
 ids_tile,cell_area_um2,3960.98
@@ -119,6 +136,20 @@ ids_tile_lp,setup_slack_ns,0.045929
 ids_tile_lp,synth_cells,21605
 ids_tile_lp,timed_endpoints,18916
 ids_tile_lp,wire_length_um,155308
+ids_tile_narrow,bench_cycles,13370
+ids_tile_narrow,bench_pair_interval,4
+ids_tile_narrow,cell_area_um2,3937.46
+ids_tile_narrow,core_area_um2,10585.1
+ids_tile_narrow,die_area_um2,11050.7
+ids_tile_narrow,excepted_endpoints,0
+ids_tile_narrow,exceptions,2
+ids_tile_narrow,hold_slack_ns,0.013642
+ids_tile_narrow,period_ns,1
+ids_tile_narrow,power_mw,18.7702
+ids_tile_narrow,setup_slack_ns,0.06412
+ids_tile_narrow,synth_cells,21605
+ids_tile_narrow,timed_endpoints,18926
+ids_tile_narrow,wire_length_um,155887
 ids_update,bench_cycles,13370
 ids_update,bench_pair_interval,4
 ids_update,cell_area_um2,3283.52
@@ -175,3 +206,17 @@ ids_update_lp,setup_slack_ns,0.026648
 ids_update_lp,synth_cells,16374
 ids_update_lp,timed_endpoints,14608
 ids_update_lp,wire_length_um,239960
+ids_update_narrow,bench_cycles,13370
+ids_update_narrow,bench_pair_interval,4
+ids_update_narrow,cell_area_um2,3320.76
+ids_update_narrow,core_area_um2,13995.6
+ids_update_narrow,die_area_um2,14714.5
+ids_update_narrow,excepted_endpoints,0
+ids_update_narrow,exceptions,2
+ids_update_narrow,hold_slack_ns,0.017673
+ids_update_narrow,period_ns,1
+ids_update_narrow,power_mw,12.786
+ids_update_narrow,setup_slack_ns,0.02875
+ids_update_narrow,synth_cells,16374
+ids_update_narrow,timed_endpoints,14608
+ids_update_narrow,wire_length_um,253098
