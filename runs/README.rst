@@ -94,6 +94,15 @@ Low-power, update gate hookup         update L    routed     +17.1      0       
 Low-power, top                        top L       routed     +39.4      0          +9.5      0, 0       2,101 / band 42%
 Low-power sign-off, tile              tile L      signoff    +45.9 s    0          +12.6 s   0, 0       3,940 / 53.8%
 Low-power sign-off, update            update L    signoff    +26.6 s    0          +17.2 s   0, 0       3,345 / 52.3%
+Narrow, update plan column            update N    global     not run    not run    not run   632        not saved
+Narrow, update middle channels        update N    routed     -44.1      -44.1      +15.8     0, 0       3,327 / 51.4%
+Narrow, update gap under dipoles      update N    global     +1.1       0          +15.1     0          not saved
+Narrow, update gates off straps       update N    routed     +22.2      0          +17.8     0, 0       3,321 / 51.3%
+Narrow, tile                          tile N      routed     +60.0      0          +14.2     0, 0       3,938 / 53.5%
+Narrow, top                           top N       routed     +83.8      0          +11.0     0, 0       2,213 / band 45%
+Narrow sign-off, tile                 tile N      signoff    +64.1 s    0          +13.6 s   0, 0       3,938 / 53.5%
+Narrow sign-off, update               update N    signoff    +28.8 s    0          +17.7 s   0, 0       3,321 / 51.3%
+Narrow sign-off, top                  top N       signoff    +84.1 s    0          +10.4 s   0, 0       2,213 / band 45%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
@@ -104,12 +113,16 @@ Release 1.1 from ``release_1_1.rst``, Release 1.2 from
 ``release_1_2.rst``, and Grade and Grade sign-off from
 ``grade_1100.rst`` (level G is the 1.1 GHz grade, whose figures the
 closing run of ``release_1_3.rst`` repeats), and Low-power from
-``lp_build.rst`` (level L is the low-power build); the DRC window draws are in ``drc_draws.rst``. Their setup
+``lp_build.rst`` (level L is the low-power build), and Narrow and
+Narrow sign-off from ``narrow_build.rst`` (level N is the narrow
+derivative); the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.
 
 The placed pictures of the partitions are ``ids_tile_placed.png`` and
-``ids_update_placed.png``, and the routed slice is ``ids_slice_routed.png``. The sign-off run of the final tile is kept in
+``ids_update_placed.png``, and the routed slice is ``ids_slice_routed.png``;
+the narrow derivative's are the same names with ``_narrow``, with the
+placed slice in ``ids_slice_narrow_placed.png``. The sign-off run of the final tile is kept in
 ``signoff_ids_tile.txt``, and that of the update partition's routed
 layout in ``signoff_ids_update.txt``.

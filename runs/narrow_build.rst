@@ -135,9 +135,9 @@ no overflow, with the tightest gcell at 104% near (142.5, 137.9) um,
 over the update partition where the broadcast crosses to the eastern
 tiles, and 176.6 mm of wire against 171.8 mm in the low-power build's
 top. The pair crossing over ``u_tile0`` and ``u_tile1`` uses 5.5% of M6
-and 2.6% of M7 over the die. The band holds 1,309 um2 of cells in
-2,880 um2 of rows (45.5%, against 41.5% in the low-power build), and
-the west channel 23.7% (25.8%).
+and 2.6% of M7 over the die. The band holds 1,295 um2 of cells in
+2,880 um2 of rows (44.9%, against 41.5% in the low-power build), and
+the west channel 25.2% (25.8%).
 
 The routed picture is ``ids_slice_narrow_routed.png`` and the placed one
 ``ids_slice_narrow_placed.png``.
