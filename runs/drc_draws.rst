@@ -175,3 +175,43 @@ No draw of the build found a marker outside the stock rules. The
 overlap between draws was not computed, so at most 108 of a tile's 121
 windows, 108 of the update partition's 154 and 447 of the
 slice's 744 have been checked.
+
+6. The Narrow Derivative
+========================
+
+On the derivative's layouts of commit ``75b2015``, the layouts of its
+sign-off runs (``runs/narrow_build.rst``), the deck ran with seeds 2 and
+3 at every level, each run with an output folder of its own, while other
+sign-off runs used the machine:
+
+::
+
+    signoff run -j 2 signoff/ids_tile_narrow.toml   --only drc --seed 2 --out build/drcseed/ids_tile_narrow_2
+    signoff run -j 2 signoff/ids_tile_narrow.toml   --only drc --seed 3 --out build/drcseed/ids_tile_narrow_3
+    signoff run -j 2 signoff/ids_update_narrow.toml --only drc --seed 2 --out build/drcseed/ids_update_narrow_2
+    signoff run -j 2 signoff/ids_update_narrow.toml --only drc --seed 3 --out build/drcseed/ids_update_narrow_3
+    signoff run -j 3 signoff/ids_slice_narrow.toml  --only drc --seed 2 --out build/drcseed/ids_slice_narrow_2
+    signoff run -j 3 signoff/ids_slice_narrow.toml  --only drc --seed 3 --out build/drcseed/ids_slice_narrow_3
+
+The following table lists each draw, with the default draw of the
+derivative's whole sign-off runs in the working tree (``make
+signoff-LEVEL``) beside them. The times are those of loaded runs.
+
+==================  =======  =================  =======  ===============  ========
+Level               Seed     Windows checked    Result   Stock markers    Time
+==================  =======  =================  =======  ===============  ========
+ids_tile_narrow     default  36 of 126          PASS     4,264 (6 rules)  in run
+ids_tile_narrow     2        36 of 126          PASS     4,115 (6 rules)  1,267 s
+ids_tile_narrow     3        36 of 126          PASS     4,644 (5 rules)  1,249 s
+ids_update_narrow   default  36 of 174          PASS     2,923 (5 rules)  in run
+ids_update_narrow   2        36 of 174          PASS     3,311 (5 rules)  1,052 s
+ids_update_narrow   3        36 of 174          PASS     2,586 (5 rules)  1,044 s
+ids_slice_narrow    default  149 of 744         PASS     72,751 (14)      in run
+ids_slice_narrow    2        149 of 744         PASS     72,811 (14)      2,756 s
+ids_slice_narrow    3        149 of 744         PASS     75,109 (14)      2,994 s
+==================  =======  =================  =======  ===============  ========
+
+No draw of the derivative found a marker outside the stock rules. The
+overlap between draws was not computed, so at most 108 of a tile's 126
+windows, 108 of the update partition's 174 and 447 of the slice's 744
+have been checked.

@@ -119,8 +119,11 @@ and on M5 across the whole width, over the column too (9 for VDD and 8
 for VSS). The M5 VSS strap at x = 34.84 um, just east of the column,
 where the summed and polarizability memories have their pins, is not
 drawn by the grid generator, so two VSS straps stand 10.8 um apart
-there. Its cause was not found. The partition's sign-off drop is given
-in section 5.
+there. The grid generator reports every M3-to-M5 stack of that strap
+as obstructed (``failed_vias.rpt`` of the floorplan stage), and the
+strap lies inside the keep-out east of the column (34.38 to 35.46 um),
+outside the memories, so it joins nothing and is left out. The
+partition's sign-off drop is given in section 5.
 
 4. Slice
 ========
@@ -221,7 +224,8 @@ FF, at the top's own paths.
 The figures of sections 5 to 7 come from runs in the working tree, not
 from a clean-checkout run of ``make signoff``, which release 1.5 is to
 record. The update partition's missing M5 VSS strap was found by
-reading its abstract, and its cause was not traced. The north pins
+reading its abstract and left as it is, since its VSS drop is 0.38%
+against 1.5%. The north pins
 keep A0's places, so the dipole group stands over ``u_tile1`` and the
 band carries it east; moving the groups over the update partition was
 not tried. The register bus to ``u_tile3`` leaves a 15.2 ps budget

@@ -76,7 +76,7 @@ the layouts of commit `75b2015`.
 | SLVT share, top / tile / update | at most 35% | 3.3% / 6.4% / 9.4% | 3.9% / 7.9% / 16.2% | 3.3% / 6.8% / 9.1% | 5.6% / 8.0% / 10.8% | `make check-slice` |
 | Static IR drop, top / tile / update | 3% in all: 1.5% each; grade 1.8% / 1.2% / 1.2% | 1.46% / 0.76% / 0.48% | 1.52% / 0.88% / 0.48% | 0.73% / 0.42% / 0.37% | 0.95% / 0.30% / 0.38% | `make signoff-LEVEL` |
 | Spare cells, tile / update / top | 2% of cell area, 15 um reach | 2.63% / 2.21% / 2.02%, at most 13.8 um | 2.57% / 2.16% / 2.06%, at most 13.5 um | 2.64% / 2.17% / 2.08%, at most 13.7 um | 2.82% / 2.19% / 2.02%, at most 13.2 um | `make check-final-LEVEL`, `make check-slice` |
-| DRC windows, three draws | deck clean | all pass, A0 and B1 | all pass | all pass | tile and update pass; top's draws in `runs/drc_draws.rst` | `runs/drc_draws.rst` |
+| DRC windows, three draws | deck clean | all pass, A0 and B1 | all pass | all pass | all pass | `runs/drc_draws.rst` |
 | Mutants caught, slice / tile / update | 85% | 90% / 90% / 90% | 90% / 90% / 90% | 90% / 86.7% / 86.7% | 90% / 86.7% / 86.7% | `make signoff-LEVEL` |
 | RTL coverage, lines / branches | 90% | 100% / 99.8% at the slice, 100% in each partition | the same RTL and bench | 100% / 99.8% at the slice, 100% in each partition | 100% / 99.8% at the slice | `make signoff-LEVEL` |
 
@@ -164,8 +164,8 @@ is never committed.
   memory views with a 10% derate, so those figures are estimates.
 - The narrow derivative's figures come from working-tree runs; the
   clean-checkout `make signoff` of release 1.5, with its time, is not
-  yet made. Its update partition lacks one M5 VSS strap beside the
-  memory column, for a cause not traced, and its register bus to
+  yet made. Its update partition lacks one M5 VSS strap, which falls
+  in the keep-out beside the memory column, and its register bus to
   `u_tile3` leaves a 15.2 ps budget margin (`runs/narrow_build.rst`).
 - Surviving mutants, each with its reason in the bench notes
   (`tb/README.rst`): those of A0 change nothing that a port shows in
