@@ -183,6 +183,19 @@ The top's buffers rise by 1,501, repeaters on the longer crossings and
 hold buffers, and its cell area by 124 um2. The update partition's
 clock tree grows by 16 cells along its two 280 um strips.
 
+The release runs of the three levels, each with its own output folder
+(``signoff run -j 4 signoff/LEVEL.toml --release --out
+build/release/LEVEL``), passed on the same layouts: the tile with 29
+checks in 1,550 s, the update partition with 29 in 1,204 s and the
+slice with 30 in 2,548 s, on a machine shared with other runs. Their
+reports are excerpted in ``signoff_ids_tile_narrow.txt``,
+``signoff_ids_update_narrow.txt`` and ``signoff_ids_slice_narrow.txt``.
+
+The CI rehearsal of ``.ci/run`` in a clean clone of commit ``114f678``,
+with an empty ``HOME``, passed in 1,743 s, the slice's release run
+sharing the machine for its first half. ``ci-bench`` took 932 s,
+``ci-early`` 302 s and the derivative's ``ci-narrow`` 115 s.
+
 6. Power by Group
 =================
 
