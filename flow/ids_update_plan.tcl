@@ -67,8 +67,8 @@ if {$macro_column} {
 # ----------------------------------------------------------------------
 
 # Atom and dipole records on the north edge, in the order of the
-# slice's own north pins. The dipole records' pins lie over the dipole
-# memory and are reached on M5, which crosses it.
+# slice's own north pins. Pins over a memory are reached on M5, which
+# crosses it.
 set north_to   [expr {$core_width - 0.5}]
 set split      [expr {$north_from + ($north_to - $north_from) * 154.0 / 228.0}]
 put_pins [concat atom_valid atom_ready [bits atom_data 152]] north $north_from $split
