@@ -427,7 +427,9 @@ following table gives each finding with the run or test that covers it.
      - ``make signoff`` builds the five builds side by side, each top
        after its own partitions, three runs at a time, and its time on
        an idle machine is measured.
-     - The release run's recorded time
+     - The release run's recorded time: 12,039 s (3 h 21 min) on an
+       idle machine, 21 min over the 3 hours, with the last two tops
+       setting the end (run record Release 1.5 Closing Run, section 1)
    * - NR-4
      - The tile's repair margin assumed a 22 ps flat penalty that
        measures about 40 ps, so a tile repaired to 45 ps reads about

@@ -103,6 +103,9 @@ Narrow, top                           top N       routed     +83.8      0       
 Narrow sign-off, tile                 tile N      signoff    +64.1 s    0          +13.6 s   0, 0       3,938 / 53.5%
 Narrow sign-off, update               update N    signoff    +28.8 s    0          +17.7 s   0, 0       3,321 / 51.3%
 Narrow sign-off, top                  top N       signoff    +84.1 s    0          +10.4 s   0, 0       2,213 / band 45%
+Release 1.5, tile N                   tile N      signoff    +64.1 s    0          +13.6 s   0, 0       3,938 / 53.5%
+Release 1.5, update N                 update N    signoff    +28.8 s    0          +17.7 s   0, 0       3,321 / 51.3%
+Release 1.5, top N                    top N       signoff    +84.1 s    0          +10.4 s   0, 0       2,213 / band 45%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
@@ -115,7 +118,8 @@ Release 1.1 from ``release_1_1.rst``, Release 1.2 from
 closing run of ``release_1_3.rst`` repeats), and Low-power from
 ``lp_build.rst`` (level L is the low-power build), and Narrow and
 Narrow sign-off from ``narrow_build.rst`` (level N is the narrow
-derivative); the DRC window draws are in ``drc_draws.rst``. Their setup
+derivative), and Release 1.5 from ``release_1_5.rst``, whose closing run
+repeats every other build's figures too; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.

@@ -234,9 +234,9 @@ FF, at the top's own paths.
 8. Open Items
 =============
 
-The figures of sections 5 to 7 come from runs in the working tree, not
-from a clean-checkout run of ``make signoff``, which release 1.5 is to
-record. The update partition's missing M5 VSS strap was found by
+The figures of sections 5 to 7 come from runs in the working tree; the
+clean-checkout run of ``make signoff`` of release 1.5 gave the same
+layouts and figures (run record Release 1.5 Closing Run). The update partition's missing M5 VSS strap was found by
 reading its abstract and left as it is, since its VSS drop is 0.38%
 against 1.5%. The north pins
 keep A0's places, so the dipole group stands over ``u_tile1`` and the

@@ -14,48 +14,28 @@ registers in `doc/interface.rst`.
 The picture shows the routed slice top on M2 to M7 over its five
 partitions: the update partition in the centre column, the tiles on both
 sides with `u_tile1` and `u_tile3` mirrored, and the band of port
-registers, distributor and sequencer along the north edge.
+registers, distributor and sequencer along the north edge. The narrow
+derivative's routed slice is `runs/ids_slice_narrow_routed.png`.
 
-**Status: release 1.4.** A0, its metal-only revision B1 and its 1.1 GHz
-grade are signed off at every level as in release 1.3, and release 1.4
-adds the low-power build of A0 (levels `ids_tile_lp`, `ids_update_lp`
-and `ids_slice_lp`, specification section 11): A0's function at every
-port in every cycle, its clocks, constraints, die and pins, with each
-memory clocked only in cycles with an access. Its slice draws 93.0 mW
-on the workload at TT against A0's 182.8 mW and the goal of 164.5 mW,
-an estimate that rests on the memories' abstract views. The closing run
-of release 1.4 (`make signoff` from a clean checkout of commit
-`a7e1557`, recorded in `runs/release_1_4.rst`) gives SIGNOFF PASS at all
-twelve runs, every one of the project's own checks passes, the layouts
-of A0, B1 and the grade equal release 1.3's at every level, and the
-build's three levels pass `signoff run --release`. B1 still awaits the
-force-field team's numerical approval before it may be taped out
-(`runs/b1_change.rst` gives its figures).
-
-The narrow derivative (levels `ids_tile_narrow`, `ids_update_narrow`
-and `ids_slice_narrow`, specification section 12) puts the low-power
-build in a slice 239.3 um wide and 300.2 um tall for a 240 um slot,
-within A0's area bound. Its three levels are signed off (SIGNOFF PASS)
-in the working tree on the layouts of commit `75b2015`
-(`runs/narrow_build.rst`); the clean-checkout run of release 1.5 is
-still to be made.
+**Status: release 1.5.** Five builds are signed off at every level:
+A0, its metal-only revision B1, the 1.1 GHz grade, the low-power build
+(specification section 11) and the narrow derivative (section 12), the
+low-power build in a slice 239.3 um wide for a 240 um slot. The closing
+run of release 1.5, `make signoff` from a clean checkout of commit
+`43548e6` (`runs/release_1_5.rst`), gave SIGNOFF PASS at all fifteen
+runs with every own check passing, in 3 h 21 min on an idle machine. The
+layouts of A0, B1, the grade and the low-power build equal release
+1.4's, and the derivative's three levels pass `signoff run --release`.
+B1 awaits the force-field team's numerical approval before tape-out.
 
 ## Targets and results
 
-The following table compares the requirements' targets with the measured
-figures of A0, the 1.1 GHz grade and the low-power build. A0's figures
-come from the closing run of release 1.2 at commit `20ba0e0`, which the
-closing run of release 1.3 repeats, the grade's from the closing run of
-release 1.3 at commit `0e3766b` (the closing run of release 1.4
-repeats both), and the build's from the closing run of release 1.4 at
-commit `a7e1557`, unless the row names another run. The last column names the target of
-`make` (`LEVEL_1100` for the grade, `LEVEL_lp` for the build,
-`LEVEL_narrow` for the derivative). The run
-records are in `runs/`, and the sign-off reports are excerpted in
+Every figure below comes from the closing run of release 1.5 at commit
+`43548e6` (`runs/release_1_5.rst`), the run named in the last column
+(`LEVEL_1100` for the grade, `LEVEL_lp` for the low-power build,
+`LEVEL_narrow` for the derivative), except the DRC row, whose draws are
+recorded in `runs/drc_draws.rst`. The sign-off reports are excerpted in
 `runs/signoff_LEVEL.txt`.
-
-The derivative's column comes from its working-tree sign-off runs on
-the layouts of commit `75b2015`.
 
 | Target | Required | A0 | 1.1 GHz grade | Low-power build | Narrow derivative | Run |
 |---|---|---|---|---|---|---|
@@ -80,14 +60,45 @@ the layouts of commit `75b2015`.
 | Mutants caught, slice / tile / update | 85% | 90% / 90% / 90% | 90% / 90% / 90% | 90% / 86.7% / 86.7% | 90% / 86.7% / 86.7% | `make signoff-LEVEL` |
 | RTL coverage, lines / branches | 90% | 100% / 99.8% at the slice, 100% in each partition | the same RTL and bench | 100% / 99.8% at the slice, 100% in each partition | 100% / 99.8% at the slice | `make signoff-LEVEL` |
 
-The thin margins are A0's update hold at its gather ports (+3.9 ps at
-FF), A0's top static drop on VSS (1.46% against 1.5%) and top spare
-share (2.02% against 2%), and the grade's flat setup (+8.3 ps at SS, on
-a tile's multiplier carry chain, which a flat session reads about 40 ps
-slower because it counts the inputs of one gate that carry one signal
-as switching together) and top hold (+10.8 ps at FF). The build's thinnest are the top's hold (+8.0 ps at
-FF) and flat setup (+13.9 ps at SS, on the carry chain into
-`u_tile0`'s `u_dot` multiplier `p[40]`, A0's worst flat path too).
+## Open items
+
+- Thin margins: A0's update hold at its gather ports (+3.9 ps at FF),
+  its top's static drop on VSS (1.46% against 1.5%) and top spare share
+  (2.02% against 2%); the grade's flat setup (+8.3 ps at SS, on a
+  tile's multiplier carry chain, which a flat session reads about 40 ps
+  slower) and top hold (+10.8 ps); the low-power build's top hold
+  (+8.0 ps) and flat setup (+13.9 ps, the carry chain into `u_tile0`'s
+  `u_dot` multiplier); the narrow derivative's register bus to
+  `u_tile3`, whose port budget leaves 15.2 ps.
+- `make signoff` took 3 h 21 min on an idle machine, 21 minutes over
+  the design review's 3 hours (NR-3); the last two tops set the end.
+- The power of the low-power build and the derivative rests on the
+  memories' abstract views, whose clock energy (1.345 pJ an edge) is
+  the same for every size and ignores the chip enable, so 93.0 and
+  93.3 mW are estimates; timing through a memory rests on the kit's
+  typical-only views with a 10% derate.
+- The derivative's update partition lacks one M5 VSS strap, which falls
+  in the keep-out beside its memory column (VSS drop 0.38% against
+  1.5%), and its north pins keep A0's places, so the dipole group stands
+  over `u_tile1`; moving the groups was not tried.
+- B1 awaits the force-field team's numerical approval of its rounding
+  and flag (specification, section 9). Its frozen check's `except`
+  lists name the touched nets on which the command sees a V1 change
+  (32 of the tile's 36, 2 of the update partition's 12), its clock
+  rule's spacing rests on the project's own gap measurement (`make
+  b1-clock-drc`, since the router's DRC leaves a non-default rule's
+  spacing out), and its top has no [frozen] table, since the command
+  refuses a start equal to the final layout.
+- The DRC deck runs on sampled windows: three draws a level
+  (`runs/drc_draws.rst`) leave windows of every level unchecked.
+- The low-power build's clock-tree trials and the grade's update
+  closure experiments ran on scratch copies and are recorded in
+  `runs/`, not rebuilt by make.
+- Surviving mutants, each with its reason in the bench notes
+  (`tb/README.rst`): those of A0 change nothing that a port shows in
+  any cycle of the bench, or only a latency that the specification
+  leaves free, and those of the memory gates are caught by `make
+  lp-gates`.
 
 ## Building and testing
 
@@ -95,14 +106,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-`make signoff` rebuilds every level of A0, B1, the grade, the
-low-power build and the narrow derivative from a clean checkout, signs
-each off and runs the project's own checks, with one verdict at the end.
-The closing run of release 1.4 took 3 h 57 min for four builds on a
-machine shared with other runs; the five builds now run side by side,
-and their time on an idle machine is still to be measured. `doc/building.rst` lists the make targets,
-what CI and `make signoff` run, and the hand-off views, and
-`doc/integration.rst` describes the views for chip integration.
+`make signoff` rebuilds every level of the five builds from a clean
+checkout, signs each off and runs the project's own checks, with one
+verdict at the end. `doc/building.rst` lists the make targets and the
+hand-off views, and `doc/integration.rst` describes the views for chip
+integration.
 
 The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS counts as signed off), the ASAP7 kit and the flow's
@@ -130,45 +138,3 @@ is never committed.
 | `runs/` | run table and records |
 | `eco/` | the RTL and bench patches of B1 and the low-power build, with their make includes |
 | `tools/` | tool-specific scripts, make include and versions |
-
-## Open items
-
-- The low-power build's power rests on the memories' abstract views,
-  whose clock energy (1.345 pJ an edge) is the same for every size and
-  ignores the chip enable, so its 93.0 mW and the 71.5 mW margin to the
-  goal are estimates (`runs/lp_build.rst`).
-- The build's clock-tree trials and its register-group gating ran on
-  scratch copies and are recorded in `runs/lp_build.rst`, not rebuilt
-  by make.
-- The 1.1 GHz grade's flat setup margin is +8.3 ps, inside a tile on a
-  multiplier carry chain, and its top's static drop is 1.52% on both
-  rails against its 1.8% share (`runs/grade_1100.rst`, section 6). The
-  update partition's closure experiments ran on scratch copies of its
-  databases and are recorded, not rebuilt by make.
-- B1 awaits the force-field team's numerical approval of its rounding
-  and flag (specification, section 9); its layout is signed off.
-- The frozen check's `except` lists name the touched nets on which the
-  command sees a V1 change: 32 of the tile's 36 and 2 of the update
-  partition's 12. On the others each new V1 via stands where a V1 via
-  stood in A0, and the command refuses a name that matches no change.
-  All touched nets count in `nets_rerouted`.
-- The router's DRC (`check_drc`) leaves a non-default rule's spacing
-  out, so the clock rule on the final B1 databases rests on the
-  project's own gap measurement in `make b1-clock-drc`
-  (`runs/b1_change.rst`, section 4).
-- The B1 top has no [frozen] table, since the command refuses a start
-  equal to the final layout, which the top's own layout is.
-- The DRC deck runs on sampled windows: three draws at every level
-  (`runs/drc_draws.rst`) leave windows of every level unchecked.
-- Timing that passes through a memory rests on the kit's typical-only
-  memory views with a 10% derate, so those figures are estimates.
-- The narrow derivative's figures come from working-tree runs; the
-  clean-checkout `make signoff` of release 1.5, with its time, is not
-  yet made. Its update partition lacks one M5 VSS strap, which falls
-  in the keep-out beside the memory column, and its register bus to
-  `u_tile3` leaves a 15.2 ps budget margin (`runs/narrow_build.rst`).
-- Surviving mutants, each with its reason in the bench notes
-  (`tb/README.rst`): those of A0 change nothing that a port shows in
-  any cycle of the bench, or only a latency that the specification
-  leaves free, and those of the build's memory gates are caught by
-  `make lp-gates`.
