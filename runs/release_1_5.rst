@@ -140,7 +140,20 @@ release runs (and release 1.3's, for A0, B1 and the grade) passed.
 5. Thin Margins
 ===============
 
-The margins of the run record Release 1.4 Closing Run, section 5, stand unchanged. The
-derivative adds none thinner: its thinnest are the top's hold at FF
+The margins of the run record Release 1.4 Closing Run, section 5,
+stand unchanged. The derivative adds none thinner than those: its
+thinnest are the top's hold at FF
 (+10.4 ps) and the register bus to ``u_tile3``, whose port budget
 leaves 15.2 ps (Lacerta-IDS Partition Port Budgets, section 6).
+
+6. Continuous Integration
+=========================
+
+``.ci/run`` ran in a clean clone of ``43548e6`` with an empty ``HOME``
+on the otherwise idle machine, after the closing run had ended. It
+passed (``ci: PASSED``) in 2,124 s (35 min), under the hour that the
+schedule allows: ``ci-bench`` 1,085 s, ``place`` 93 s, ``ci-early``
+403 s, ``ci-grade`` 166 s, ``ci-lp`` 166 s, ``ci-narrow`` 165 s, and
+the reports, equivalence and floorplan checks 36 s together. Later
+commits change only records and documents, which ``make ci`` does not
+read.
