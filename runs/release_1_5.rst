@@ -28,8 +28,20 @@ for the whole run (load average about 12 of 15 cores). It took
 
 The design review's schedule finding (NR-3) asks for about 3 hours on
 an idle machine: the run is 21 minutes over. The ten partition runs
-took 1,129 to 2,121 s each and the five tops 2,310 to 2,522 s, so the
-last two tops, which start only after their partitions, set the end.
+took 1,129 to 2,121 s each and the five tops 2,310 to 2,522 s. The
+status files of the clone give the order of events: the layouts were
+built by about 10:40, and make took the partitions' runs in the order
+in which their layouts were ready, so A0's update partition ran last
+(11:56 to 12:16). The tops of B1, the low-power build and the
+derivative took the three slots from 12:09 to 12:55, A0's and the
+grade's tops ran from 12:51 to 13:30 with the third slot idle, and
+the own checks ran from 13:30 to 13:52, since the checks' loop waits
+for the builds in a fixed order (A0 first) and so held back the checks
+of the three builds whose runs had ended by 12:55. About 35 minutes of
+one slot and 22 minutes of two are idle, more than the 21 minutes'
+excess. Running each build's checks as soon as its runs end, in any
+order, and taking A0's and the grade's partitions first would close
+the gap; neither has been made or measured.
 Later commits change no script, setting or source that the run builds
 from: they are this record, the README, the run table and the design
 review's note on the schedule.

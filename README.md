@@ -71,7 +71,10 @@ recorded in `runs/drc_draws.rst`. The sign-off reports are excerpted in
   `u_dot` multiplier); the narrow derivative's register bus to
   `u_tile3`, whose port budget leaves 15.2 ps.
 - `make signoff` took 3 h 21 min on an idle machine, 21 minutes over
-  the design review's 3 hours (NR-3); the last two tops set the end.
+  the design review's 3 hours (NR-3): the own checks wait for the builds
+  in a fixed order, and one of the three run slots stood idle while the
+  last two tops ran (`runs/release_1_5.rst`, section 1). The cure is
+  described there, not yet made.
 - The power of the low-power build and the derivative rests on the
   memories' abstract views, whose clock energy (1.345 pJ an edge) is
   the same for every size and ignores the chip enable, so 93.0 and
