@@ -28,14 +28,20 @@ NARROW            := _narrow
 NARROW_PARTITIONS := $(PARTITIONS:%=%$(NARROW))
 NARROW_LEVELS     := $(LEVELS:%=%$(NARROW))
 
+# The compact build: the low-power build's RTL and settings in a slice
+# whose upright channels are sized to their contents
+COMPACT            := _compact
+COMPACT_PARTITIONS := $(PARTITIONS:%=%$(COMPACT))
+COMPACT_LEVELS     := $(LEVELS:%=%$(COMPACT))
+
 # Every build's partitions
-ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS) $(NARROW_PARTITIONS)
+ALL_PARTITIONS := $(PARTITIONS) $(GRADE_PARTITIONS) $(LP_PARTITIONS) $(NARROW_PARTITIONS) $(COMPACT_PARTITIONS)
 STAGES     := floorplan scan global stitched spares placed cts grouted routed final
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade ci-lp ci-narrow handoff \
+.PHONY: all synth floorplan place reports checks check-demo pictures ci ci-bench ci-equiv ci-early ci-grade ci-lp ci-narrow ci-compact handoff \
         cts route gds views signoff clean-layout floorplan-ids_slice place-ids_slice report-ids_slice
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -55,16 +61,16 @@ content_stamp = $(shell mkdir -p $(dir $(1)) && \
   { [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(1); })
 
 # A level's settings, with A0's beneath a build's, and its macro plan
-level_base     = $(patsubst %$(NARROW),%,$(patsubst %$(LP),%,$(patsubst %$(GRADE),%,$(1))))
-level_settings = $(sort flow/$(1).tcl $(if $(filter %$(NARROW),$(1)),flow/$(call level_base,$(1))$(LP).tcl) \
+level_base     = $(patsubst %$(COMPACT),%,$(patsubst %$(NARROW),%,$(patsubst %$(LP),%,$(patsubst %$(GRADE),%,$(1)))))
+level_settings = $(sort flow/$(1).tcl $(if $(filter %$(NARROW) %$(COMPACT),$(1)),flow/$(call level_base,$(1))$(LP).tcl) \
   flow/$(call level_base,$(1)).tcl) flow/$(call level_base,$(1))_plan.tcl
 
 # A level's constraints of one mode, A0's where it has none of its own
 level_sdc = $(firstword $(wildcard constraints/$(1)_$(or $(2),func).sdc) constraints/$(call level_base,$(1))_$(or $(2),func).sdc)
 
-# A level's RTL: the low-power build's and the derivative's is a patched
-# copy of A0's
-level_rtl = rtl/*.sv$(if $(filter %$(LP) %$(NARROW),$(1)), eco/lp_rtl.patch)
+# A level's RTL: that of the low-power build, the derivative and the
+# compact build is a patched copy of A0's
+level_rtl = rtl/*.sv$(if $(filter %$(LP) %$(NARROW) %$(COMPACT),$(1)), eco/lp_rtl.patch)
 
 define level_stamps
 $$(call content_stamp,build/$(1)/synth.stamp,$(call level_rtl,$(1)) designs/$(1).json $(call level_sdc,$(1)) \
@@ -124,6 +130,7 @@ $(eval $(call slice_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
 $(eval $(call slice_stamps,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
+$(eval $(call slice_stamps,ids_slice$(COMPACT),$(COMPACT_PARTITIONS)))
 
 # $(call layout,LEVEL,SCRIPT[,STAGE]) runs one flow script and keeps its log
 define layout
@@ -146,9 +153,10 @@ build/%/synth.v: build/%/synth.stamp
 
 synth: $(LEVELS:%=build/%/synth.v)
 
-# The low-power build and the derivative synthesize its patched copy
-$(LP_LEVELS:%=build/%/synth.v) $(NARROW_LEVELS:%=build/%/synth.v): $(LP_SRC)/patched
-$(LEVELS:%=synth-%) $(NARROW_LEVELS:%=synth-%): synth-%: build/%/synth.v
+# The low-power build, the derivative and the compact build synthesize
+# its patched copy
+$(LP_LEVELS:%=build/%/synth.v) $(NARROW_LEVELS:%=build/%/synth.v) $(COMPACT_LEVELS:%=build/%/synth.v): $(LP_SRC)/patched
+$(LEVELS:%=synth-%) $(NARROW_LEVELS:%=synth-%) $(COMPACT_LEVELS:%=synth-%): synth-%: build/%/synth.v
 
 # ----------------------------------------------------------------------
 # Layout stages, one database each
@@ -293,6 +301,7 @@ $(eval $(call slice_rules,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(LP),$(LP_PARTITIONS)))
 $(eval $(call slice_rules,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
+$(eval $(call slice_rules,ids_slice$(COMPACT),$(COMPACT_PARTITIONS)))
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -382,24 +391,26 @@ $(GRADE_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
-# The low-power build's and the narrow derivative's levels in the same
-# way, on their patched copy
+# The low-power build's, the narrow derivative's and the compact
+# build's levels in the same way, on their patched copy
 ci-lp:
 	@$(MAKE) --no-print-directory -k -j3 $(LP_LEVELS:%=ci-bench-%) $(LP_LEVELS:%=ci-early-%)
 ci-narrow:
 	@$(MAKE) --no-print-directory -k -j3 $(NARROW_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-early-%)
-$(LP_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
+ci-compact:
+	@$(MAKE) --no-print-directory -k -j3 $(COMPACT_LEVELS:%=ci-bench-%) $(COMPACT_LEVELS:%=ci-early-%)
+$(LP_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-bench-%) $(COMPACT_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
 	tail -1 build/ci/bench-$*.log; echo "$* lock, design, bench: $$((SECONDS - start)) s"
-$(LP_LEVELS:%=ci-early-%) $(NARROW_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
+$(LP_LEVELS:%=ci-early-%) $(NARROW_LEVELS:%=ci-early-%) $(COMPACT_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --early build/$*/synth.v --out build/ci/early/$* \
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
 # Every step runs, so one failure does not hide the next; the verdict
 # comes at the end with the time of each step.
-CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp ci-narrow
+CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp ci-narrow ci-compact
 
 ci:
 	@mkdir -p build/ci; failed=""; total=$$SECONDS; \
@@ -435,7 +446,7 @@ $(ALL_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb buil
 # project's own checks follow, each on whatever the runs before gave,
 # and the verdict comes at the end.
 SIGNOFF_JOBS   := 3
-SIGNOFF_BUILDS := a0 _b1 $(GRADE) $(LP) $(NARROW)
+SIGNOFF_BUILDS := a0 _b1 $(GRADE) $(LP) $(NARROW) $(COMPACT)
 build_suffix    = $(patsubst a0,,$(1))
 SIGNOFF_RUNS   := $(foreach build,$(SIGNOFF_BUILDS),$(LEVELS:%=signoff-%$(call build_suffix,$(build))))
 
@@ -460,6 +471,8 @@ SIGNOFF_STEPS_lp     := handoff-lp flat-timing-lp $(LP_PARTITIONS:%=check-final-
                         lp-gates lp-gates-demo
 SIGNOFF_STEPS_narrow := handoff-narrow flat-timing-narrow $(NARROW_PARTITIONS:%=check-final-%) check-slice-narrow \
                         check-slice-narrow-demo xcheck-narrow scan-shift-narrow crossing-times-narrow
+SIGNOFF_STEPS_compact := handoff-compact flat-timing-compact $(COMPACT_PARTITIONS:%=check-final-%) check-slice-compact \
+                        check-slice-compact-demo xcheck-compact scan-shift-compact crossing-times-compact
 SIGNOFF_STEPS := $(foreach build,$(SIGNOFF_BUILDS),$(SIGNOFF_STEPS_$(build:_%=%)))
 
 # A build's checks wait for the status files of its three runs, or for
@@ -486,7 +499,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every check passed; open on listed items only:$$open"; exit 0; fi; \
-	echo "signoff: every level of A0, B1, the grade, the low-power build and the narrow derivative and every check passed"
+	echo "signoff: every level of A0, B1, the grade, the low-power build, the narrow derivative and the compact build and every check passed"
 
 
 clean-layout:

@@ -67,8 +67,9 @@ endef
 # Outside time of each partition port group on a routed top, from which
 # the partitions' port budgets are derived: the low-power build's top
 # has A0's floorplan
-.PHONY: crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%)
-crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%): crossing-times-%: build/ids_slice_%/final.odb
+.PHONY: crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%) crossing-times-$(COMPACT:_%=%)
+crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%) crossing-times-$(COMPACT:_%=%): crossing-times-%: \
+    build/ids_slice_%/final.odb
 	@FLOW_LEVEL=ids_slice_$* FLOW_OUT=build/ids_slice_$* FLOW_SDC=$(call level_sdc,ids_slice_$*) \
 	  $(PNR) scripts/crossing_times.tcl > build/ids_slice_$*/crossing_times.log 2>&1 \
 	  || { tail -5 build/ids_slice_$*/crossing_times.log; echo "crossing-times-$*: FAILED"; exit 1; }; \
@@ -76,11 +77,13 @@ crossing-times-$(LP:_%=%) crossing-times-$(NARROW:_%=%): crossing-times-%: build
 
 # The grade builds A0's RTL at its own clock, whose constraints the flat
 # timing reads; the low-power build and the narrow derivative build the
-# patched copy, and the derivative's slot bounds the north edge at
-# 240 um and the aspect, height over width, from 1.0 to 1.4
+# patched copy, the derivative's slot bounds the north edge at 240 um
+# and the aspect, height over width, from 1.0 to 1.4, and the compact
+# slice's aspect, width over height, is held from 1.0 to 1.4
 $(eval $(call build_checks,$(GRADE),rtl,,,FLAT_GRADE=$(GRADE)))
 $(eval $(call build_checks,$(LP),$(LP_SRC)/rtl,$(LP_SRC)/patched))
 $(eval $(call build_checks,$(NARROW),$(LP_SRC)/rtl,$(LP_SRC)/patched,CHECK_NORTH_EDGE_MAX=240 CHECK_ASPECT="1.0 1.4"))
+$(eval $(call build_checks,$(COMPACT),$(LP_SRC)/rtl,$(LP_SRC)/patched,CHECK_ASPECT="1.0 1.4 width"))
 
 # The low-power build's slice, 302 um wide, must fail the slot's north
 # edge and aspect

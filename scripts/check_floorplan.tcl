@@ -54,9 +54,10 @@ set chain_spread 0.10
 set enable_fanout 32
 set pin_layers   {M4 M5}
 
-# A grade (ids_tile_1100), the low-power build (ids_tile_lp) or the
-# narrow derivative (ids_tile_narrow) is held to its partition's targets
-set partition [regsub {_([0-9]+|lp|narrow)$} $level {}]
+# A grade (ids_tile_1100), the low-power build (ids_tile_lp), the
+# narrow derivative (ids_tile_narrow) or the compact build
+# (ids_tile_compact) is held to its partition's targets
+set partition [regsub {_([0-9]+|lp|narrow|compact)$} $level {}]
 if {![dict exists $targets $partition]} {
   error "no targets for $level"
 }

@@ -132,7 +132,7 @@ proc overlaps {a b} {
 # ----------------------------------------------------------------------
 
 # A derivative's slot bounds the north edge and the aspect, height over
-# width, when the run names them
+# width unless the run names width over height, when the run names them
 set width  [um [$die dx]]
 set height [um [$die dy]]
 if {[info exists ::env(CHECK_NORTH_EDGE_MAX)]} {
@@ -140,8 +140,12 @@ if {[info exists ::env(CHECK_NORTH_EDGE_MAX)]} {
   judge [expr {$width <= $limit}] [format "north edge %.3f um, at most %.1f um" $width $limit]
 }
 if {[info exists ::env(CHECK_ASPECT)]} {
-  lassign $::env(CHECK_ASPECT) low high
-  set aspect [expr {$height / $width}]
+  lassign $::env(CHECK_ASPECT) low high across
+  switch -- $across {
+    ""      { set aspect [expr {$height / $width}] }
+    width   { set aspect [expr {$width / $height}] }
+    default { error "aspect must be taken across height or width, not $across" }
+  }
   judge [expr {$aspect >= $low && $aspect <= $high}] \
     [format "aspect %.3f (%.3f x %.3f um), from %.1f to %.1f" $aspect $width $height $low $high]
 }

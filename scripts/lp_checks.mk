@@ -92,11 +92,13 @@ scan-shift-gate-demo: build/ids_tile$(LP)/final.odb
 # Power breakdown
 # ----------------------------------------------------------------------
 
-.PHONY: $(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%) breakdown-demo
+.PHONY: $(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%) $(COMPACT_LEVELS:%=breakdown-%) \
+        breakdown-demo
 
 # A level's sign-off power run by unit and cell class, with the census
 # of registers that load in some cycles only
-$(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%): breakdown-%:
+$(LEVELS:%=breakdown-%) $(LP_LEVELS:%=breakdown-%) $(NARROW_LEVELS:%=breakdown-%) $(COMPACT_LEVELS:%=breakdown-%): \
+    breakdown-%:
 	@mkdir -p build/breakdown; \
 	UNIT_LEVEL=$* UNIT_DESIGN=build/$*/final.odb UNIT_OUT=build/breakdown/$*_units.tsv \
 	  $(PNR) scripts/unit_map.tcl > build/breakdown/$*_units.log 2>&1 \

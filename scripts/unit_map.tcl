@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # The first pattern that matches names the unit. A level's name may carry
-# a build's suffix (_lp, _narrow, _1100); its base picks the table.
+# a build's suffix (_lp, _narrow, _compact, _1100); its base picks the table.
 set unit_rules {
   ids_tile {
     {u_macro$|\.u_clock_gate\.}                                       "memories"
@@ -50,7 +50,7 @@ set unit_rules {
     {.}                                                               "top other"
   }
 }
-regsub {_(lp|narrow|b1|[0-9]+)$} $level {} base
+regsub {_(lp|narrow|compact|b1|[0-9]+)$} $level {} base
 if {![dict exists $unit_rules $base]} {
   error "no unit table for level $level"
 }

@@ -6,7 +6,8 @@
 .PHONY: cts-ids_slice route-ids_slice gds-ids_slice picture-ids_slice signoff-ids_slice \
         cts-ids_slice_1100 route-ids_slice_1100 gds-ids_slice_1100 signoff-ids_slice_1100 \
         cts-ids_slice_lp route-ids_slice_lp gds-ids_slice_lp signoff-ids_slice_lp \
-        cts-ids_slice_narrow route-ids_slice_narrow gds-ids_slice_narrow signoff-ids_slice_narrow pictures-narrow
+        cts-ids_slice_narrow route-ids_slice_narrow gds-ids_slice_narrow signoff-ids_slice_narrow pictures-narrow \
+        cts-ids_slice_compact route-ids_slice_compact gds-ids_slice_compact signoff-ids_slice_compact pictures-compact
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -30,6 +31,7 @@ $(eval $(call slice_late_stamps,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(LP),$(LP_PARTITIONS)))
 $(eval $(call slice_late_stamps,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
+$(eval $(call slice_late_stamps,ids_slice$(COMPACT),$(COMPACT_PARTITIONS)))
 
 # $(call slice_report,STAGE[,LEVEL]) times and counts one of the top's stages
 define slice_report
@@ -76,6 +78,7 @@ $(eval $(call slice_late_rules,ids_slice,))
 $(eval $(call slice_late_rules,ids_slice$(GRADE),$(GRADE)))
 $(eval $(call slice_late_rules,ids_slice$(LP),$(LP)))
 $(eval $(call slice_late_rules,ids_slice$(NARROW),$(NARROW)))
+$(eval $(call slice_late_rules,ids_slice$(COMPACT),$(COMPACT)))
 
 # ----------------------------------------------------------------------
 # Picture
@@ -90,21 +93,27 @@ runs/ids_slice_routed.png: build/ids_slice/final.odb flow/slice/picture.tcl
 
 picture-ids_slice: runs/ids_slice_routed.png
 
-# The narrow derivative's three levels for its run record: the placed
-# partitions, the placed slice as a density map and the routed slice
-NARROW_PICTURES := $(NARROW_PARTITIONS:%=runs/%_placed.png) runs/ids_slice$(NARROW)_placed.png \
-                   runs/ids_slice$(NARROW)_routed.png
+# A derivative's three levels for its run record: the placed
+# partitions, the placed slice as a density map and the routed slice.
+# $(call build_pictures,SUFFIX)
+define build_pictures
+$(1:_%=%)_PICTURES := $(PARTITIONS:%=runs/%$(1)_placed.png) runs/ids_slice$(1)_placed.png \
+                      runs/ids_slice$(1)_routed.png
 
-$(NARROW_PARTITIONS:%=runs/%_placed.png): runs/%_placed.png: build/%/placed.png
-	cp $< $@
-runs/ids_slice$(NARROW)_placed.png runs/ids_slice$(NARROW)_routed.png: runs/ids_slice$(NARROW)_%.png: \
-    build/ids_slice$(NARROW)/final.odb flow/slice/picture.tcl
-	PICTURE_DEF=build/ids_slice$(NARROW)/$(if $(filter routed,$*),final,placed).def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=520 PICTURE_SUFFIX=$(NARROW) \
-	$(if $(filter routed,$*),PICTURE_LAYERS="M2 M3 M4 M5 M6 M7") QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -gui flow/slice/picture.tcl > build/ids_slice$(NARROW)/picture_$*.log 2>&1
-	@test -s $@
+$(PARTITIONS:%=runs/%$(1)_placed.png): runs/%$(1)_placed.png: build/%$(1)/placed.png
+	cp $$< $$@
+runs/ids_slice$(1)_placed.png runs/ids_slice$(1)_routed.png: runs/ids_slice$(1)_%.png: \
+    build/ids_slice$(1)/final.odb flow/slice/picture.tcl
+	PICTURE_DEF=build/ids_slice$(1)/$$(if $$(filter routed,$$*),final,placed).def PICTURE_PNG=$$(abspath $$@) \
+	PICTURE_WIDTH=520 PICTURE_SUFFIX=$(1) \
+	$$(if $$(filter routed,$$*),PICTURE_LAYERS="M2 M3 M4 M5 M6 M7") QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui flow/slice/picture.tcl > build/ids_slice$(1)/picture_$$*.log 2>&1
+	@test -s $$@
 
-pictures-narrow: $(NARROW_PICTURES)
+pictures-$(1:_%=%): $$($(1:_%=%)_PICTURES)
+endef
+$(eval $(call build_pictures,$(NARROW)))
+$(eval $(call build_pictures,$(COMPACT)))
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -124,3 +133,4 @@ $(eval $(call slice_signoff,ids_slice,$(PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(GRADE),$(GRADE_PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(LP),$(LP_PARTITIONS)))
 $(eval $(call slice_signoff,ids_slice$(NARROW),$(NARROW_PARTITIONS)))
+$(eval $(call slice_signoff,ids_slice$(COMPACT),$(COMPACT_PARTITIONS)))
