@@ -166,20 +166,42 @@ dict for {key pins} $memory_leaves {
 # the memory pin too slow an edge. The gate joins the net that feeds the
 # leaf nearest that pin, one level above the leaf, so that gate and
 # buffer take the place of A0's leaf and memory buffer, and the memory
-# is clocked about when A0 clocks it.
+# is clocked about when A0 clocks it. A build may name gates that join
+# further up the tree (memory_gate_levels, pattern and levels above the
+# leaf), so that their memories are clocked earlier.
+proc gate_levels {name} {
+  if {[info exists ::memory_gate_levels]} {
+    foreach {pattern levels} $::memory_gate_levels {
+      if {[string match $pattern $name]} {
+        return $levels
+      }
+    }
+  }
+  return 1
+}
+
+# The net on the input of a net's driving buffer, or the net itself at
+# the root
+proc net_above {net} {
+  foreach leaf_pin [$net getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      foreach pin [[$leaf_pin getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          return [$pin getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
 foreach iterm $memory_gates {
   set gate  [$iterm getInst]
   set loads [memory_loads $gate]
   lassign [[lindex $loads 0] getAvgXY] found x y
   lassign [nearest_leaf $x $y] best best_distance
-  foreach leaf_pin [$best getITerms] {
-    if {[$leaf_pin isOutputSignal]} {
-      foreach pin [[$leaf_pin getInst] getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-          set best [$pin getNet]
-        }
-      }
-    }
+  for {set level 0} {$level < [gate_levels [$gate getName]]} {incr level} {
+    set best [net_above $best]
   }
   $gate setLocation $x $y
   $iterm connect $best
@@ -189,8 +211,8 @@ foreach iterm $memory_gates {
   insert_buffer -buffer_cell $clock_memory_cell -load_pins [get_pins $names] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
-  puts [format "clock: %s on %s, %.1f um from its driver, driving %d memory pins" [$gate getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}] [llength $loads]]
+  puts [format "clock: %s on %s, %d levels above its leaf, %.1f um from the leaf's driver, driving %d memory pins" \
+    [$gate getName] [$best getName] [gate_levels [$gate getName]] [expr {$best_distance / double($dbu)}] [llength $loads]]
   incr index
 }
 
@@ -208,7 +230,7 @@ estimate_parasitics -placement
 report_clock_skew
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 clear_straps
 check_placement -verbose -report_file_name $out_dir/cts_legal.rpt

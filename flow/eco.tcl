@@ -51,7 +51,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 
 # Wires of the touched nets are taken off and routed again

@@ -83,7 +83,7 @@ report_corners
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $out_dir/cts_legal.rpt
 
