@@ -63,14 +63,20 @@ proc track_ceil {value} {
 }
 
 # Tiles wider than A0's (a grade's tile_growth) narrow the side
-# channels, so the die and the update partition keep their places.
+# channels, so the die and the update partition keep their places. A
+# build whose upright channels are sized to their contents sets their
+# widths.
 if {![info exists tile_growth]} {
   set tile_growth 0.0
 }
-set side_channel [expr {$channel_max - $tile_growth}]
+foreach side {west east} {
+  if {![info exists ${side}_channel_width]} {
+    set ${side}_channel_width [expr {$channel_max - $tile_growth}]
+  }
+}
 set west_x   [track_ceil $core_margin]
-set update_x [track_floor [expr {$west_x + $tile_width + $side_channel}]]
-set east_x   [track_floor [expr {$update_x + $update_width + $side_channel}]]
+set update_x [track_floor [expr {$west_x + $tile_width + $west_channel_width}]]
+set east_x   [track_floor [expr {$update_x + $update_width + $east_channel_width}]]
 set south_y  [track_ceil $core_margin]
 set north_y  [track_floor [expr {$south_y + $tile_height + $channel_max}]]
 

@@ -228,39 +228,64 @@ proc add_cell {master name x y orient} {
   return $inst
 }
 
+# A group takes one free stretch of a row where one is long enough.
+# Rows in a channel narrower than the group take it in pieces of
+# neighbouring rows, split in halves until each piece fits.
+proc place_cells {cells x y} {
+  set width 0
+  foreach cell $cells {
+    incr width [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
+  }
+  set span [free_span $x $y $width]
+  if {$span eq ""} {
+    if {[llength $cells] < 2} {
+      error "no room for a spare group near [um $x] [um $y]"
+    }
+    set half [expr {[llength $cells] / 2}]
+    return [concat [place_cells [lrange $cells 0 [expr {$half - 1}]] $x $y] \
+      [place_cells [lrange $cells $half end] $x $y]]
+  }
+  lassign $span left bottom orient
+  dict lappend ::taken $bottom [list $left [expr {$left + $width}]]
+  set placed {}
+  foreach cell $cells {
+    lassign $cell name master
+    set inst [add_cell $master $name $left $bottom $orient]
+    lappend placed $inst
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  }
+  return $placed
+}
+
 set number 0
 set counts [dict create]
 foreach group $plan {
   lassign $group x y content kind
-  set width [expr {$gate_width + ($content eq "full" ? $flop_width : 0)}]
-  set span [free_span [dbu $x] [dbu $y] $width]
-  if {$span eq ""} {
-    error "no room for a spare group near $x $y"
-  }
-  lassign $span left bottom orient
-  dict lappend taken $bottom [list $left [expr {$left + $width}]]
   dict incr counts "$kind $content"
-
-  # Inputs held low by the group's own tie cell
   set prefix spare_$number
-  set low [odb::dbNet_create $block ${prefix}_low]
-  set tie [add_cell $group_tie ${prefix}_tie $left $bottom $orient]
-  [$tie findITerm L] connect $low
-  set place [expr {$left + [[$tie getMaster] getWidth]}]
+  set cells [list [list ${prefix}_tie $group_tie]]
   foreach {role master} $group_gates {
-    set gate [add_cell $master ${prefix}_$role $place $bottom $orient]
-    foreach iterm [$gate getITerms] {
+    lappend cells [list ${prefix}_$role $master]
+  }
+  if {$content eq "full"} {
+    lappend cells [list ${prefix}_flop $group_flop]
+  }
+  place_cells $cells [dbu $x] [dbu $y]
+
+  # Inputs held low by the group's own tie cell. The flop is left free
+  # of dont_touch, since the tree builder must reach its clock pin;
+  # stitching gives it SI.
+  set low [odb::dbNet_create $block ${prefix}_low]
+  [[$block findInst ${prefix}_tie] findITerm L] connect $low
+  foreach {role master} $group_gates {
+    foreach iterm [[$block findInst ${prefix}_$role] getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm connect $low
       }
     }
-    set place [expr {$place + [[$gate getMaster] getWidth]}]
   }
-
-  # The flop is left free of dont_touch, since the tree builder must
-  # reach its clock pin; stitching gives it SI
   if {$content eq "full"} {
-    set flop [add_cell $group_flop ${prefix}_flop $place $bottom $orient]
+    set flop [$block findInst ${prefix}_flop]
     [$flop findITerm D] connect $low
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
