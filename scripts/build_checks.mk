@@ -99,3 +99,18 @@ check-slice-narrow-demo:
 	  echo "check-slice-narrow-demo: $$findings outline findings, 2 expected: FAILED"; exit 1; }; \
 	grep -E '^FAIL  (north edge|aspect) ' build/flat$(NARROW)/demo/check_slice.log; \
 	echo "check-slice-narrow-demo: the low-power slice fails the slot's outline, as it must"
+
+# The narrow slice, taller than wide, must fail the compact build's
+# aspect of width over height
+.PHONY: check-slice-compact-demo
+check-slice-compact-demo:
+	@mkdir -p build/flat$(COMPACT)/demo; CHECK_DESIGN=build/ids_slice$(NARROW)/$(SLICE_STAGE).def CHECK_VIEW_SUFFIX=$(NARROW) \
+	  CHECK_PARTITIONS="ids_tile build/ids_tile$(NARROW)/final.def ids_update build/ids_update$(NARROW)/final.def" \
+	  CHECK_ASPECT="1.0 1.4 width" \
+	  $(PNR) scripts/check_slice.tcl > build/flat$(COMPACT)/demo/check_slice.log 2>&1 \
+	  && { echo "check-slice-compact-demo: the narrow slice passed the compact aspect, but must fail"; exit 1; }; \
+	findings=$$(grep -c -E '^FAIL  aspect ' build/flat$(COMPACT)/demo/check_slice.log); \
+	[ "$$findings" -eq 1 ] || { cat build/flat$(COMPACT)/demo/check_slice.log; \
+	  echo "check-slice-compact-demo: $$findings aspect findings, 1 expected: FAILED"; exit 1; }; \
+	grep -E '^FAIL  aspect ' build/flat$(COMPACT)/demo/check_slice.log; \
+	echo "check-slice-compact-demo: the narrow slice fails the compact aspect, as it must"
