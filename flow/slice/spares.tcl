@@ -230,13 +230,23 @@ proc add_cell {master name x y orient} {
 
 # A group takes one free stretch of a row where one is long enough.
 # Rows in a channel narrower than the group take it in pieces of
-# neighbouring rows, split in halves until each piece fits.
+# neighbouring rows, split in halves until each piece fits. Where a
+# build sets spare_shift_max, a stretch farther than that from the
+# group's site is not taken either, so that a group split in a narrow
+# channel stays there instead of moving to the next corridor.
 proc place_cells {cells x y} {
   set width 0
   foreach cell $cells {
     incr width [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
   }
   set span [free_span $x $y $width]
+  if {$span ne "" && [info exists ::spare_shift_max]} {
+    lassign $span left bottom
+    set shift [expr {abs($bottom - $y) + abs($left + $width / 2.0 - $x)}]
+    if {$shift > [dbu $::spare_shift_max] && [llength $cells] > 1} {
+      set span ""
+    }
+  }
   if {$span eq ""} {
     if {[llength $cells] < 2} {
       error "no room for a spare group near [um $x] [um $y]"

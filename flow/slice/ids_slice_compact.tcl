@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# ids_slice_compact.tcl
+# Slice top layout settings, compact build
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Upright channels sized to what sits in them and runs along them in the
+# routed low-power top, with rows at most about 55 % full after routing
+set tile_growth        0.0
+set west_channel_width 6.0
+set east_channel_width 4.8
+
+# Rows stop 0.54 um short of a partition's side, not 1.08 um. With the
+# wider keep-out the east channel's rows were 2.5 um long, and the
+# legalizer found no place in them for a 1.35 um scan flop.
+set halo_x 0.54
+
+# ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Rows of the narrow channels are shorter than a group, so groups there
+# are split over neighbouring rows rather than moved to another corridor
+set spare_shift_max 3.0
