@@ -18,6 +18,10 @@ set east_channel_width 4.8
 # legalizer found no place in them for a 1.35 um scan flop.
 set halo_x 0.54
 
+# The ring node talks only to the west pins and the band, so it is
+# placed in the band west of the update partition
+set band_units {u_ring_node*}
+
 # ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------
