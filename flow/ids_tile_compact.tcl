@@ -11,11 +11,13 @@ source [file join [file dirname [info script]] ids_tile_lp.tcl]
 # ----------------------------------------------------------------------
 
 # The tile keeps its height, so the cross channels keep the update
-# partition's gather pitch, and narrows by 1.296 um. Core widths step by
+# partition's gather pitch, and narrows by 0.864 um. Core widths step by
 # 0.432 um, the least that keeps whole sites and the die width 24 nm
 # above a multiple of the 48 nm track pitch, which puts the mirrored
-# tiles' pins on the top's tracks.
-set core_width 101.304
+# tiles' pins on the top's tracks. One step narrower (101.304 um) puts
+# the last M3 strap at x = 102.33 um, 0.05 um inside the core's east
+# edge, where its V2 cuts lack the M2 enclosure of the DRC deck.
+set core_width 101.736
 
 # ----------------------------------------------------------------------
 # Hold repair
