@@ -114,3 +114,34 @@ check-slice-compact-demo:
 	  echo "check-slice-compact-demo: $$findings aspect findings, 1 expected: FAILED"; exit 1; }; \
 	grep -E '^FAIL  aspect ' build/flat$(COMPACT)/demo/check_slice.log; \
 	echo "check-slice-compact-demo: the narrow slice fails the compact aspect, as it must"
+
+# ----------------------------------------------------------------------
+# Hold buffers, memory clocks and channel contents
+# ----------------------------------------------------------------------
+
+# Reports read from a level's routed database into build/reports: hold
+# buffers by cause, each memory's clock lead and slacks, and what sits
+# in and runs along each channel of a top
+HOLD_LEVELS := $(LP_LEVELS) $(COMPACT_LEVELS)
+MEMORY_LEVELS := $(LP_PARTITIONS) $(COMPACT_PARTITIONS)
+.PHONY: $(HOLD_LEVELS:%=hold-causes-%) $(MEMORY_LEVELS:%=memory-slacks-%) \
+        channel-contents-ids_slice$(LP) channel-contents-ids_slice$(COMPACT)
+
+$(HOLD_LEVELS:%=hold-causes-%): hold-causes-%: build/%/final.odb
+	@mkdir -p build/reports; FLOW_LEVEL=$* FLOW_OUT=build/$* FLOW_SDC=$(call level_sdc,$*) \
+	  REPORT_OUT=build/reports/hold_causes_$*.txt $(PNR) scripts/hold_causes.tcl > build/reports/hold_causes_$*.log 2>&1 \
+	  || { tail -5 build/reports/hold_causes_$*.log; echo "hold-causes-$*: FAILED"; exit 1; }; \
+	echo "hold-causes-$*: build/reports/hold_causes_$*.txt"
+
+$(MEMORY_LEVELS:%=memory-slacks-%): memory-slacks-%: build/%/final.odb
+	@mkdir -p build/reports; FLOW_LEVEL=$* FLOW_OUT=build/$* FLOW_SDC=$(call level_sdc,$*) \
+	  REPORT_OUT=build/reports/memory_slacks_$*.txt $(PNR) scripts/memory_slacks.tcl > build/reports/memory_slacks_$*.log 2>&1 \
+	  || { tail -5 build/reports/memory_slacks_$*.log; echo "memory-slacks-$*: FAILED"; exit 1; }; \
+	echo "memory-slacks-$*: build/reports/memory_slacks_$*.txt"
+
+channel-contents-ids_slice$(LP) channel-contents-ids_slice$(COMPACT): channel-contents-%: build/%/final.odb
+	@mkdir -p build/reports; for stage in placed final; do \
+	  FLOW_OUT=build/$* CHANNEL_STAGE=$$stage CHANNEL_REPORT=build/reports/channel_contents_$*_$$stage.txt \
+	    $(PNR) scripts/channel_contents.tcl > build/reports/channel_contents_$*_$$stage.log 2>&1 \
+	    || { tail -5 build/reports/channel_contents_$*_$$stage.log; echo "channel-contents-$* $$stage: FAILED"; exit 1; }; \
+	done; echo "channel-contents-$*: build/reports/channel_contents_$*_placed.txt and _final.txt"
