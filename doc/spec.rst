@@ -415,6 +415,47 @@ location after a first global placement. Each partition has two chains
 and the top one for each clock domain, twelve in all. The top brings every
 partition's chains out unchanged.
 
+The low-power build clocks each memory through a gate of its own,
+which joins the partition's tree one level above the leaf nearest the
+memory. Every memory is then clocked 30 to 80 ps at SS later than the
+flops that feed it, and its inputs' hold check of 50 ps is met with
+buffers. The compact build (section 13) joins the gates higher in the
+tree, so that each memory is clocked about as early as those flops, and
+no earlier than its hold check allows. The following table gives, for
+each memory of the compact partitions, the levels above the leaf at
+which its gate joins, its clock's lead over the mean of the flops that
+feed it (negative where it lags) against the low-power build's, and its
+worst slacks on the routed layout (``make route-ids_tile_compact``,
+``make route-ids_update_compact``), read with ``scripts/memory_slacks.tcl``.
+Setup is at SS and hold at FF, in picoseconds. The tile's banks write
+and read through one gate, so the read-modify-write path from a bank's
+output to its own input keeps its timing whatever the lead.
+
+============================  ======  ================  ================  ========  =======  =========  ========
+Memory                        Levels  Lead SS / FF,     Lead SS / FF,     Setup in  Hold in  Setup out  Hold out
+                                      low-power build   compact build
+============================  ======  ================  ================  ========  =======  =========  ========
+Tile, ``g_bank[0]``           3       -80.2 / -38.5     -13.2 / +0.1      119.3     33.4     119.3      195.0
+Tile, ``g_bank[1]``           3       -71.7 / -32.7     -7.9 / +3.8       143.0     29.2     143.0      186.5
+Tile, ``g_bank[2]``           3       -79.6 / -38.1     -7.7 / +2.1       61.8      32.2     61.8       200.4
+Tile, ``u_dipole``            3       -57.4 / -27.0     +34.0 / +22.3     291.8     24.4     637.9      161.1
+Tile, ``u_g3_table``          3       -58.4 / -27.8     +30.6 / +20.2     320.2     34.1     649.5      152.6
+Tile, ``u_g5_table``          3       -60.0 / -28.7     +28.8 / +19.3     298.5     32.2     642.3      154.2
+Update, ``u_nu_ram``          3       -66.1 / -33.2     +4.8 / +6.8       366.7     28.6     474.6      200.4
+Update, ``u_summed_ram``      3       -49.6 / -30.9     +15.1 / +13.1     468.6     27.2     515.4      180.8
+Update, ``u_alpha_ram``       2       -34.4 / -11.9     -54.9 / -26.4     250.7     55.7     267.3      236.9
+Update, ``u_permanent_ram``   2       -29.8 / -4.6      -7.2 / -0.4       232.5     33.9     570.2      173.5
+============================  ======  ================  ================  ========  =======  =========  ========
+
+Every lead stays under the 50 ps hold check, so no memory input
+loses hold to the lead. Each memory's input paths had at least 55 ps
+of setup at SS before the change, and the input setup that remains is
+at least 61.8 ps. The polarizability memory (``u_alpha_ram``) came out
+later, not earlier: the net two levels up lies farther from it, and its
+longer wire outweighs the buffer it skips. The scan shift simulation of
+the compact partitions (``make scan-shift-compact``) still shows every
+memory clock running in every shift cycle.
+
 5. Floorplan
 ============
 
@@ -1218,3 +1259,208 @@ The flat setup figure is inside the update partition, at
 within 0.5 ps. The tile's carry chain into
 ``u_engine.u_dot.g_unit[2].u_mult.p[40]`` reads +33.3 ps flat, 31 ps
 under the tile's own +64.1 ps (``make flat-timing-narrow``).
+
+13. The Compact Build
+=====================
+
+The compact build is the low-power build in a die 5% smaller, for the
+chip's next full-mask revision. Its upright channels are sized to what
+sits in them and runs along them, and its hold repair is read by cause:
+the memories are clocked earlier in the tree and the kit's delay cells
+take the rest. It has the build's RTL, constraints, clocks and
+settings, and A0's 446 top pins in A0's order and sides. A0, B1, the
+1.1 GHz grade, the low-power build and the narrow derivative stay as
+released.
+
+13.1 Levels
+-----------
+
+The following table lists the compact build's levels. Each builds the
+same module as the low-power level beside it, from the same patched
+copy of A0's RTL, so the low-power build's port comparison and memory
+gate count cover it.
+
+======================  ==============  =================  =======================================
+Level                   Module          Low-power level    Sign-off run
+======================  ==============  =================  =======================================
+``ids_tile_compact``    ``ids_tile``    ``ids_tile_lp``    ``make signoff-ids_tile_compact``
+``ids_update_compact``  ``ids_update``  ``ids_update_lp``  ``make signoff-ids_update_compact``
+``ids_slice_compact``   ``ids_slice``   ``ids_slice_lp``   ``make signoff-ids_slice_compact``
+======================  ==============  =================  =======================================
+
+The limits hold the slice's die to 64,000 to 67,100 um2, its width over
+its height to 1.0 to 1.4 and its power to 94.0 mW, the low-power
+build's 93.0 mW and 1%. They hold the tile's die to 10,800 to
+10,975 um2 and the update partition's to 13,850 to 14,383 um2, no
+larger than the low-power build's and no smaller than one point over
+the utilization target with half the hold buffers gone. Power is
+measured as the low-power build's is (section 11.2), and the workload
+stays at exactly 13,370 cycles with a pair interval of 4.
+
+13.2 Upright Channels
+---------------------
+
+Each upright channel is sized from the routed low-power top, whose
+channels are 12 um wide. The following table gives what sits in each
+one and runs along it (``scripts/channel_contents.tcl`` on the routed
+database of ``make route-ids_slice_lp``). Cell areas leave out fillers
+and decaps, and the fill is the cells over the channel's row area.
+
+==============================================  ===================  ===================
+Contents of the low-power top                   West channel         East channel
+==============================================  ===================  ===================
+Rows, inside 1.08 um keep-outs                  9.77 um, 2,128 um2   9.72 um, 2,117 um2
+Well taps                                       46.2 um2             46.2 um2
+Spare groups                                    8.7 um2              8.7 um2
+Cells tied to a partition edge                  79.8 um2             30.8 um2
+Ring node and west-pin logic                    86.5 um2             0.8 um2
+Clock tree                                      7.0 um2              3.4 um2
+Hold buffers                                    4.1 um2              2.5 um2
+Other logic                                     287.4 um2            202.2 um2
+Cells in all, fill                              519.7 um2, 24.4%     294.6 um2, 13.9%
+Wires along it, over 80 um (buffered)           149                  18
+Busiest cut: along-wires on M3, M5, M7          19, 45, 40           12, 16, 13
+Width for the cells at 55% fill                 6.57 um              4.72 um
+Width for the along-wires on M7                 4.11 um              1.66 um
+==============================================  ===================  ===================
+
+The cells set the width and the wires need less. The 149 connections
+along the west channel are the broadcast and gather reads that leave
+the update partition's west edge beside ``u_tile2`` for the tiles (80
+of them, repeated every 30 to 50 um), the register bus (25), the clock,
+reset and scan trunks and 32 of the top's own wires. The ring node
+(157 cells) is tied to no partition edge, so it moves to the band west
+of the update partition, and the west channel's cells fall to about
+433 um2, which at 55% fill need 3.6 um of rows, 5.8 um with the
+keep-outs. The first floorplan
+therefore takes 6.0 um in the west and 4.8 um in the east, as the
+architecture plan gives (Lacerta-IDS Architecture Plan, section 11),
+each the widest gap on the 48 nm track pitch within that width: 5.976
+and 4.764 um.
+
+The trial placement and global route of the compact top showed two
+things that the low-power build's keep-outs did not allow for. With
+1.08 um keep-outs the east channel's rows are 2.5 um long, and an M3
+strap crosses each of them, so the legalizer found no place for a
+1.35 um scan flop. The keep-out beside a partition's side is 0.54 um in
+the compact top, so its rows are 4.9 and 3.7 um long. A spare group is
+5.1 um long, longer than those rows, so a group in a channel is split
+over neighbouring rows. Run record Compact Build gives the trials and
+their figures.
+
+The routed compact top fills 48.3% of the west channel's rows and
+22.2% of the east channel's (``make route-ids_slice_compact``), with
+no global routing overflow and no detailed routing marker. The most
+crowded place is in the west channel at y = 173 um, beside the update
+partition's register bus pins, where the global routes take 110% of
+what detailed routing can fill, over 0.2% of the die.
+
+13.3 North Pin Field and Scatter Region
+---------------------------------------
+
+The north edge takes 383 pins between 8 and 230 um from the west edge,
+and the band under it registers every record and scatters it over the
+channels to the five partitions. Learned Steiner tree construction,
+such as that of "NeuralSteiner: Learning Steiner Tree for
+Overflow-avoiding Global Routing in Chip Design", places the Steiner
+and corner points of each net from a congestion map so that global
+routes avoid overflow. The design does not use it. The router's own
+global routing, with its congestion iterations and a share of every
+layer's capacity held back, gives the compact top a congestion-free
+global route (no overflowing gcell edge after its iterations), since
+the floorplan already spreads the demand. The north pins stand in the
+neighbor-list block's order at A0's places, each group over the logic
+that takes it first, the port registers stand at the pins, and the
+pairs for the southern tiles cross the northern tiles on M6 and M7,
+where the partitions have no wiring. A learned router would also need
+a trained model and a router that takes its points, and neither is
+part of the team's flow.
+
+13.4 Hold Repair by Cause
+-------------------------
+
+The low-power build's hold buffers were read by cause before any
+change (``scripts/hold_causes.tcl`` on the routed low-power levels).
+Each chain of hold buffers behind one driver counts under the cause of
+its load with the least hold slack. The following table gives them
+against the compact build's, as buffers and um2.
+
+==========================  ==================  ==================  ==================
+Cause                       Tile                Update partition    Top
+==========================  ==================  ==================  ==================
+Memory inputs               634 / 19            1,410 / 411         (none)
+Partition input ports       371 / 232           2,116 / 1,254       (none)
+Top port registers          (none)              (none)              975 / 420
+Scan inputs and the rest    689 / 581           1,118 / 1,261       103 / 74
+All, low-power build        1,694, 140.9 um2    4,644, 393.4 um2    1,078, 99.6 um2
+All, compact build          832, 55.9 um2       2,926, 192.6 um2    494, 36.1 um2
+==========================  ==================  ==================  ==================
+
+Two changes took them out. Each memory is clocked earlier, as
+section 4 describes, which leaves the tile's memories 19 buffers of
+634. Hold repair takes the kit's delay cells (``HB1xp67`` to
+``HB4xp67``, RVT) and no other buffer, so one cell gives the delay of
+several buffers in less area. The flow's hold repair bars every other
+buffer while it runs and bars the delay cells again afterwards, so
+setup repair and synthesis never take them, and it sizes no cell down
+to make room for them. Hold repair inside setup repair still uses
+ordinary buffers, which account for the 15 to 60 that remain at each
+level. The partitions' input ports keep A0's budgets, whose minimum
+input delay of zero asks the most of the buffers that remain.
+
+13.5 Outline
+------------
+
+The partitions keep their heights and narrow in width only, so the
+cross channels keep the update partition's gather pitch (116.76 um)
+less the tile's height and every gather crosses its channel straight.
+The following table derives both partitions from their routed cells
+and macros.
+
+=================================  ======================  ======================
+Figure                             ``ids_tile_compact``    ``ids_update_compact``
+=================================  ======================  ======================
+Cells and macros, low-power build  5,664 um2               7,205 um2
+Cells and macros, compact build    5,581 um2               7,012 um2
+Target utilization                 53%                     52%
+Core, sites by rows                1,884 by 380            1,174 by 794
+Core                               101.736 x 102.6 um      63.396 x 214.38 um
+Core area                          10,438 um2              13,591 um2
+Utilization as built               53.5%                   51.6%
+Die                                103.896 x 104.76 um     65.556 x 216.54 um
+Die area                           10,884 um2              14,196 um2
+Bound on ``die_area_um2``          10,800 to 10,975 um2    13,850 to 14,383 um2
+=================================  ======================  ======================
+
+The tile's core widths step by 0.432 um, the least step that keeps whole
+sites and puts the die width 24 nm above a multiple of the 48 nm track
+pitch, where the mirrored tiles' pins land on the top's tracks. One step
+narrower (101.304 um) put the partition's last M3 strap 0.05 um inside
+the core's edge, where its V2 cuts lack the deck's M2 enclosure. The
+update partition narrowed by 1.404 um overflowed its global routes
+where the wires between its two strips cross the memory column, so it
+narrows by 0.864 um (run record Compact Build). The following table
+derives the slice's die (``floorplan.rpt`` of
+``make floorplan-ids_slice_compact``) beside the low-power build's.
+
+=======================================  ==================  ==================
+Figure (um)                              Low-power build     Compact build
+=======================================  ==================  ==================
+West margin                              1.104               1.104
+Tile dies                                2 x 104.760         2 x 103.896
+Update die, width                        66.420              65.556
+Channels, west and east                  11.976, 11.964      5.976, 4.764
+East margin, with the site rounding      1.092               1.116
+Width                                    302.076             286.308
+South margin                             1.104               1.104
+Update die, height                       216.54              216.54
+Band, with the row rounding              15.096              15.096
+North margin                             1.08                1.08
+Height                                   233.82              233.82
+Die area                                 70,631 um2          66,944 um2
+Aspect, width over height                1.292               1.224
+=======================================  ==================  ==================
+
+The die is 5.2% under the low-power build's and 156 um2 under the
+goal of 67,100 um2. The architecture plan's arithmetic gave about
+66,690 um2, with the update partition 1.5 um narrower.
