@@ -459,3 +459,76 @@ command's ``utilisation_pct`` counts taps, unlike the specification's
 utilization (the tile reads 54.1% there and 53.5% in ``make
 check-final-ids_tile_narrow``), and that the band's fill rises because
 the band is shorter (section 12 of the specification gives it).
+
+6. Review of the Compact Build
+==============================
+
+The plan of the compact build was reviewed before design work, with
+the low-power build's routed figures beside it. Five findings were
+fixed in the plan and the limits. The following table gives each
+finding with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The channel widths came from A0's first placement of the top
+       (482 um2 in the west channel), while the routed low-power top
+       holds 669 um2 there, which would fill 64% of a 4.8 um channel,
+       and the update partition's 81 broadcast and gather-read wires
+       run about 110 um along it.
+     - high
+     - Each upright channel is sized from the routed low-power top's
+       cells and wires along it, with rows at most about 55% full
+       after routing (6.0 and 4.8 um first), and confirmed by a trial
+       placement and global route of the compact top.
+     - ``make channel-contents-ids_slice_lp`` and
+       ``channel-contents-ids_slice_compact`` (west channel 45.7% full
+       after routing, east 21.0%), the trials of run record Compact
+       Build, section 5, and ``make check-slice-compact``
+   * - CR-2
+     - The plan's arithmetic missed its own goal (about 66,735 against
+       66,700 um2), used A0's hold-buffer counts and counted the band,
+       which must take the west channel's ring and west-pin logic, as
+       margin.
+     - high
+     - The goal is derived again with the corrected channels and
+       counts (about 66,690 um2) and set at 67,100 um2, and the band is
+       not counted as margin.
+     - The ``die_area_um2`` goal of ``make signoff-ids_slice_compact``
+       (66,944 um2 as built)
+   * - CR-3
+     - Narrower cross channels save nothing, since the update
+       partition sets the height, and they break the straight gather
+       crossing, whose pins stand one tile pitch apart.
+     - medium
+     - The cross channels stay at the tile pitch less the tile's
+       height, and both partitions narrow in width only.
+     - ``make check-slice-compact`` (cross channels 11.976 um) and
+       ``make crossing-times-compact`` (gathers 0.1 ps outside, on
+       5 to 6 um of wire)
+   * - CR-4
+     - The partitions' minima of 10,230 and 13,460 um2 let the goal be
+       met by overfilling them (57.2% and 54.8%), and the slice's
+       minimum accepted a die with no channels.
+     - medium
+     - Tile 10,800 to 10,975 um2, update partition 13,850 to
+       14,383 um2, slice 64,000 to 67,100 um2.
+     - The ``goals`` checks of the three levels, and ``make
+       check-final-ids_tile_compact`` and
+       ``check-final-ids_update_compact`` (53.5% and 51.6%)
+   * - CR-5
+     - The narrow derivative's missing VSS strap at x = 34.84 um lies
+       inside the memory column's keep-out, where every M3-to-M5
+       stack is obstructed, so it cannot be drawn there.
+     - low
+     - The derivative stays as released, and its integration notes
+       state the gap and its drop.
+     - The derivative's sign-off drop (VSS 0.38% against 1.5%) and
+       the Lacerta-IDS Integration Notes, section 13.4
