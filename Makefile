@@ -355,8 +355,8 @@ check-demo: build/ids_update/placed.odb build/ids_tile/global.odb
 
 SIGNOFF = signoff run -j $(TOOL_THREADS) signoff/$(1).toml
 
-ci-bench:
-	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-bench-$$level || failed=1; done; exit $$failed
+# The slice's run is the longest, so it goes first
+ci-bench: $(addprefix ci-bench-,ids_slice $(PARTITIONS))
 $(LEVELS:%=ci-bench-%): ci-bench-%:
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench,coverage,mutants --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
@@ -377,11 +377,10 @@ ci-early-ids_slice: build/ids_slice/synth.v
 	  > build/ci/early-ids_slice.log 2>&1 || { tail -30 build/ci/early-ids_slice.log; exit 1; }; \
 	tail -1 build/ci/early-ids_slice.log; echo "ids_slice early: $$((SECONDS - start)) s"
 
-# The grade's levels, side by side: lock, description and bench on each,
-# and the early checks on each synthesized netlist, since CI places
-# no level of the grade
-ci-grade:
-	@$(MAKE) --no-print-directory -k -j3 $(GRADE_LEVELS:%=ci-bench-%) $(GRADE_LEVELS:%=ci-early-%)
+# The grade's levels: lock, description and bench on each, and the
+# early checks on each synthesized netlist, since CI places no level of
+# the grade
+ci-grade: $(GRADE_LEVELS:%=ci-bench-%) $(GRADE_LEVELS:%=ci-early-%)
 $(GRADE_LEVELS:%=ci-bench-%): ci-bench-%:
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
@@ -393,12 +392,9 @@ $(GRADE_LEVELS:%=ci-early-%): ci-early-%: build/%/synth.v
 
 # The low-power build's, the narrow derivative's and the compact
 # build's levels in the same way, on their patched copy
-ci-lp:
-	@$(MAKE) --no-print-directory -k -j3 $(LP_LEVELS:%=ci-bench-%) $(LP_LEVELS:%=ci-early-%)
-ci-narrow:
-	@$(MAKE) --no-print-directory -k -j3 $(NARROW_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-early-%)
-ci-compact:
-	@$(MAKE) --no-print-directory -k -j3 $(COMPACT_LEVELS:%=ci-bench-%) $(COMPACT_LEVELS:%=ci-early-%)
+ci-lp: $(LP_LEVELS:%=ci-bench-%) $(LP_LEVELS:%=ci-early-%)
+ci-narrow: $(NARROW_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-early-%)
+ci-compact: $(COMPACT_LEVELS:%=ci-bench-%) $(COMPACT_LEVELS:%=ci-early-%)
 $(LP_LEVELS:%=ci-bench-%) $(NARROW_LEVELS:%=ci-bench-%) $(COMPACT_LEVELS:%=ci-bench-%): ci-bench-%: $(LP_SRC)/patched
 	@mkdir -p build/ci; start=$$SECONDS; $(call SIGNOFF,$*) --only lock,design,bench --out build/ci/bench/$* \
 	  > build/ci/bench-$*.log 2>&1 || { tail -30 build/ci/bench-$*.log; exit 1; }; \
@@ -408,16 +404,46 @@ $(LP_LEVELS:%=ci-early-%) $(NARROW_LEVELS:%=ci-early-%) $(COMPACT_LEVELS:%=ci-ea
 	  > build/ci/early-$*.log 2>&1 || { tail -30 build/ci/early-$*.log; exit 1; }; \
 	tail -1 build/ci/early-$*.log; echo "$* early: $$((SECONDS - start)) s"
 
-# Every step runs, so one failure does not hide the next; the verdict
-# comes at the end with the time of each step.
-CI_STEPS := ci-bench place reports ci-equiv ci-early checks check-demo ci-grade ci-lp ci-narrow ci-compact
+# Steps of CI, the longest first. Each step is a make of its own under
+# one job server of CI_JOBS slots, so that no more than CI_JOBS tools of
+# TOOL_THREADS threads run at a time (twelve of the fifteen cores, with
+# each sign-off run's own process beside them). A0's bench runs are
+# steps of their own, since the slice's is the longest single run and
+# must start at once.
+CI_JOBS  := 3
+CI_STEPS := $(addprefix ci-bench-,ids_slice ids_tile) place ci-bench-ids_update ci-lp ci-narrow ci-compact ci-grade \
+            ci-early reports ci-equiv checks check-demo
 
+.PHONY: $(CI_STEPS:%=ci-step-%)
+
+# The steps on the placed partitions wait for place and are not run if
+# it failed, and the patched copy is made once ahead of the steps that
+# read it, since two steps must never build the same file at once
+$(addprefix ci-step-,ci-early reports ci-equiv checks check-demo): ci-step-place
+$(addprefix ci-step-,ci-lp ci-narrow ci-compact): $(LP_SRC)/patched
+
+# A step's verdict and time go to build/ci/steps/STEP
+$(CI_STEPS:%=ci-step-%): ci-step-%:
+	@start=$$SECONDS; result=build/ci/steps/$*; \
+	for before in $(patsubst ci-step-%,%,$(filter ci-step-%,$^)); do \
+	  grep -q '^PASSED' build/ci/steps/$$before \
+	    || { echo "ci: $* not run, since $$before failed"; echo "FAILED 0" > $$result; exit 0; }; \
+	done; \
+	verdict=PASSED; $(MAKE) --no-print-directory $* || verdict=FAILED; \
+	echo "$$verdict $$((SECONDS - start))" > $$result; \
+	echo "ci: $* $$verdict in $$((SECONDS - start)) s"
+
+# Every step runs, so one failure does not hide the next. Each step's
+# output is shown whole when it ends, and the verdicts come at the end.
 ci:
-	@mkdir -p build/ci; failed=""; total=$$SECONDS; \
+	@rm -rf build/ci/steps; mkdir -p build/ci/steps; total=$$SECONDS; \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=recurse $(CI_STEPS:%=ci-step-%); \
+	failed=""; \
 	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	  verdict="not run"; seconds=0; \
+	  [ -e build/ci/steps/$$step ] && read -r verdict seconds < build/ci/steps/$$step; \
+	  printf 'ci: %-20s %-8s %5d s\n' $$step "$$verdict" $$seconds; \
+	  [ "$$verdict" = PASSED ] || failed="$$failed $$step"; \
 	done; \
 	echo "ci: $$((SECONDS - total)) s in all"; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
@@ -439,24 +465,39 @@ endef
 $(ALL_PARTITIONS:%=signoff-%): signoff-%: build/%/synth.v build/%/final.odb build/%/final.gds
 	$(call run_signoff,$*)
 
-# Every build's runs go side by side, three at a time, which holds
-# twelve of the fifteen cores and fits in memory. A build's top waits
-# for its own partitions' runs only, so it starts while other builds'
-# partitions still run; one whose partition failed is not run. The
-# project's own checks follow, each on whatever the runs before gave,
-# and the verdict comes at the end.
+# Three runs at a time hold about 13 of the fifteen cores. Lacerta-IDS
+# Build and Sign-off, section 2, gives the measured use of one run.
 SIGNOFF_JOBS   := 3
 SIGNOFF_BUILDS := a0 _b1 $(GRADE) $(LP) $(NARROW) $(COMPACT)
 build_suffix    = $(patsubst a0,,$(1))
-SIGNOFF_RUNS   := $(foreach build,$(SIGNOFF_BUILDS),$(LEVELS:%=signoff-%$(call build_suffix,$(build))))
 
+# Builds by the length of their chain (two partition runs, the top and
+# its own checks), longest first. A0's chain ends with B1's checks,
+# which wait for A0's runs.
+SIGNOFF_CHAINS := a0 $(LP) _b1 $(COMPACT) $(GRADE) $(NARROW)
+
+# The layouts come first, A0's partitions ahead, since B1's change
+# starts from them. Then every tile's run is started ahead of every
+# update partition's, and those ahead of the tops, each in chain order.
+SIGNOFF_RUNS    := $(foreach level,$(LEVELS),$(foreach build,$(SIGNOFF_CHAINS),signoff-$(level)$(call build_suffix,$(build))))
+SIGNOFF_LAYOUTS := $(PARTITIONS:%=build/%/final.gds) \
+                   $(filter-out $(PARTITIONS:%=build/%/final.gds),$(SIGNOFF_RUNS:signoff-%=build/%/final.gds))
+
+# A build's top waits for its own partitions' runs only, and one whose
+# partition failed is not run. A0's top also waits for its final report,
+# which B1's top run reads and A0's hand-off makes, and the narrow and
+# compact tops wait for the slices that their slice checks must fail
+# on. Once a build's runs have ended, its checks then build nothing that
+# a run still reads.
 ifdef SIGNOFF_ORDER
 $(foreach build,$(SIGNOFF_BUILDS),$(eval signoff-ids_slice$(call build_suffix,$(build)): | \
   $(PARTITIONS:%=signoff-%$(call build_suffix,$(build)))))
+signoff-ids_slice: | build/ids_slice/final_summary.txt
+signoff-ids_slice$(NARROW): | build/ids_slice$(LP)/final.odb
+signoff-ids_slice$(COMPACT): | build/ids_slice$(NARROW)/final.odb
 endif
 
-# Each build's own checks, which start once that build's runs have
-# ended, while the later builds' runs go on
+# Each build's own checks
 SIGNOFF_STEPS_a0     := handoff flat-timing flat-timing-demo \
                         check-final-ids_tile check-final-ids_update check-slice check-slice-demo \
                         xcheck xcheck-demo scan-shift scan-shift-demo
@@ -475,20 +516,43 @@ SIGNOFF_STEPS_compact := handoff-compact flat-timing-compact $(COMPACT_PARTITION
                         check-slice-compact-demo xcheck-compact scan-shift-compact crossing-times-compact
 SIGNOFF_STEPS := $(foreach build,$(SIGNOFF_BUILDS),$(SIGNOFF_STEPS_$(build:_%=%)))
 
-# A build's checks wait for the status files of its three runs, or for
-# the end of all runs, since a top whose partition failed is not run
+# B1's checks compare its layouts with A0's and hand both over, so they
+# also wait for A0's runs
+SIGNOFF_AFTER_b1 := a0
+
+# $(call signoff_ended,BUILD) holds once the build's top has a status,
+# or once one of its partitions' runs has failed, since the top is then
+# not run
+signoff_status = build/signoff/$(1)$(call build_suffix,$(2)).status
+signoff_ended  = [ -e $(call signoff_status,ids_tile,$(1)) ] && [ -e $(call signoff_status,ids_update,$(1)) ] && \
+  { [ -e $(call signoff_status,ids_slice,$(1)) ] || \
+    grep -qvx 0 $(call signoff_status,ids_tile,$(1)) $(call signoff_status,ids_update,$(1)); }
+
+# The layouts and runs go in the background. A build's own checks start
+# once its runs have ended, in whatever order the builds end, or once
+# all runs have ended. They take no run slot, since a slot held for
+# them would keep a run waiting. They run one build and one tool at a
+# time on the two cores or so that three runs leave free.
 signoff:
-	@rm -f build/signoff/*.status; mkdir -p build/signoff; start=$$SECONDS; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_RUNS) & runs=$$!; \
-	failed=""; \
-	$(foreach build,$(SIGNOFF_BUILDS), \
-	  while kill -0 $$runs 2>/dev/null && \
-	    ! { $(foreach level,$(LEVELS),[ -e build/signoff/$(level)$(call build_suffix,$(build)).status ] &&) true; }; do \
-	    sleep 20; \
+	@rm -f build/signoff/*.status build/signoff/runs.done; mkdir -p build/signoff; start=$$SECONDS; \
+	{ $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS); \
+	  touch build/signoff/runs.done; } & runs=$$!; \
+	$(foreach build,$(SIGNOFF_BUILDS),ready_$(build)() { \
+	  $(foreach ended,$(build) $(SIGNOFF_AFTER_$(build:_%=%)),$(call signoff_ended,$(ended)) &&) true; }; \
+	  steps_$(build)="$(SIGNOFF_STEPS_$(build:_%=%))"; ) \
+	failed=""; waiting="$(SIGNOFF_BUILDS)"; \
+	while [ -n "$$waiting" ]; do \
+	  next=""; \
+	  for build in $$waiting; do \
+	    if [ -e build/signoff/runs.done ] || ready_$$build; then next=$$build; break; fi; \
 	  done; \
-	  for step in $(SIGNOFF_STEPS_$(build:_%=%)); do \
+	  [ -n "$$next" ] || { sleep 20; continue; }; \
+	  waiting=$$(for build in $$waiting; do [ $$build = $$next ] || echo $$build; done); \
+	  steps=steps_$$next; \
+	  for step in $${!steps}; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done;) \
+	  done; \
+	done; \
 	wait $$runs; \
 	echo "signoff: $(words $(SIGNOFF_RUNS)) runs and $(words $(SIGNOFF_STEPS)) checks in $$((SECONDS - start)) s"; \
 	for run in $(SIGNOFF_RUNS); do \

@@ -18,39 +18,166 @@ early sign-off run of every level, and the project's floorplan, scan
 and spare checks, each with a demonstration on a deliberately wrong
 design. It then runs the lock, design and bench checks and the early
 sign-off run, on the synthesized netlist, of each level of the 1.1 GHz
-grade, the low-power build and the narrow derivative.
+grade, the low-power build, the narrow derivative and the compact
+build.
+
+The steps run side by side. Each is a make of its own, and all of them
+share one job server of three slots (``CI_JOBS``), so that no more than
+three tools of four threads run at a time. The steps that read the
+placed partitions wait for ``place`` and are not run if it fails, and
+the patched copy of the RTL in ``build/lp/src`` is made once, ahead of
+the three builds that read it. Every other step writes only its own
+files (``build/ci/bench/LEVEL``, ``build/ci/early/LEVEL`` and the
+synthesis of its own levels), so no two steps build the same file.
+Each step's output is shown whole when the step ends, followed by its
+verdict and time. ``make ci`` ends with a table of every step's verdict
+and time, the total, and ``ci: PASSED`` or ``ci: FAILED:`` with the
+steps that failed.
+
+The following table lists the steps with their times in release 1.5's
+CI rehearsal (run record Release 1.5 Closing Run, section 6) and the
+tool time that each holds. The grade's, the low-power and the narrow
+steps kept about 2.6 runs busy on average in the CI rehearsal at
+``114f678``, which gives their tool time. The compact step is new and
+is taken as the narrow one.
+
+=====================================================  =========================================  ===============  ===============
+Step                                                   What it runs                               Release 1.5 (s)  Tool time (s)
+=====================================================  =========================================  ===============  ===============
+``ci-bench-LEVEL``, three steps                        lock, design, bench, coverage and mutants  1,085            1,085
+``place``                                              the partitions through placement           93               93
+``ci-lp``, ``ci-narrow``, ``ci-grade``                 lock, design, bench and early run of each  166, 165, 166    about 440 each
+                                                       level, on its synthesized netlist
+``ci-compact``                                         the same for the compact build             not run          about 440
+``ci-early``                                           the early run of every A0 level            403              403
+``reports``, ``ci-equiv``, ``checks``, ``check-demo``  reports, equivalence, floorplan and spare  36               36
+                                                       checks with their demonstration
+Total, with the package step                                                                      2,124            about 3,380
+=====================================================  =========================================  ===============  ===============
+
+Three slots take the 3,380 s in about 1,130 s. The longest single run,
+the slice's bench with coverage and mutants, starts first and ends well
+within that. It took 507 of ``ci-bench``'s 932 s at ``114f678``, so
+about 590 s of release 1.5's 1,085 s. With about a minute for the
+package step, the makefile's reads and the uneven end of the last
+steps, ``.ci/run`` in a clean clone with an empty ``HOME`` on an idle
+machine should take about 20 minutes, against the aim of 20 and the
+limit of 25. This is an estimate until a rehearsal measures it.
 
 2. Sign-off
 ===========
 
 ``make signoff`` rebuilds A0, B1, the 1.1 GHz grade, the low-power
-build and the narrow derivative at every level from a clean checkout to
-GDS and runs the sign-off command on each, three runs at a time. Each
-build's top starts once its own partitions' runs have ended, and each
-build's own checks start once its three runs have ended, while the
-later builds' runs go on. The own checks are:
+build, the narrow derivative and the compact build at every level from
+a clean checkout to GDS and runs the sign-off command on each, eighteen
+runs, three at a time (``SIGNOFF_JOBS``). The layouts come first, A0's
+partitions ahead of the rest, since B1's change starts from their
+routed databases. The tiles' runs start next, then the update
+partitions', then the tops', each group in the order of its build's
+chain, longest first: A0, the low-power build, B1, the compact build,
+the grade and the narrow derivative. A chain is a build's two partition
+runs, its top and its own checks, and A0's chain ends with B1's checks,
+which wait for A0's runs. A build's top waits for its own partitions'
+runs, and one whose partition failed is not run.
 
-* flat timing of the whole slice at SS and FF in both modes, for every
-  build;
-* the routed partitions' utilization and spare checks, and the slice's
-  channel, pin, layer, threshold and spare check;
-* the four-state simulation of the control outputs and the scan shift
-  simulation through every chain of the routed netlists, in which every
-  memory's clock pins must rise once in every shift cycle;
-* for B1, its bench, the equivalence proofs, the spare count, the XOR
-  through M1 and against the level's mask list, the pin under each V1
-  difference, the paths through the touched nets, and the router's DRC
-  and the clock rule's spacing at the clock nets;
-* for the low-power build, the patch's demonstration, the port
-  comparison with A0 over every bench run and the memory clock gate
-  count, each with its demonstration, and a tile whose memory gate has
-  its test enable tied low, which the scan shift must fail;
-* for the narrow derivative, the slice's north edge and aspect, with
-  the low-power slice as the demonstration, and the outside time of
-  each partition port group at the top.
+2.1 Job Count
+-------------
+
+The job count comes from the use of one run. The working tree's runs of
+``ids_tile_compact`` and ``ids_update_compact``, side by side, were
+sampled from ``/proc`` every 10 s over each run's process tree (the
+command's own process and its tools), from their fourth minute to their
+end at 32 and 24 minutes. The following table gives the result.
+
+========================  ===========  ==============  ==============
+Run                       Cores on     Cores at the    Memory at
+                          average      90th centile    most (GB)
+========================  ===========  ==============  ==============
+``ids_tile_compact``      4.2          5.9             9.0
+``ids_update_compact``    4.3          5.9             8.0
+========================  ===========  ==============  ==============
+
+A run's tools are held to four threads (``-j 4``), and the command's
+own process adds about half a core on average, more at times. Three
+runs hold about 13 of the 15 cores and at most 27 of the 47 GB. A
+fourth run would ask for about 17 cores, so it would only slow the
+others, although memory would allow five.
+
+2.2 Own Checks
+--------------
+
+A build's own checks start as soon as its runs have ended, that is once
+its three status files in ``build/signoff`` are written or one of its
+partitions' runs has failed, in whatever order the builds end. B1's also wait for A0's
+runs, since they compare B1 with A0 and hand over A0's views. The checks
+take no run slot. They run one build and one tool at a time beside the
+runs, on the two cores or so that three runs leave free. Holding a slot
+for them would instead keep a run waiting for as long as a build's
+checks last, which was 13 minutes for B1's in release 1.5's closing
+run. So that a build's checks never make a file that a run still
+needs, A0's top run waits for the top's final report, which B1's top
+run reads, and the narrow and compact tops wait for the slices on which
+their slice checks must fail. The following table lists the checks.
+
+==========================  ==========================================================
+Build                       Own checks
+==========================  ==========================================================
+Every build                 flat timing of the whole slice at SS and FF in both modes,
+                            the routed partitions' utilization and spare checks, the
+                            slice's channel, pin, layer, threshold and spare check, the
+                            four-state simulation of the control outputs, the scan shift
+                            simulation through every chain of the routed netlists, in
+                            which every memory's clock pins must rise once in every
+                            shift cycle, and the hand-off views
+B1                          its bench, the equivalence proofs, the spare count, the XOR
+                            through M1 and against the level's mask list, the pin under
+                            each V1 difference, the paths through the touched nets, and
+                            the router's DRC and the clock rule's spacing at the clock
+                            nets
+Low-power build             the patch's demonstration, the port comparison with A0 over
+                            every bench run and the memory clock gate count, each with
+                            its demonstration, and a tile whose memory gate has its test
+                            enable tied low, which the scan shift must fail
+Narrow derivative           the slice's north edge and aspect, with the low-power slice
+                            as the demonstration, and the outside time of each partition
+                            port group at the top
+Compact build               the slice's aspect as width over height, with the narrow
+                            slice as the demonstration, and the outside time of each
+                            partition port group at the top
+==========================  ==========================================================
 
 Each own check is also run once on a wrong input and must fail there.
 The verdict comes at the end, with every failed run or check named.
+
+2.3 Expected Time
+-----------------
+
+The following table gives each run's time in release 1.5's closing run
+(run record Release 1.5 Closing Run, section 2). The compact build's
+runs have no release figure yet and are taken as the low-power build's.
+
+====================  ===========  ===========  ===========  ===========
+Build                 Tile (s)     Update (s)   Top (s)      Sum (s)
+====================  ===========  ===========  ===========  ===========
+A0                    2,015        1,198        2,320        5,533
+B1                    1,497        1,160        2,522        5,179
+1.1 GHz grade         2,068        1,158        2,330        5,556
+Low-power build       2,121        1,358        2,495        5,974
+Narrow derivative     1,652        1,129        2,310        5,091
+Compact build         2,121        1,358        2,495        5,974
+Total                                                        33,307
+====================  ===========  ===========  ===========  ===========
+
+The layouts took 2,710 s of stage time in the same run, and the compact
+build's are taken as the low-power build's 452 s, which makes 3,162 s.
+Runs and layouts together hold 36,469 s, or 12,156 s over three slots.
+Laid out in this order, the last three tops end within about 200 s of
+one another, which leaves the slots idle for about 100 s each, and the
+checks of the builds that end last take about 130 s more. ``make
+signoff`` should therefore take about 12,400 s (3 h 27 min) on an idle
+machine. This is an estimate until the release run measures it. It
+counts nothing for the checks that run beside the runs, which slow them
+only where they need more than the free cores.
 
 3. Targets
 ==========
