@@ -210,6 +210,12 @@ Target                                                          What it builds
 ``make flat-timing-narrow check-slice-narrow``                  the derivative's own checks
 ``make xcheck-narrow scan-shift-narrow handoff-narrow``         the derivative's simulations and hand-off views
 ``make crossing-times-narrow``, ``make pictures-narrow``        the top's crossing times and the derivative's pictures
+``make route-LEVEL_compact``, ``make signoff-LEVEL_compact``    a level of the compact build, and its sign-off run
+``make flat-timing-compact check-slice-compact``                the compact build's own checks
+``make xcheck-compact scan-shift-compact handoff-compact``      the compact build's simulations and hand-off views
+``make crossing-times-compact``, ``make pictures-compact``      the top's crossing times and the compact build's pictures
+``make hold-causes-LEVEL``, ``make memory-slacks-LEVEL``        hold buffers by cause and memory clock leads (lp, compact)
+``make channel-contents-ids_slice_compact``                     what sits in and runs along each channel of the top
 ``make signoff``                                                all of the above, with one verdict at the end
 ==============================================================  ==========================================================
 
@@ -221,8 +227,10 @@ Target                                                          What it builds
 ``build/handoff/b1/LEVEL`` with the patches and change scripts in
 ``build/handoff/b1/eco``, ``make handoff-1100`` the grade's into
 ``build/handoff/1100/LEVEL`` and ``make handoff-lp`` the low-power
-build's into ``build/handoff/lp/LEVEL``, and ``make handoff-narrow``
-the narrow derivative's into ``build/handoff/narrow/LEVEL``. Each
+build's into ``build/handoff/lp/LEVEL``, ``make handoff-narrow``
+the narrow derivative's into ``build/handoff/narrow/LEVEL`` and ``make
+handoff-compact`` the compact build's into
+``build/handoff/compact/LEVEL``. Each
 folder holds the GDS,
 netlist, DEF and SPEF, the abstract, a Liberty timing view a corner and
 the SDC of each mode. The integration notes describe them.
