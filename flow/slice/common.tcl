@@ -97,6 +97,7 @@ set west_pin_layer  M4
 
 set m3_width  0.234
 set m3_pitch  5.4
+set m3_offset 1.35
 
 # Each tile draws 55 mA through the V6 and V5 cuts where M6 crosses the
 # M7 straps and the partitions' M5 pins. With M6 and M7 every 10.8 um,

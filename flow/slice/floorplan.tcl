@@ -275,7 +275,7 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M7
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M3 -width $m3_width -pitch $m3_pitch \
-  -spacing [expr {$m3_pitch / 2 - $m3_width}] -offset 1.35
+  -spacing [expr {$m3_pitch / 2 - $m3_width}] -offset $m3_offset
 add_pdn_stripe -grid slice -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $m6_offset
 add_pdn_stripe -grid slice -layer M7 -width $m7_width -pitch $m7_pitch \

@@ -18,6 +18,13 @@ set east_channel_width 4.8
 # legalizer found no place in them for a 1.35 um scan flop.
 set halo_x 0.54
 
+# With that keep-out the rows beside the update partition's west edge
+# and the eastern tiles end at x = 110.436 and 180.756 um, and the
+# M3 straps at A0's offset stood at 110.43 and 180.63 um, where their
+# V2 cuts lacked the M2 enclosure of the DRC deck (384 markers). The
+# straps move by a quarter pitch, to 109.08 and 179.28 um.
+set m3_offset 2.7
+
 # The ring node talks only to the west pins and the band, so it is
 # placed in the band west of the update partition
 set band_units {u_ring_node*}
