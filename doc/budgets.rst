@@ -153,3 +153,49 @@ smallest margin, 15.2 ps. Every margin is positive, so the derivative
 keeps A0's budgets of section 3 at both partitions, and A0's partition
 constraints are read unchanged. The scan ports keep their 4000 ps in
 shift mode.
+
+7. The Compact Build
+====================
+
+The compact build's partitions are 0.864 um narrower than A0's and its
+upright channels are 5.976 um on the west and 4.764 um on the east, so
+every crossing at the top changes length again. The budgets are derived
+again from the routed compact top, whose outside times
+``make crossing-times-compact`` measures as section 6 describes. The
+following table gives the outside times of the low-power build's top,
+which has A0's floorplan, and of the narrow derivative from section 6
+beside the compact build's, in picoseconds. The compact margin is the
+budget less the outside time and the 100 ps mismatch of section 2.
+
+================  ==================  ==================  ==================  ========  ===========
+Group             Outside, A0 plan    Outside, narrow     Outside, compact    Budget    Compact
+                  (distance)          (distance)          (distance)                    margin
+================  ==================  ==================  ==================  ========  ===========
+pairs, u_tile0    81.4 (16 um)        152.8 (2 um)        296.3 (112 um)      600       203.7
+pairs, u_tile2    367.5 (144 um)      216.2 (94 um)       149.2 (97 um)       600       350.8
+pairs, u_tile3    311.1 (123 um)      423.6 (81 um)       78.4 (20 um)        600       421.6
+atoms, u_update   137.3 (22 um)       196.0 (67 um)       153.7 (38 um)       450       196.3
+registers, tile   241.3 (147 um)      434.8 (195 um)      448.1 (203 um)      550       1.9
+gather, channel   0.3 (12 um)         0.3 (12 um)         0.1 (5 to 6 um)     550       449.9
+broadcast, west   96.4 (17 um)        43.4 (16 um)        81.7 (9 um)         550       368.3
+broadcast, east   88.9 (83 um)        119.9 (65 um)       93.8 (78 um)        550       356.2
+================  ==================  ==================  ==================  ========  ===========
+
+The register bus to ``u_tile3`` is again the longest crossing, 203 um
+from its launching register to the tile's inner edge, and leaves the
+smallest margin, 1.9 ps. Every margin is positive, so the compact build
+keeps A0's budgets of section 3 at both partitions, and A0's partition
+constraints are read unchanged. The register bus has no room for a
+longer route, so its crossing must be measured again after any change
+to the compact top's floorplan or routing. The scan ports keep their
+4000 ps in shift mode.
+
+The gather buses cross 5 to 6 um of channel and spend 0.1 ps outside.
+Their hold is checked at the update partition's pins against the
+minimum delay of zero. In A0 the worst gather input had +3.9 ps of
+hold at FF (``gather_field2[40]``, ``make signoff-ids_update``). In the
+compact update partition's own run (``make signoff-ids_update_compact``)
+the worst gather input has +35.2 ps at FF in both modes
+(``gather_field2[72]``) and the worst gather output +42.6 ps
+(``gather_atom[1]``), while the partition as a whole has +17.6 ps, on
+a scan path inside the mix unit.

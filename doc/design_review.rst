@@ -489,8 +489,8 @@ finding with the run or test that covers it.
        after routing (6.0 and 4.8 um first), and confirmed by a trial
        placement and global route of the compact top.
      - ``make channel-contents-ids_slice_lp`` and
-       ``channel-contents-ids_slice_compact`` (west channel 45.7% full
-       after routing, east 21.0%), the trials of run record Compact
+       ``channel-contents-ids_slice_compact`` (west channel 45.4% full
+       after routing, east 22.8%), the trials of run record Compact
        Build, section 5, and ``make check-slice-compact``
    * - CR-2
      - The plan's arithmetic missed its own goal (about 66,735 against

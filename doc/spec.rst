@@ -1348,11 +1348,11 @@ the compact top, so its rows are 4.9 and 3.7 um long. A spare group is
 over neighbouring rows. Run record Compact Build gives the trials and
 their figures.
 
-The routed compact top fills 48.3% of the west channel's rows and
-22.2% of the east channel's (``make route-ids_slice_compact``), with
+The routed compact top fills 48.0% of the west channel's rows and
+24.2% of the east channel's (``make route-ids_slice_compact``), with
 no global routing overflow and no detailed routing marker. The most
-crowded place is in the west channel at y = 173 um, beside the update
-partition's register bus pins, where the global routes take 110% of
+crowded place is in the west channel at y = 172 um, beside the update
+partition's register bus pins, where the global routes take 111% of
 what detailed routing can fill, over 0.2% of the die.
 
 13.3 North Pin Field and Scatter Region
@@ -1390,10 +1390,10 @@ Cause                       Tile                Update partition    Top
 ==========================  ==================  ==================  ==================
 Memory inputs               634 / 19            1,410 / 411         (none)
 Partition input ports       371 / 232           2,116 / 1,254       (none)
-Top port registers          (none)              (none)              975 / 420
-Scan inputs and the rest    689 / 581           1,118 / 1,261       103 / 74
+Top port registers          (none)              (none)              975 / 672
+Scan inputs and the rest    689 / 581           1,118 / 1,261       103 / 77
 All, low-power build        1,694, 140.9 um2    4,644, 393.4 um2    1,078, 99.6 um2
-All, compact build          832, 55.9 um2       2,926, 192.6 um2    494, 36.1 um2
+All, compact build          832, 55.9 um2       2,926, 192.6 um2    749, 51.8 um2
 ==========================  ==================  ==================  ==================
 
 Two changes took them out. Each memory is clocked earlier, as

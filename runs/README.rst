@@ -106,6 +106,16 @@ Narrow sign-off, top                  top N       signoff    +84.1 s    0       
 Release 1.5, tile N                   tile N      signoff    +64.1 s    0          +13.6 s   0, 0       3,938 / 53.5%
 Release 1.5, update N                 update N    signoff    +28.8 s    0          +17.7 s   0, 0       3,321 / 51.3%
 Release 1.5, top N                    top N       signoff    +84.1 s    0          +10.4 s   0, 0       2,213 / band 45%
+Compact, tile hold cells              tile C      routed     +44.7      0          +11.6     0, 0       3,889 / 53.7%
+Compact, tile gates three levels up   tile C      routed     +58.9      0          +13.0     0, 0       3,877 / 53.9%
+Compact, tile one step wider          tile C      routed     +60.0      0          +14.3     0, 0       3,860 / 53.5%
+Compact, update at 62.856 um          update C    global     -207.4     -1,729.3   +15.1     439        not saved
+Compact, update gates up, 62.856 um   update C    global     -152.8     -4,973.3   +15.1     530        not saved
+Compact, update at 63.396 um          update C    routed     +30.6      0          +17.9     4, 0       3,150 / 51.6%
+Compact, top, ring node in band       top C       routed     +98.9      0          +10.4     0, 0       2,073 / band 36%
+Compact, top, straps moved            top C       routed     +100.5     0          +11.9     0, 0       2,086 / band 34%
+Compact sign-off, tile                tile C      signoff    +58.2 s    0          +14.1 s   0, 0       3,860 / 53.5%
+Compact sign-off, update              update C    signoff    +28.8 s    0          +17.6 s   0, 0       3,150 / 51.6%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
@@ -118,7 +128,8 @@ Release 1.1 from ``release_1_1.rst``, Release 1.2 from
 closing run of ``release_1_3.rst`` repeats), and Low-power from
 ``lp_build.rst`` (level L is the low-power build), and Narrow and
 Narrow sign-off from ``narrow_build.rst`` (level N is the narrow
-derivative), and Release 1.5 from ``release_1_5.rst``, whose closing run
+derivative), and Compact and Compact sign-off from ``compact_build.rst``
+(level C is the compact build), and Release 1.5 from ``release_1_5.rst``, whose closing run
 repeats every other build's figures too; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
@@ -126,7 +137,8 @@ cells, with the share of the band that they fill.
 
 The placed pictures of the partitions are ``ids_tile_placed.png`` and
 ``ids_update_placed.png``, and the routed slice is ``ids_slice_routed.png``;
-the narrow derivative's are the same names with ``_narrow``, with the
-placed slice in ``ids_slice_narrow_placed.png``. The sign-off run of the final tile is kept in
+the narrow derivative's and the compact build's are the same names with
+``_narrow`` and ``_compact``, with the placed slice in
+``ids_slice_narrow_placed.png`` and ``ids_slice_compact_placed.png``. The sign-off run of the final tile is kept in
 ``signoff_ids_tile.txt``, and that of the update partition's routed
 layout in ``signoff_ids_update.txt``.

@@ -158,8 +158,21 @@ Trial  Floorplan                                 Result
 6      ring node held in the band, channels       routed, channels 38.0 / 28.0%, a peak of about 90% where
        capped at 50% in the first placement       the west channel meets the cross channel
 7      ring node held in the band                 routed, channels 43.3 / 20.7%
-8      trial 7 with the tile of trial 5           routed, channels 48.3 / 22.2%
+8      trial 7 with the tile of trial 5           routed, channels 48.3 / 22.2%; sign-off DRC failed
+9      M3 straps a quarter pitch east             routed, channels 48.0 / 24.2%
 =====  ========================================  ========================================================
+
+Trial 8's sign-off run passed every check but DRC, which found 384
+markers of ``V2.M2.EN.1`` in its sampled windows, along x = 110.43 um
+and x = 180.63 um. With the 0.54 um keep-out the rows of the channels
+end at x = 110.43 and 180.738 um, and the top's M3 straps, at A0's
+offset of 1.35 um and every 2.7 um, stood at 110.43 and 180.63 um, so
+their V2 cuts onto the rails' M2 had no enclosure beyond the rails'
+ends. Trial 9 moves the top's straps a quarter pitch (offset 2.7 um),
+to 109.08 and 179.28 um, and no strap of the compact top now lies
+within 0.2 um of a row's end, as no strap of A0's or the low-power
+top does (read from the floorplan DEFs). The partitions' grids were
+not changed.
 
 The channel cap of trial 6 pushed cells into the cross channel and
 crowded its junction with the west channel, so trial 7 keeps the ring
@@ -181,30 +194,30 @@ Contents                     West, low-power        West, compact          East,
 ===========================  =====================  =====================  =====================  =====================
 Channel, rows                11.976 um, 2,128 um2   5.976 um, 1,059 um2    11.964 um, 2,117 um2   4.764 um, 789 um2
 Taps                         46.2                   45.6                   46.2                   45.6
-Spare groups                 8.7                    10.0                   8.7                    9.6
-Cells tied to a partition    79.8                   78.3                   30.8                   8.0
-Ring node, west-pin logic    86.5                   9.0                    0.8                    6.6
-Clock tree                   7.0                    5.1                    3.4                    2.3
-Hold buffers                 4.1                    5.0                    2.5                    0.7
-Other logic                  287.4                  330.5                  202.2                  92.8
-Cells in all, fill           519.7, 24.4%           483.5, 45.7%           294.6, 13.9%           165.6, 21.0%
-Along-wires, M3/M5/M7        19 / 45 / 40           10 / 23 / 18           12 / 16 / 13           0 / 13 / 8
+Spare groups                 8.7                    9.3                    8.7                    9.6
+Cells tied to a partition    79.8                   81.9                   30.8                   10.6
+Ring node, west-pin logic    86.5                   4.1                    0.8                    18.3
+Clock tree                   7.0                    4.8                    3.4                    2.8
+Hold buffers                 4.1                    6.6                    2.5                    0.5
+Other logic                  287.4                  328.6                  202.2                  92.8
+Cells in all, fill           519.7, 24.4%           480.9, 45.4%           294.6, 13.9%           180.1, 22.8%
+Along-wires, M3/M5/M7        19 / 45 / 40           8 / 25 / 20            12 / 16 / 13           2 / 15 / 12
 M3/M5/M7 tracks, free        332 / 249 / 187        166 / 124 / 93         332 / 249 / 186        132 / 99 / 74
 ===========================  =====================  =====================  =====================  =====================
 
 The along-wires are counted at the busiest 2 um cut, and the tracks
 are the layer's pitch across the channel with the straps' tracks left
-in. The west channel holds 36 um2 less than the low-power build's, the
-ring node having gone to the band, and its rows are 45.7% full against
-the plan's 55%, with 21 of 73 free M7 tracks taken at its busiest cut.
+in. The west channel holds 39 um2 less than the low-power build's, the
+ring node having gone to the band, and its rows are 45.4% full against
+the plan's 55%, with 20 of 73 free M7 tracks taken at its busiest cut.
 Its fill is not even along it: the 20 um stretches beside the upper
 half of ``u_update`` hold 55 to 75% of their rows, and the lower half
 under 20%, since the broadcast and register-bus repeaters and the
 logic of the crossings gather where the update partition's pins are.
-The global routes' tightest gcell is there, at (107.2, 173.3) um,
-110% of what detailed routing can fill, and detailed routing left no
-marker. The cross channel west of the update partition takes 41% of
-its rows, against 2% in the low-power build, and the band 33.5%. The
+The global routes' tightest gcell is there, at (108.3, 172.1) um,
+111% of what detailed routing can fill, and detailed routing left no
+marker. The cross channel west of the update partition takes 39% of
+its rows, against 2% in the low-power build, and the band 34.1%. The
 routed picture is ``ids_slice_compact_routed.png`` and the placed one
 ``ids_slice_compact_placed.png``; ``ids_tile_compact_placed.png`` and
 ``ids_update_compact_placed.png`` show the partitions.
@@ -215,13 +228,14 @@ route-ids_slice_compact``).
 =================  ============  =============  ============
 Figure             Placed        Global routes  Routed
 =================  ============  =============  ============
-Setup at SS        +76.2 ps      +84.6 ps       +106.2 ps
-Hold at FF                       +10.1 ps       +8.8 ps
+Setup at SS        +78.3 ps      +93.5 ps       +100.5 ps
+Hold at FF                       +11.0 ps       +11.9 ps
 Overflow                         0 edges        0 markers
 =================  ============  =============  ============
 
-The figures are those of trial 8. Its hold buffers number 494
-(36.1 um2), 420 of them on port registers, against 1,078 (99.6 um2).
+The figures are those of trial 9. Its hold buffers number 749
+(51.8 um2), 672 of them on port registers, against 1,078 (99.6 um2);
+trial 8 had 494.
 
 6. Sign-off
 ===========
@@ -231,10 +245,10 @@ The figures are those of trial 8. Its hold buffers number 494
 7. Flat Timing
 ==============
 
-Flat timing ran on the routed levels of trial 8 and tile trial 5
+Flat timing ran on the routed levels of trial 9 and tile trial 5
 (``make flat-timing-compact FLAT_SOURCE=flow``) and passed at SS and
-FF in both modes: setup +31.3 ps and hold +21.0 ps at SS, hold +7.9 ps
-at FF. The worst setup path is the carry chain into
+FF in both modes: setup +31.3 ps and hold +26.2 ps at SS, hold
++11.9 ps at FF. The worst setup path is the carry chain into
 ``u_tile3``'s ``u_engine.u_dot.g_unit[0].u_mult.p[40]``, which the
 tile's own repair left at about +60 ps. ``make crossing-times-compact``
 gives each crossing's outside time, from which the Lacerta-IDS
