@@ -675,8 +675,13 @@ Strap length         y = 1.071 to 136.089 um                       y = 1.071 to 
 ===================  ============================================  ============================================
 
 The update partition has no VSS strap at x = 34.839 um, where the pitch
-would place one just east of its memory column, so its VSS straps on
-either side of that place are 10.8 um apart.
+would place one just east of its memory column. That place lies inside
+the column's keep-out, which spans x = 16.578 to 35.458 um (the
+memories and their 1.08 um halo), and there every via stack from the
+M3 strap up to M5 is obstructed, so the M5 strap is not drawn. The VSS
+straps on either side of that place are therefore 10.8 um apart. The
+partition's VSS drop is 0.38% against its 1.5% (section 13.6), so the
+released layout stays as it is.
 
 The tile's pair pins lie on the north edge between 38.0 and 74.0 um
 from the west edge of the tile's core, which is 39.084 to 75.084 um
@@ -797,3 +802,284 @@ and +84.1 / +10.4 ps at the top. Flat timing of the whole slice reads
 The partitions' Liberty views give their pins the timing that the top
 sees from A0's budgets, which the derivative keeps (Lacerta-IDS
 Partition Port Budgets, section 6).
+
+14. The Compact Build
+=====================
+
+The compact build, which the Lacerta-IDS Slice Specification describes
+in section 13, is the low-power build in a die 5.2% smaller than A0's,
+for the chip's next full-mask revision. It has the low-power build's
+function at every port in every cycle, A0's clocks, constraints and
+port budgets (sections 5 and 6), A0's ring and scan chains, and A0's
+446 pins in A0's order. It is not a drop-in for A0, because the die is
+286.308 um wide against A0's 302.076 um. The die keeps A0's height,
+every north pin keeps its distance from the west edge and every west
+pin its height (sections 14.2 and 14.3). Placed with its south-west
+corner at A0's, the slice therefore meets a neighbor-list block drawn
+for A0 without change, its west pins lie where A0's do, and a strip
+15.768 um wide is left free along its east edge. A0, B1, the grade, the
+low-power build and the narrow derivative stay as released.
+
+14.1 Outline
+------------
+
+Both partitions keep A0's heights and topology and are each narrowed
+by 0.864 um at about the low-power build's utilization. The upright
+channels are sized to the cells placed in them and the wires that run
+along them in the routed low-power top (specification, section 13.2).
+The channels between the tiles keep A0's 11.976 um, so the gather buses
+keep their pitch. The following table gives the outline as built, from
+the floorplan record (``floorplan.rpt``) and the routed DEF of
+``make route-ids_slice_compact``.
+
+===========================  ==================================================
+Figure                       Value
+===========================  ==================================================
+Die                          286.308 x 233.820 um (66,944 um2), aspect 1.224,
+                             width over height
+Core                         284.148 x 231.660 um, 1.08 um inside the die
+West channel                 5.976 um, from ``u_tile0`` and ``u_tile2`` to
+                             ``u_update``
+East channel                 4.764 um, from ``u_update`` to ``u_tile1`` and
+                             ``u_tile3``
+Channel between tiles        11.976 um on each side, from y = 105.864 to
+                             117.840 um
+Band                         15.096 um, from the top edge of ``u_update``
+                             (y = 217.644 um) to that of the core
+                             (232.740 um), and 10.140 um over the tile
+                             columns, which end at y = 222.600 um
+Signal pins                  383 on the north edge (M5), 63 on the west edge (M4)
+Supply pins                  M7 straps, 0.544 um wide, one every 5.4 um for
+                             each net, 52 for VDD (x = 6.48 to 281.88 um) and
+                             53 for VSS (x = 3.78 to 284.58 um), from
+                             y = 1.071 to 232.749 um
+Layers used                  M1 to M7 at the top, M1 to M5 in the partitions
+===========================  ==================================================
+
+The straps keep A0's pitch and offsets from the west edge, so each of
+them lies on one of A0's. The following table gives the partitions'
+places in the slice, as the lower-left and upper-right corners of each
+partition's outline. The DEF writes the mirrored orientation MY as FN.
+
+============  ==============  ===================  ===================  ===========
+Instance      Cell            Lower left (um)      Upper right (um)     Orientation
+============  ==============  ===================  ===================  ===========
+``u_tile0``   ``ids_tile``    (1.104, 117.840)     (105.000, 222.600)   R0
+``u_tile1``   ``ids_tile``    (181.296, 117.840)   (285.192, 222.600)   MY
+``u_tile2``   ``ids_tile``    (1.104, 1.104)       (105.000, 105.864)   R0
+``u_tile3``   ``ids_tile``    (181.296, 1.104)     (285.192, 105.864)   MY
+``u_update``  ``ids_update``  (110.976, 1.104)     (176.532, 217.644)   R0
+============  ==============  ===================  ===================  ===========
+
+The margins are 1.104 um on the west and south, 1.116 um on the east
+and 1.08 um on the north. The Lacerta-IDS Slice Specification,
+section 13.5, derives this outline from the partitions, the channels
+and the band. ``make check-slice-compact`` holds the aspect, width over
+height, to 1.0 to 1.4 and every channel to 12 um.
+
+14.2 North Pins
+---------------
+
+The north edge carries the pair, atom and dipole interfaces in the
+neighbor-list block's order of section 2, west to east, each bus with
+ascending bit numbers from west to east. The following table gives the
+groups as placed in the routed DEF of ``make route-ids_slice_compact``.
+Positions are pin centres from the die's west edge.
+
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+Order  Pins                                            As built (um)        Pitch (um)   Layer  Count  A0
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+1      ``pair_phase``, ``pair_valid``, ``pair_ready``  8.028 to 9.468       0.720        M5     3      equal
+2      ``pair_data[0]`` to ``pair_data[151]``          10.044 to 109.980    0.624 to     M5     152    equal
+                                                                            0.672
+3      ``atom_valid``, ``atom_ready``                  116.028 to 117.468   1.440        M5     2      equal
+4      ``atom_data[0]`` to ``atom_data[151]``          118.044 to 171.996   0.336 to     M5     152    equal
+                                                                            0.384
+5      ``dipole_valid``, ``dipole_ready``              178.044 to 179.484   1.440        M5     2      equal
+6      ``dipole_data[0]`` to ``dipole_data[71]``       180.012 to 229.980   0.672 to     M5     72     equal
+                                                                            0.720
+=====  ==============================================  ===================  ===========  =====  =====  ==========
+
+Each of the 383 north pins was compared with A0's routed DEF
+(``make route-ids_slice``), and none differs in x, in y, in shape, in
+layer or in direction. Every pin is an M5 rectangle 0.024 um wide and
+0.084 um deep on the M5 track grid, and the edge stays at A0's
+y = 233.820 um. A neighbor-list block drawn for A0's north pins
+therefore meets the compact slice's without change, and the 56.328 um
+of the edge east of the dipole group carry no pins.
+``make check-slice-compact`` holds all 383 pins to their order and
+spans.
+
+The pins keep A0's places while the partitions move west, so the
+groups stand over different logic than in A0. The pair group stands
+over ``u_tile0`` and the west 5.0 um of the west channel, and ends
+1.0 um short of ``u_update``. The atom group stands over ``u_update``
+alone, 5.1 um inside its west edge and 4.5 um inside its east edge.
+The dipole group stands over the east channel and the inner 48.7 um of
+``u_tile1``. The update partition's own atom pins span x = 130.332 to
+160.476 um in the slice, inside the span of the slice's atom pins, and
+its dipole pins lie 17.4 to 55.0 um west of the slice's dipole pins.
+The band therefore gathers the atom group in and carries the dipole
+group sideways through the port registers.
+
+14.3 West Pins
+--------------
+
+The west edge carries the clock, reset, ring and scan pins in A0's
+order, north to south, in the strip of the band above ``u_tile0``.
+Each bus runs with its highest bit northmost. The following table gives
+the pins' heights above the die's south edge in the routed DEF of
+``make route-ids_slice_compact``.
+
+=====  ==============================================  =====  ===================  =====  =====
+Order  Pins                                            Dir    As built, y (um)     Layer  Count
+=====  ==============================================  =====  ===================  =====  =====
+1      ``clk``                                         in     232.236              M4     1
+2      ``rst_n``                                       in     232.092              M4     1
+3      ``ring_clk``                                    in     231.996              M4     1
+4      ``ring_rst_n``                                  in     231.852              M4     1
+5      ``ring_in_valid``                               in     231.708              M4     1
+6      ``ring_in_data[15]`` to ``ring_in_data[0]``     in     231.564 to 229.644   M4     16
+7      ``ring_out_valid``                              out    229.500              M4     1
+8      ``ring_out_data[15]`` to ``ring_out_data[0]``   out    229.356 to 227.388   M4     16
+9      ``scan_en``                                     in     227.292              M4     1
+10     ``scan_in[11]`` to ``scan_in[0]``               in     227.148 to 225.708   M4     12
+11     ``scan_out[11]`` to ``scan_out[0]``             out    225.564 to 224.172   M4     12
+=====  ==============================================  =====  ===================  =====  =====
+
+Every west pin stands at exactly its height in A0's routed DEF, since
+the die keeps A0's height, with A0's shape, an M4 rectangle 0.084 um
+deep and 0.024 um wide on the M4 track grid, 0.096 to 0.144 um from
+its neighbours. The lowest pin is 1.572 um above the top edge of
+``u_tile0``.
+
+14.4 Partition Abstracts
+------------------------
+
+Each partition's abstract closes M1 to M5 and the threshold-voltage
+layers over its whole outline and carries its pins and supply straps as
+section 13.4 describes. The following table gives the abstracts against
+the low-power build's, which have A0's outlines.
+
+===================  ============================================  ============================================
+Figure               ``ids_tile``                                  ``ids_update``
+===================  ============================================  ============================================
+Outline (SIZE)       103.896 x 104.760 um (low-power build         65.556 x 216.540 um (low-power build
+                     104.760 x 104.760)                            66.420 x 216.540)
+Signal pins          307, as in the low-power build                747, as in the low-power build
+Layers closed        M1 to M5                                      M1 to M5
+VDD straps           19, x = 5.139 to 102.339 um, as in the        11, x = 5.139 to 59.139 um (low-power
+                     low-power build                               build 12, to 64.539 um)
+VSS straps           19, x = 2.439 to 99.639 um, as in the         12, x = 2.439 to 61.839 um, as in the
+                     low-power build                               low-power build
+Strap length         y = 1.071 to 103.689 um                       y = 1.071 to 215.469 um
+===================  ============================================  ============================================
+
+The tile narrows on its east side, so its pins keep the low-power
+build's positions from the abstract's west and south edges. The pair
+pins lie on the north edge between 46.0 and 92.0 um from the west edge
+of the tile's core, which is 47.100 to 93.084 um from the abstract's
+west edge, and the inner edge's pins keep A0's heights. The following
+table gives the tile's pins, from the abstract's own lower-left corner
+in R0. In ``u_tile1`` and ``u_tile3`` the east edge faces west and the
+pair pins run from 56.796 down to 10.812 um from the tile's west edge,
+so in the slice the pair pins of ``u_tile0`` span x = 48.204 to
+94.188 um and those of ``u_tile1`` x = 238.092 down to 192.108 um.
+
+======  ==============================================================  ===================  =====  =====
+Edge    Pins                                                            Span (um)            Layer  Count
+======  ==============================================================  ===================  =====  =====
+North   ``pair_valid``, ``pair_ready``                                  47.100, 47.676       M5     2
+North   ``pair_data[75:0]``                                             48.252 to 93.084     M5     76
+East    ``gather_field[95:0]``                                          6.060 to 47.100      M4     96
+East    ``gather_valid``, ``gather_atom[7:0]``                          48.060 to 52.092     M4     9
+East    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,              53.100 to 56.076     M4     7
+        ``scan_out[1:0]``
+East    ``bcast_valid``, ``bcast_atom[7:0]``, ``bcast_nu[62:0]``        57.564 to 83.100     M4     72
+East    ``reg_req``, ``reg_we``, ``reg_addr[6:0]``,                     84.060 to 93.564     M4     42
+        ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``
+East    ``seq_idle``, ``seq_clear_done``, ``seq_overflow``              94.092 to 95.580     M4     3
+======  ==============================================================  ===================  =====  =====
+
+The update partition's east and west pins keep the low-power build's
+heights, and only its north pins move with the narrower outline. ``gather_field2`` and ``gather_field3`` lie level with the
+gather pins of ``u_tile2`` and ``u_tile3``, and ``gather_field0`` and
+``gather_field1`` lie level with those of ``u_tile0`` and ``u_tile1``
+to within one 0.048 um track, so every gather bus crosses its channel
+straight. The broadcast and the gather reads leave from the west edge
+beside ``u_tile2``, and the top carries them to the other tiles. The
+following table gives the update partition's pins, from the abstract's
+lower-left corner.
+
+======  ==============================================================  ===================  =====  =====
+Edge    Pins                                                            Span (um)            Layer  Count
+======  ==============================================================  ===================  =====  =====
+North   ``atom_valid``, ``atom_ready``, ``atom_data[151:0]``            19.356 to 49.500     M5     154
+North   ``dipole_valid``, ``dipole_ready``, ``dipole_data[71:0]``       49.692 to 63.996     M5     74
+West    ``gather_field2[95:0]``                                         6.060 to 47.100      M4     96
+West    ``bcast_valid``, ``bcast_atom[7:0]``, ``bcast_nu[62:0]``,       51.084 to 97.068     M4     81
+        ``gather_valid``, ``gather_atom[7:0]``
+West    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``,              101.100 to 107.100   M4     7
+        ``scan_out[1:0]``
+West    ``gather_field0[95:0]``                                         122.844 to 163.836   M4     96
+West    ``reg_req``, ``reg_we``, ``reg_addr[6:0]``,                     165.852 to 171.900   M4     47
+        ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``,
+        ``seq_phase[2:0]``, ``seq_done``, ``seq_converged``
+East    ``gather_field3[95:0]``                                         6.060 to 47.100      M4     96
+East    ``gather_field1[95:0]``                                         122.844 to 163.836   M4     96
+======  ==============================================================  ===================  =====  =====
+
+14.5 Views
+----------
+
+``make handoff-compact`` copies the compact build's views into
+``build/handoff/compact/LEVEL`` (``ids_tile_compact``,
+``ids_update_compact`` and ``ids_slice_compact``) once each level's
+timing views, GDS and final report are built, with the same items as
+section 13.5. The GDS of the top has the compact partitions' streams
+merged in, and the slice's abstract carries the pins of sections 14.2
+and 14.3. The cells keep A0's names (``ids_slice``, ``ids_tile`` and
+``ids_update``), and the SDC files are A0's, which the compact build
+reads unchanged at every level. Each corner's Liberty is written as
+section 8 describes and leaves out the same items. ``make
+handoff-compact`` put ten files in each level's folder.
+
+14.6 Power, Static IR Drop and Timing
+-------------------------------------
+
+The compact build keeps A0's shares of static drop, 1.5% at the top and
+in each partition, and its power is measured as the low-power build's
+(Lacerta-IDS Slice Specification, section 11.2). The following table
+gives each level's power on the throughput workload at TT beside the
+low-power build's (section 12.3), its drops and its worst slacks, setup
+at SS and hold at FF in both modes, from the build's sign-off runs. The
+figures are estimates for the reasons that section 7 gives.
+
+==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
+Level               Power       Low-power build  VDD       VSS       Setup, SS    Hold, FF    Run
+==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
+Tile                18.71 mW    18.8 mW          0.50%     0.23%     +58.2 ps     +14.1 ps    ``make signoff-ids_tile_compact``
+Update partition    12.71 mW    12.7 mW          0.33%     0.35%     +28.8 ps     +17.6 ps    ``make signoff-ids_update_compact``
+Top                 93.00 mW    93.0 mW          0.78%     0.70%     +99.5 ps     +8.8 ps     ``make signoff-ids_slice_compact``
+==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
+
+The top's power is that of the whole slice, against the specification's
+limit of 94.0 mW, and the top's own cells take 5.44 mW of it. The
+memories' views account for 11.86 mW of a tile and 9.17 mW of the
+update partition.
+
+The partitions' runs pass. The top's run passes every check but DRC,
+which finds 384 markers of the V2 enclosure rule (V2.M2.EN.1) in the
+windows that it ran, along x = 110.43 um beside the west edge of
+``u_update`` and along x = 180.63 um beside the west edges of
+``u_tile1`` and ``u_tile3``. The compact build is therefore not signed
+off, and the top's figures above are those of that run.
+
+Flat timing of the whole slice on the routed netlists and wires of all
+three levels (``make flat-timing-compact FLAT_SOURCE=flow``) reads
++31.3 ps of setup at SS, on a multiplier carry chain inside
+``u_tile3``, and +7.9 ps of hold at FF in both modes, from the
+``pair_data[97]`` pin to its port register. The worst hold at SS is
++21.0 ps. The partitions' Liberty views give their pins the timing that
+the top sees from A0's budgets, which the compact build keeps
+(Lacerta-IDS Partition Port Budgets, section 7).

@@ -47,6 +47,23 @@ ids_slice_b1,setup_slack_ns,0.08889
 ids_slice_b1,synth_cells,7845
 ids_slice_b1,timed_endpoints,13630
 ids_slice_b1,wire_length_um,151247
+ids_slice_compact,aspect,1.22448
+ids_slice_compact,bench_cycles,13370
+ids_slice_compact,bench_pair_interval,4
+ids_slice_compact,cell_area_um2,2085.93
+ids_slice_compact,core_area_um2,65825.7
+ids_slice_compact,die_area_um2,66944.5
+ids_slice_compact,excepted_endpoints,192
+ids_slice_compact,exceptions,14
+ids_slice_compact,hold_slack_ns,0.011267
+ids_slice_compact,iteration_bound_ratio,0.922069
+ids_slice_compact,max_delays_ns,1.5
+ids_slice_compact,period_ns,1
+ids_slice_compact,power_mw,93.0376
+ids_slice_compact,setup_slack_ns,0.104658
+ids_slice_compact,synth_cells,7845
+ids_slice_compact,timed_endpoints,13634
+ids_slice_compact,wire_length_um,152902
 ids_slice_lp,bench_cycles,13370
 ids_slice_lp,bench_pair_interval,4
 ids_slice_lp,cell_area_um2,2089.11
@@ -122,6 +139,20 @@ ids_tile_b1,setup_slack_ns,0.031136
 ids_tile_b1,synth_cells,21493
 ids_tile_b1,timed_endpoints,18916
 ids_tile_b1,wire_length_um,155463
+ids_tile_compact,bench_cycles,13370
+ids_tile_compact,bench_pair_interval,4
+ids_tile_compact,cell_area_um2,3860.16
+ids_tile_compact,core_area_um2,10438.1
+ids_tile_compact,die_area_um2,10884.1
+ids_tile_compact,excepted_endpoints,0
+ids_tile_compact,exceptions,2
+ids_tile_compact,hold_slack_ns,0.014086
+ids_tile_compact,period_ns,1
+ids_tile_compact,power_mw,18.712
+ids_tile_compact,setup_slack_ns,0.058175
+ids_tile_compact,synth_cells,21605
+ids_tile_compact,timed_endpoints,18918
+ids_tile_compact,wire_length_um,156706
 ids_tile_lp,bench_cycles,13370
 ids_tile_lp,bench_pair_interval,4
 ids_tile_lp,cell_area_um2,3940.29
@@ -192,6 +223,20 @@ ids_update_b1,setup_slack_ns,0.027339
 ids_update_b1,synth_cells,15785
 ids_update_b1,timed_endpoints,14600
 ids_update_b1,wire_length_um,234177
+ids_update_compact,bench_cycles,13370
+ids_update_compact,bench_pair_interval,4
+ids_update_compact,cell_area_um2,3149.57
+ids_update_compact,core_area_um2,13590.8
+ids_update_compact,die_area_um2,14195.5
+ids_update_compact,excepted_endpoints,0
+ids_update_compact,exceptions,2
+ids_update_compact,hold_slack_ns,0.017589
+ids_update_compact,period_ns,1
+ids_update_compact,power_mw,12.7083
+ids_update_compact,setup_slack_ns,0.028811
+ids_update_compact,synth_cells,16374
+ids_update_compact,timed_endpoints,14608
+ids_update_compact,wire_length_um,244115
 ids_update_lp,bench_cycles,13370
 ids_update_lp,bench_pair_interval,4
 ids_update_lp,cell_area_um2,3345.24
