@@ -1058,28 +1058,21 @@ figures are estimates for the reasons that section 7 gives.
 ==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
 Level               Power       Low-power build  VDD       VSS       Setup, SS    Hold, FF    Run
 ==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
-Tile                18.71 mW    18.8 mW          0.50%     0.23%     +58.2 ps     +14.1 ps    ``make signoff-ids_tile_compact``
-Update partition    12.71 mW    12.7 mW          0.33%     0.35%     +28.8 ps     +17.6 ps    ``make signoff-ids_update_compact``
-Top                 93.00 mW    93.0 mW          0.78%     0.70%     +99.5 ps     +8.8 ps     ``make signoff-ids_slice_compact``
+Tile                18.71 mW    18.76 mW         0.50%     0.23%     +58.2 ps     +14.1 ps    ``make signoff-ids_tile_compact``
+Update partition    12.71 mW    12.66 mW         0.33%     0.35%     +28.8 ps     +17.6 ps    ``make signoff-ids_update_compact``
+Top                 93.04 mW    93.02 mW         0.78%     0.71%     +104.7 ps    +11.3 ps    ``make signoff-ids_slice_compact``
 ==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
 
 The top's power is that of the whole slice, against the specification's
-limit of 94.0 mW, and the top's own cells take 5.44 mW of it. The
+limit of 94.0 mW, and the top's own cells take 5.48 mW of it. The
 memories' views account for 11.86 mW of a tile and 9.17 mW of the
-update partition.
-
-The partitions' runs pass. The top's run passes every check but DRC,
-which finds 384 markers of the V2 enclosure rule (V2.M2.EN.1) in the
-windows that it ran, along x = 110.43 um beside the west edge of
-``u_update`` and along x = 180.63 um beside the west edges of
-``u_tile1`` and ``u_tile3``. The compact build is therefore not signed
-off, and the top's figures above are those of that run.
+update partition. Every run passes, and so does each level's release
+run.
 
 Flat timing of the whole slice on the routed netlists and wires of all
 three levels (``make flat-timing-compact FLAT_SOURCE=flow``) reads
 +31.3 ps of setup at SS, on a multiplier carry chain inside
-``u_tile3``, and +7.9 ps of hold at FF in both modes, from the
-``pair_data[97]`` pin to its port register. The worst hold at SS is
-+21.0 ps. The partitions' Liberty views give their pins the timing that
+``u_tile3``, and +11.9 ps of hold at FF in both modes. The worst hold
+at SS is +26.2 ps. The partitions' Liberty views give their pins the timing that
 the top sees from A0's budgets, which the compact build keeps
 (Lacerta-IDS Partition Port Budgets, section 7).

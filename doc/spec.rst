@@ -1464,3 +1464,34 @@ Aspect, width over height                1.292               1.224
 The die is 5.2% under the low-power build's and 156 um2 under the
 goal of 67,100 um2. The architecture plan's arithmetic gave about
 66,690 um2, with the update partition 1.5 um narrower.
+
+13.6 Power and Timing
+---------------------
+
+Every level is signed off at A0's clocks, budgets, uncertainty and
+on-chip variation, and the port budgets stay A0's, as the Lacerta-IDS
+Partition Port Budgets, section 7, derives from the compact top's
+crossings. The tile repairs setup to 60 ps on extracted wires, as the
+narrow derivative's does, so that its multiplier carry chains keep the
+40 ps that flat timing takes from them. The following table gives each
+level's power on the workload and its worst slacks, setup at SS and
+hold at FF in both modes, from the compact build's sign-off runs beside
+the low-power build's. Like the build's, the power rests on the
+memories' abstract views, so it is an estimate.
+
+====================  ===================  ===================  ===================
+Level                 Power, low-power /   Setup / hold,        Setup / hold,
+                      compact (mW)         low-power            compact
+====================  ===================  ===================  ===================
+Tile (each of four)   18.755 / 18.712      +45.9 / +12.6 ps     +58.2 / +14.1 ps
+Update partition      12.659 / 12.708      +26.6 / +17.2 ps     +28.8 / +17.6 ps
+Top's own cells       5.34 / 5.48          +43.5 / +8.0 ps      +104.7 / +11.3 ps
+Slice, flat timing    93.017 / 93.038      +13.9 / +8.2 ps      +31.3 / +11.9 ps
+====================  ===================  ===================  ===================
+
+The slice draws 93.04 mW against the goal of 94.0 mW. The static drop
+reads 0.78% on VDD and 0.71% on VSS at the top, 0.50% and 0.23% in a
+tile and 0.33% and 0.35% in the update partition, each against its
+1.5%. The flat setup figure is the carry chain into ``u_tile3``'s
+``u_engine.u_dot.g_unit[0].u_mult.p[40]``, about 27 ps under the tile's
+own sign-off (``make flat-timing-compact``).

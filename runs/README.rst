@@ -116,6 +116,7 @@ Compact, top, ring node in band       top C       routed     +98.9      0       
 Compact, top, straps moved            top C       routed     +100.5     0          +11.9     0, 0       2,086 / band 34%
 Compact sign-off, tile                tile C      signoff    +58.2 s    0          +14.1 s   0, 0       3,860 / 53.5%
 Compact sign-off, update              update C    signoff    +28.8 s    0          +17.6 s   0, 0       3,150 / 51.6%
+Compact sign-off, top                 top C       signoff    +104.7 s   0          +11.3 s   0, 0       2,086 / band 34%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings

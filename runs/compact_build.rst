@@ -240,7 +240,78 @@ trial 8 had 494.
 6. Sign-off
 ===========
 
-(in progress)
+The three levels were signed off in the working tree on the layouts of
+tile trial 5, update trial 4 and top trial 9 (``make
+signoff-ids_tile_compact``, ``-ids_update_compact``,
+``-ids_slice_compact``), each a SIGNOFF PASS with 28, 28 and 29 checks
+passed, ``bench_cycles`` at exactly 13,370 and a pair interval of 4.
+The following table compares each level with the low-power build's
+sign-off runs. Cells and buffers come from the routed layouts' reports
+(``buffers`` counts the kit's BUF cells, not the delay cells), hold
+cells from ``make hold-causes-LEVEL``, the clock tree from ``make
+breakdown-LEVEL``, and spares and SLVT from ``make check-final-LEVEL``
+and ``make check-slice-compact``.
+
+===========================  ===================  ===================  ===================
+Figure, low-power / compact  Tile                 Update partition     Top
+===========================  ===================  ===================  ===================
+Die (um)                     104.76 x 104.76 /    66.42 x 216.54 /     302.076 x 233.82 /
+                             103.896 x 104.76     65.556 x 216.54      286.308 x 233.82
+Die area (um2)               10,975 / 10,884      14,383 / 14,196      70,631 / 66,944
+Cell area (um2)              3,940 / 3,860        3,345 / 3,150        2,089 / 2,086
+Utilization                  53.8% / 53.5%        52.3% / 51.6%
+Cells                        25,706 / 24,969      24,516 / 22,930      13,673 / 13,540
+Buffers                      2,601 / 852          6,504 / 1,589        5,473 / 5,320
+Hold cells                   1,694 / 832          4,644 / 2,926        1,078 / 749
+Clock-tree cells             100 / 102            194 / 243            143 / 150
+SLVT share                   6.8% / 7.9%          9.1% / 10.7%         3.3% / 4.9%
+Spares                       2.64% / 2.73%        2.17% / 2.31%        2.08% / 2.21%
+Farthest point to a spare    (compact) 9.2 um     (compact) 10.1 um    (compact) 12.4 um
+Static drop, VDD / VSS       0.41/0.42% /         0.37/0.19% /         0.73/0.71% /
+                             0.50/0.23%           0.33/0.35%           0.78/0.71%
+Setup / hold (ps)            +45.9/+12.6 /        +26.6/+17.2 /        +43.5/+8.0 /
+                             +58.2/+14.1          +28.8/+17.6          +104.7/+11.3
+Power (mW)                   18.755 / 18.712      12.659 / 12.708      93.017 / 93.038
+===========================  ===================  ===================  ===================
+
+The slice's die is 66,944.5 um2 against the goal of 67,100 um2 and
+5.2% under the low-power build's, with an aspect of 1.224. The update
+partition's clock tree has 49 cells more than the low-power build's,
+since its memory gates now hang from higher nets, which the tree
+builder balances with more buffers.
+
+The release runs of the three levels, each with its own output folder
+(``signoff run -j 4 signoff/LEVEL.toml --release --out
+build/release/LEVEL``), passed on the same layouts: the tile with 29
+checks, the update partition with 29 and the slice with 30, on a
+machine shared with other runs. Their reports are
+``signoff_ids_tile_compact.txt``, ``signoff_ids_update_compact.txt`` and
+``signoff_ids_slice_compact.txt``. The first sign-off runs of tile
+trial 4 and top trial 8 failed DRC (sections 3 and 5.1) and are not
+kept.
+
+6.1 Power by Group
+------------------
+
+The following table gives each level's power by group from the
+breakdown of its sign-off power run, in mW, the low-power build's
+first.
+
+===================  ===================  ===================  ===================
+Group                Tile                 Update partition     Top's own cells
+===================  ===================  ===================  ===================
+Memories' views      11.859 / 11.860      9.169 / 9.169
+Clock tree           1.129 / 1.119        1.158 / 1.220        1.480 / 1.515
+Hold cells           0.066 / 0.017        0.018 / 0.007        0.040 / 0.008
+Whole level          18.755 / 18.712      12.659 / 12.708      5.338 / 5.481
+===================  ===================  ===================  ===================
+
+The slice draws 93.038 mW against the goal of 94.0 mW, 0.021 mW over the
+low-power build: four tiles at -0.043 mW each, the update partition at
++0.049 mW, mostly in its larger clock tree, and the top's own cells at
++0.143 mW, in its clock tree and in repair buffers on the crossings.
+The hold cells draw little in any case, so their fewer number saves
+area, not power.
 
 7. Flat Timing
 ==============
@@ -253,3 +324,29 @@ FF in both modes: setup +31.3 ps and hold +26.2 ps at SS, hold
 tile's own repair left at about +60 ps. ``make crossing-times-compact``
 gives each crossing's outside time, from which the Lacerta-IDS
 Partition Port Budgets, section 7, holds A0's budgets.
+
+8. Open Items
+=============
+
+The figures of this record come from runs in the working tree at the
+commits that added them. The clean-checkout run of ``make signoff`` for
+release 1.6, with all eighteen runs, has not been made.
+
+* The register bus to ``u_tile3`` leaves 1.9 ps of its port budget
+  (Lacerta-IDS Partition Port Budgets, section 7), the thinnest margin
+  of the build, and flat hold at FF is +11.9 ps.
+* The polarizability memory's gate joins two levels up and came out
+  21 ps later than in the low-power build; a third level was not
+  tried, and its 120 hold buffers stay.
+* The update partition is 0.864 um narrower, not the plan's 1.5 um.
+  Narrower by 1.404 um it overflowed its global routes twice (section 4),
+  and the arrangement of its field memories' crossing was not changed to
+  allow more.
+* The west channel's rows are 45.4% full overall but 55 to 75% beside
+  the upper half of the update partition.
+* The channel contents and hold causes come from scripts of the
+  project, which classify cells by their connections; the kinds
+  overlap at their edges (a repair buffer on a partition's net counts
+  as tied to that partition).
+* Power rests on the memories' views, as the low-power build's does, so
+  93.04 mW is an estimate.

@@ -215,3 +215,47 @@ No draw of the derivative found a marker outside the stock rules. The
 overlap between draws was not computed, so at most 108 of a tile's 126
 windows, 108 of the update partition's 174 and 447 of the slice's 744
 have been checked.
+
+7. The Compact Build
+====================
+
+On the compact build's layouts of commit ``94fa2a3``, the layouts of
+its sign-off runs (``runs/compact_build.rst``), the deck ran with seeds
+2 and 3 at every level, each run with an output folder of its own,
+while other sign-off runs used the machine:
+
+::
+
+    signoff run -j 2 signoff/ids_tile_compact.toml   --only drc --seed 2 --out build/drcseed/ids_tile_compact_2
+    signoff run -j 2 signoff/ids_tile_compact.toml   --only drc --seed 3 --out build/drcseed/ids_tile_compact_3
+    signoff run -j 2 signoff/ids_update_compact.toml --only drc --seed 2 --out build/drcseed/ids_update_compact_2
+    signoff run -j 2 signoff/ids_update_compact.toml --only drc --seed 3 --out build/drcseed/ids_update_compact_3
+    signoff run -j 3 signoff/ids_slice_compact.toml  --only drc --seed 2 --out build/drcseed/ids_slice_compact_2
+    signoff run -j 3 signoff/ids_slice_compact.toml  --only drc --seed 3 --out build/drcseed/ids_slice_compact_3
+
+The following table lists each draw, with the default draw of the
+build's whole sign-off runs in the working tree (``make
+signoff-LEVEL``) beside them. The times are those of loaded runs.
+
+==================  =======  =================  =======  ===============  ========
+Level               Seed     Windows checked    Result   Stock markers    Time
+==================  =======  =================  =======  ===============  ========
+ids_tile_compact    default  36 of 121          PASS     4,459 (5 rules)  in run
+ids_tile_compact    2        36 of 121          PASS     4,598 (6 rules)  1,410 s
+ids_tile_compact    3        36 of 121          PASS     4,780 (6 rules)  1,426 s
+ids_update_compact  default  36 of 154          PASS     2,996 (5 rules)  in run
+ids_update_compact  2        36 of 154          PASS     2,920 (5 rules)  1,156 s
+ids_update_compact  3        36 of 154          PASS     3,228 (5 rules)  1,195 s
+ids_slice_compact   default  140 of 696         PASS     74,944 (11)      in run
+ids_slice_compact   2        140 of 696         PASS     73,685 (13)      3,188 s
+ids_slice_compact   3        140 of 696         PASS     73,631 (11)      3,195 s
+==================  =======  =================  =======  ===============  ========
+
+No draw of these layouts found a marker outside the stock rules. Two
+earlier layouts did, in their default draws: the tile one step
+narrower (36 markers of ``V2.M2.EN.1`` at its last M3 strap) and the
+top before its M3 straps moved (384 of the same rule at the ends of
+the channels' rows), as the run record Compact Build, sections 3 and
+5.1, describes. The overlap between draws was not computed, so at most
+108 of a tile's 121 windows, 108 of the update partition's 154 and 420
+of the slice's 696 have been checked.

@@ -28,6 +28,14 @@ layouts of A0, B1, the grade and the low-power build equal release
 1.4's, and the derivative's three levels pass `signoff run --release`.
 B1 awaits the force-field team's numerical approval before tape-out.
 
+A sixth build, the compact build (specification section 13), is the
+low-power build in a die 5.2% smaller: upright channels sized to their
+contents and hold repair read by cause, with memories clocked earlier
+and the kit's delay cells. Its three levels pass their sign-off runs and
+`signoff run --release` in the working tree (`runs/compact_build.rst`);
+the clean-checkout run of all eighteen runs for release 1.6 has not
+been made.
+
 ## Targets and results
 
 Every figure below comes from the closing run of release 1.5 at commit
@@ -60,7 +68,36 @@ recorded in `runs/drc_draws.rst`. The sign-off reports are excerpted in
 | Mutants caught, slice / tile / update | 85% | 90% / 90% / 90% | 90% / 90% / 90% | 90% / 86.7% / 86.7% | 90% / 86.7% / 86.7% | `make signoff-LEVEL` |
 | RTL coverage, lines / branches | 90% | 100% / 99.8% at the slice, 100% in each partition | the same RTL and bench | 100% / 99.8% at the slice, 100% in each partition | 100% / 99.8% at the slice | `make signoff-LEVEL` |
 
+The compact build's figures come from its working-tree sign-off runs
+on the layouts of commit `94fa2a3` (`runs/compact_build.rst`, sections
+6 and 7), beside the low-power build's.
+
+| Target | Required | Low-power build | Compact build | Run |
+|---|---|---|---|---|
+| Slice die | at most 67,100 um2, width over height 1.0 to 1.4 | 70,631 um2 | 66,944 um2, 286.3 x 233.8 um, 1.22 | `make signoff-ids_slice_compact` (goals) |
+| Tile / update outline | 10,800 to 10,975 / 13,850 to 14,383 um2 | 10,975 / 14,383 um2 | 10,884 / 14,196 um2 | `make signoff-LEVEL_compact` (goals) |
+| Upright channels | at most 12 um, rows about 55% full | 11.976 / 11.964 um | 5.976 / 4.764 um, 45% / 23% full | `make check-slice-compact`, `make channel-contents-ids_slice_compact` |
+| Hold cells, tile / update / top | none | 1,694 / 4,644 / 1,078 | 832 / 2,926 / 749 | `make hold-causes-LEVEL` |
+| Slice power at TT, workload | at most 94.0 mW | 93.0 mW | 93.0 mW | `make signoff-ids_slice_compact` |
+| Setup / hold, tile / update / top | met at SS / FF | +45.9/+12.6, +26.6/+17.2, +43.5/+8.0 ps | +58.2/+14.1, +28.8/+17.6, +104.7/+11.3 ps | `make signoff-LEVEL_compact` |
+| Slice setup / hold, flat | met at SS / FF | +13.9 / +8.2 ps | +31.3 / +11.9 ps | `make flat-timing-compact FLAT_SOURCE=flow` |
+| Utilization, tile / update | 53% / 52%, within one point | 53.8% / 52.3% | 53.5% / 51.6% | `make check-final-LEVEL_compact` |
+| Static IR drop, top / tile / update | 1.5% each | 0.73% / 0.42% / 0.37% | 0.78% / 0.50% / 0.35% | `make signoff-LEVEL_compact` |
+| Spares, tile / update / top | 2%, 15 um reach | 2.64% / 2.17% / 2.08% | 2.73% / 2.31% / 2.21%, at most 12.4 um | `make check-final-LEVEL_compact`, `make check-slice-compact` |
+| DRC windows, three draws | deck clean | all pass | all pass | `runs/drc_draws.rst` |
+
 ## Open items
+
+- Release 1.6: the clean-checkout `make signoff` of all eighteen runs,
+  with the reworked schedule (checks of each build as soon as its runs
+  end, runs in order of chain length; estimated 3 h 27 min in
+  `doc/building.rst`), has not been run, nor has its CI rehearsal
+  beyond the one recorded in `runs/compact_build.rst`.
+- The compact build: the register bus to `u_tile3` leaves 1.9 ps of
+  its port budget; the update partition narrowed by 0.864 um, not the
+  plan's 1.5 um, since 1.404 um overflowed its global routes; the
+  polarizability memory's clock came out later, not earlier
+  (`runs/compact_build.rst`, section 8).
 
 - Thin margins: A0's update hold at its gather ports (+3.9 ps at FF),
   its top's static drop on VSS (1.46% against 1.5%) and top spare share
@@ -70,11 +107,10 @@ recorded in `runs/drc_draws.rst`. The sign-off reports are excerpted in
   (+8.0 ps) and flat setup (+13.9 ps, the carry chain into `u_tile0`'s
   `u_dot` multiplier); the narrow derivative's register bus to
   `u_tile3`, whose port budget leaves 15.2 ps.
-- `make signoff` took 3 h 21 min on an idle machine, 21 minutes over
-  the design review's 3 hours (NR-3): the own checks wait for the builds
-  in a fixed order, and one of the three run slots stood idle while the
-  last two tops ran (`runs/release_1_5.rst`, section 1). The cure is
-  described there, not yet made.
+- `make signoff` took 3 h 21 min on an idle machine in release 1.5,
+  21 minutes over the design review's 3 hours (NR-3), since the own
+  checks waited for the builds in a fixed order. The cure is now made
+  but not yet measured.
 - The power of the low-power build and the derivative rests on the
   memories' abstract views, whose clock energy (1.345 pJ an edge) is
   the same for every size and ignores the chip enable, so 93.0 and
@@ -109,7 +145,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-`make signoff` rebuilds every level of the five builds from a clean
+`make signoff` rebuilds every level of the six builds from a clean
 checkout, signs each off and runs the project's own checks, with one
 verdict at the end. `doc/building.rst` lists the make targets and the
 hand-off views, and `doc/integration.rst` describes the views for chip
