@@ -75,32 +75,32 @@ level_rtl = rtl/*.sv$(if $(filter %$(LP) %$(NARROW) %$(COMPACT),$(1)), eco/lp_rt
 define level_stamps
 $$(call content_stamp,build/$(1)/synth.stamp,$(call level_rtl,$(1)) designs/$(1).json $(call level_sdc,$(1)) \
   tools/tools.mk tools/synth.tcl tools/libraries.tcl,synth)
-$$(call content_stamp,build/$(1)/floorplan.stamp,flow/common.tcl $(call level_settings,$(1)) \
+$$(call content_stamp,build/$(1)/floorplan.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) \
   flow/floorplan.tcl flow/power.tcl build/$(1)/synth.stamp,floorplan)
-$$(call content_stamp,build/$(1)/scan.stamp,flow/common.tcl $(call level_settings,$(1)) flow/scan_swap.tcl \
+$$(call content_stamp,build/$(1)/scan.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) flow/scan_swap.tcl \
   build/$(1)/floorplan.stamp,scan)
-$$(call content_stamp,build/$(1)/global.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/global.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/global_place.tcl build/$(1)/scan.stamp,global)
-$$(call content_stamp,build/$(1)/stitched.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/stitched.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/scan_stitch.tcl build/$(1)/global.stamp,stitched)
-$$(call content_stamp,build/$(1)/spares.stamp,flow/common.tcl $(call level_settings,$(1)) flow/spares.tcl \
+$$(call content_stamp,build/$(1)/spares.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) flow/spares.tcl \
   build/$(1)/stitched.stamp,spares)
-$$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/placed.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/place.tcl build/$(1)/spares.stamp,placed)
-$$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/report.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/report.tcl build/$(1)/placed.stamp,report)
-$$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/cts.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/cts.tcl build/$(1)/placed.stamp,cts)
-$$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/grouted.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/global_route.tcl build/$(1)/cts.stamp,grouted)
-$$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/routed.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/route.tcl flow/detailed_route.tcl build/$(1)/grouted.stamp,routed)
-$$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/eco.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/eco.tcl flow/detailed_route.tcl build/$(1)/routed.stamp,eco)
 $$(call content_stamp,build/$(1)/gds.stamp,flow/gds.py build/$(1)/eco.stamp,gds)
-$$(foreach stage,cts grouted,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl \
+$$(foreach stage,cts grouted,$$(call content_stamp,build/$(1)/$$(stage)_report.stamp,flow/common.tcl flow/hold.tcl \
   $(call level_settings,$(1)) $(call level_sdc,$(1)) flow/report.tcl build/$(1)/$$(stage).stamp,$$(stage)_report))
-$$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
+$$(call content_stamp,build/$(1)/final_report.stamp,flow/common.tcl flow/hold.tcl $(call level_settings,$(1)) $(call level_sdc,$(1)) \
   flow/report.tcl build/$(1)/eco.stamp,final_report)
 endef
 
@@ -108,7 +108,7 @@ $(foreach level,$(ALL_PARTITIONS),$(eval $(call level_stamps,$(level))))
 # The top's stages hash its own scripts and the partitions' views; a
 # grade's top also hashes its settings
 define slice_stamp
-$$(call content_stamp,build/$(4)/$(1).stamp,flow/slice/common.tcl $(wildcard flow/slice/$(4).tcl) \
+$$(call content_stamp,build/$(4)/$(1).stamp,flow/slice/common.tcl flow/hold.tcl $(wildcard flow/slice/$(4).tcl) \
   flow/slice/$(2).tcl $(call level_sdc,$(4)) $(3),$(1))
 endef
 $(foreach level,$(ALL_PARTITIONS),$(eval $$(call content_stamp,build/$(level)/views.stamp, \

@@ -20,7 +20,7 @@ $(call slice_stamp,cts,cts,build/$(1)/placed.stamp $(2:%=build/%/views.stamp),$(
 $(call slice_stamp,grouted,global_route,build/$(1)/cts.stamp,$(1))
 $(call slice_stamp,final,route,flow/detailed_route.tcl build/$(1)/grouted.stamp,$(1))
 $(foreach stage,cts grouted final,$$(call content_stamp,build/$(1)/$(stage)_report.stamp, \
-  flow/slice/common.tcl $(wildcard flow/slice/$(1).tcl) flow/slice/report.tcl $(call level_sdc,$(1)) \
+  flow/slice/common.tcl flow/hold.tcl $(wildcard flow/slice/$(1).tcl) flow/slice/report.tcl $(call level_sdc,$(1)) \
   build/$(1)/$(stage).stamp,$(stage)_report))
 $$(call content_stamp,build/$(1)/gds.stamp,flow/slice/gds.py build/$(1)/final.stamp \
   $(2:%=build/%/gds.stamp),gds)
