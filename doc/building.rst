@@ -62,7 +62,23 @@ about 590 s of release 1.5's 1,085 s. With about a minute for the
 package step, the makefile's reads and the uneven end of the last
 steps, ``.ci/run`` in a clean clone with an empty ``HOME`` on an idle
 machine should take about 20 minutes, against the aim of 20 and the
-limit of 25. This is an estimate until a rehearsal measures it.
+limit of 25.
+
+The rehearsal of ``.ci/run`` in a clean clone of ``03b72a2`` with an
+empty ``HOME``, on a machine idle but for small layout runs, passed in
+19 min 48 s, of which ``make ci`` took 1,177 s. The following table
+gives its steps' times.
+
+=======================  ========  =======================  ========
+Step                     Time (s)  Step                     Time (s)
+=======================  ========  =======================  ========
+``ci-bench-ids_slice``   548       ``ci-compact``           209
+``ci-bench-ids_tile``    350       ``ci-grade``             412
+``ci-bench-ids_update``  242       ``ci-early``             326
+``place``                106       ``reports``              9
+``ci-lp``                293       ``ci-equiv``             21
+``ci-narrow``            331       ``checks``, demo         8, 6
+=======================  ========  =======================  ========
 
 2. Sign-off
 ===========
