@@ -80,6 +80,10 @@ Step                     Time (s)  Step                     Time (s)
 ``ci-narrow``            331       ``checks``, demo         8, 6
 =======================  ========  =======================  ========
 
+A second rehearsal in a clean clone of ``5605a6d``, which reads the
+hold repair procedure from its own file, passed on the idle machine in
+17 min 50 s, of which ``make ci`` took 1,058 s.
+
 2. Sign-off
 ===========
 

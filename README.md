@@ -92,8 +92,8 @@ on the layouts of commit `94fa2a3` (`runs/compact_build.rst`, sections
   with the reworked schedule (checks of each build as soon as its runs
   end, runs in order of chain length; estimated 3 h 27 min in
   `doc/building.rst`), has not been run. CI, now run side by side,
-  passed in 19 min 48 s in a clean clone (`doc/building.rst`,
-  section 1).
+  passed in 17 min 50 s in a clean clone of `5605a6d`
+  (`doc/building.rst`, section 1).
 - The compact build: the register bus to `u_tile3` leaves 1.9 ps of
   its port budget; the update partition narrowed by 0.864 um, not the
   plan's 1.5 um, since 1.404 um overflowed its global routes; the
