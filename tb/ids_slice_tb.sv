@@ -734,7 +734,7 @@ module ids_slice_tb;
     int          half;
     int          lists;
 
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 500_000;
     read_case("small");
     expect_dipoles("small");
 
@@ -900,6 +900,46 @@ module ids_slice_tb;
     start_solve();
     wait_solves(target);
     check_results();
+
+    // A read of ITER_LIMIT, with a core reset asserted 0 to 47 ns after its
+    // data word is taken, so that the reset meets the read before, during
+    // and after its acknowledge. The fetch then returns the value read, or
+    // reports the read cut off (status bit 3) and returns the data of the
+    // read before it (ID).
+    u_ring.sticky_cut    = EXPECT_ANY;
+    u_ring.sticky_reject = EXPECT_ANY;
+    for (int step = 0; step < 48; step++) begin
+      logic [15:0] value;
+
+      value = 16'h0020 + 16'(step);
+      u_ring.write(REG_ITER_LIMIT, value);
+      u_ring.check(REG_ID, 16'h1D51, 16'hFFFF, "ID before a read that a core reset meets");
+      fork
+        u_ring.frame(OP_READ, REG_ITER_LIMIT, 16'h0000, EXPECT_CLEAR, status, back);
+        begin
+          @(posedge u_ring.data_taken);
+          #(0.2 + 1.0 * step);
+          rst_n = 1'b0;
+        end
+      join
+      wait_cycles(3);
+      release_core_reset();
+      repeat (8)
+        @(posedge ring_clk);
+      cut_seen = 1'b0;
+      for (int poll = 0; poll < 20; poll++) begin
+        u_ring.frame(OP_FETCH, 7'd0, 16'h0000, EXPECT_ANY, status, back);
+        cut_seen = cut_seen || status[STATUS_STICKY_CUT];
+        if (!status[STATUS_BUSY] && !status[STATUS_REJECTED])
+          break;
+      end
+      if (back !== value && !(cut_seen && back === 16'h1D51))
+        fail($sformatf("read of ITER_LIMIT (%h) met by a core reset %0.1f ns after its data word: fetch returned %h with status bit 3 %s",
+                       value, 0.2 + 1.0 * step, back, cut_seen ? "set" : "clear"));
+    end
+    u_ring.frame(OP_FETCH, 7'd0, 16'h0000, EXPECT_CLEAR, status, back);
+    u_ring.sticky_cut    = EXPECT_CLEAR;
+    u_ring.sticky_reject = EXPECT_CLEAR;
   endtask
 
 
@@ -964,13 +1004,43 @@ module ids_slice_tb;
 
     wait_solves(target);
     check_results();
+
+    // A ring reset released while twelve frames for the next slice pass back
+    // to back. Their data words read as write headers for this slice
+    // (ITER_LIMIT, PAIR_COUNT). Four reset lengths let the slice leave reset
+    // both at a header and at a data word. Frames may be lost around the
+    // reset, but a frame that leaves is whole (check_frame), and no register
+    // of this slice changes.
+    for (int low_edges = 4; low_edges < 8; low_edges++) begin
+      u_ring.write(REG_ITER_LIMIT, 16'h0011);
+      u_ring.write(REG_PAIR_COUNT, 16'h0022);
+      u_ring.settle(data);
+      for (int index = 0; index < 12; index++) begin
+        u_ring.frame_header[index] = {1'b0, OP_WRITE, 6'd1, REG_TOL0};
+        u_ring.frame_data[index]   = {1'b0, OP_WRITE, 6'd0,
+                                      (index % 2 == 0) ? REG_ITER_LIMIT : REG_PAIR_COUNT};
+        u_ring.frame_reject[index] = EXPECT_ANY;
+      end
+      fork
+        u_ring.send_frames(12);
+        begin
+          @(posedge u_ring.data_taken);
+          u_ring.pulse_reset(low_edges);
+        end
+      join
+      repeat (12)
+        @(posedge ring_clk);
+      u_ring.settle(data);
+      u_ring.check(REG_ITER_LIMIT, 16'h0011, 16'hFFFF, "ITER_LIMIT after a ring reset amid frames for another slice");
+      u_ring.check(REG_PAIR_COUNT, 16'h0022, 16'hFFFF, "PAIR_COUNT after a ring reset amid frames for another slice");
+    end
   endtask
 
   // Output back-pressure while the next load is offered
   task automatic run_backpressure();
     int target;
 
-    watchdog_cycles = 250_000;
+    watchdog_cycles = 400_000;
     read_case("small");
     expect_dipoles("small");
     target = u_dipoles.solves_done + 1;
@@ -991,6 +1061,37 @@ module ids_slice_tb;
         if (u_atoms.sent != 0)
           fail($sformatf("%0d atom records taken while dipoles were waiting", u_atoms.sent));
         if (u_dipoles.received != 100)
+          fail($sformatf("dipole output moved on during the hold: %0d received",
+                         u_dipoles.received));
+        u_dipoles.hold_at = -1;
+        wait_solves(target);
+        expect_dipoles("forward");
+      end
+    join
+    wait_solves(target + 1);
+    check_results();
+
+    // The last three records held while the next load is offered. The
+    // output phase lasts until the last record is accepted.
+    read_case("small");
+    expect_dipoles("small");
+    target = u_dipoles.solves_done + 1;
+    u_dipoles.hold_at = ATOMS - 3;
+    start_solve();
+    wait_for_dipoles(ATOMS - 3);
+    wait_cycles(20);
+    u_ring.check(REG_STATUS, output_status(), 16'hFFFF, "STATUS with the last three dipoles waiting");
+    read_case("forward");
+    u_atoms.release_last = 1'b0;
+    fork
+      start_solve();
+      begin
+        wait (u_atoms.release_last === 1'b1);
+        wait_cycles(100);
+        if (u_atoms.sent != 0)
+          fail($sformatf("%0d atom records taken while the last three dipoles were waiting",
+                         u_atoms.sent));
+        if (u_dipoles.received != ATOMS - 3)
           fail($sformatf("dipole output moved on during the hold: %0d received",
                          u_dipoles.received));
         u_dipoles.hold_at = -1;

@@ -82,6 +82,7 @@ module ids_tb_ring
   logic [15:0] pending_word  = '0;
   bit          data_next     = 1'b0;
   bit          data_is_fetch = 1'b0;
+  bit          framing_known = 1'b1;
 
   int          ring_low_edges  = 0;
   int          ring_low_run    = 0;
@@ -176,13 +177,19 @@ module ids_tb_ring
       endcase
     end
 
-    // Classify the word that the slice takes at this edge
+    // Classify the word that the slice takes at this edge. Words that run
+    // on from a ring reset with no idle word between have no known frame
+    // boundary at the slice, so check_frame alone judges their frames.
     if (dropping) begin
-      pending_kind = WORD_UNCHECKED;
-      data_next    = 1'b0;
+      pending_kind  = WORD_UNCHECKED;
+      data_next     = 1'b0;
+      framing_known = (ring_in_valid !== 1'b1);
     end else if (ring_in_valid !== 1'b1) begin
-      pending_kind = WORD_IDLE;
-      data_next    = 1'b0;
+      pending_kind  = WORD_IDLE;
+      data_next     = 1'b0;
+      framing_known = 1'b1;
+    end else if (!framing_known) begin
+      pending_kind = WORD_UNCHECKED;
     end else if (data_next) begin
       pending_kind = data_is_fetch ? WORD_ANY : WORD_SAME;
       pending_word = ring_in_data;
@@ -260,8 +267,24 @@ module ids_tb_ring
     header_back = out_word_at[back_slot];
     frame_status[index] = '0;
     frame_back[index]   = out_word_at[(back_slot + 1) % HISTORY];
-    if (header[15] || header[12:7] != 6'd0)
+
+    // A frame for another slice leaves whole, with its hop count one lower
+    // or as it was once done, or not at all
+    if (header[15] || header[12:7] != 6'd0) begin
+      header_back = header[15] ? header : {header[15:13], header[12:7] - 6'd1, header[6:0]};
+      if (out_valid_at[back_slot] === 1'b1 && out_word_at[back_slot] !== header_back)
+        fail($sformatf("frame %h for another slice left with header %h, expected %h",
+                       header, out_word_at[back_slot], header_back));
+      if (out_valid_at[(back_slot + 1) % HISTORY] === 1'b1) begin
+        if (out_valid_at[back_slot] !== 1'b1)
+          fail($sformatf("data word %h of frame %h for another slice left without its header",
+                         frame_data[index], header));
+        if (frame_back[index] !== frame_data[index])
+          fail($sformatf("data word %h of frame %h for another slice left as %h",
+                         frame_data[index], header, frame_back[index]));
+      end
       return;
+    end
 
     if (out_valid_at[back_slot] !== 1'b1 || header_back[15] !== 1'b1 ||
         header_back[14:13] !== op || header_back[12:7] !== 6'd0) begin
