@@ -98,6 +98,7 @@ module ids_slice
   logic                  update_atom_ready;
   logic [ATOM_REC-1:0]   update_atom_data;
   logic                  update_dipole_valid;
+  logic                  records_empty;
   logic                  update_dipole_ready;
   logic [DIPOLE_REC-1:0] update_dipole_data;
 
@@ -154,6 +155,7 @@ module ids_slice
     .enter_pairs        (enter_pairs),
     .end_dealt          (end_dealt),
     .distributor_empty  (distributor_empty),
+    .records_empty      (records_empty),
     .iter_limit         (iter_limit),
     .iter_count         (iter_count),
     .converged          (converged)
@@ -205,7 +207,8 @@ module ids_slice
     .update_dipole_data  (update_dipole_data),
     .dipole_valid        (dipole_valid),
     .dipole_ready        (dipole_ready),
-    .dipole_data         (dipole_data)
+    .dipole_data         (dipole_data),
+    .records_empty       (records_empty)
   );
 
   // --------------------------------------------------------------------

@@ -168,14 +168,23 @@ module ids_slice_bus_master
   // Answer to the ring node
   // --------------------------------------------------------------------
 
-  // After a core reset a request that is already high is answered with
-  // an error and no access, because its fields may predate the reset.
+  // An answer that has been given is held, through a core reset too,
+  // until its request falls, since the ring node may take it at any
+  // time until then. After a core reset a request that is high and not
+  // yet answered is answered with an error and no access, because its
+  // fields may predate the reset.
+  logic answer_held;
+
+  assign answer_held = cross_ack && request_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cross_ack       <= 1'b0;
-      cross_error     <= 1'b0;
-      cross_read_data <= '0;
-    end else if ((state == UNARMED) && request_seen) begin
+      if (!answer_held) begin
+        cross_ack       <= 1'b0;
+        cross_error     <= 1'b0;
+        cross_read_data <= '0;
+      end
+    end else if ((state == UNARMED) && request_seen && !cross_ack) begin
       cross_ack       <= 1'b1;
       cross_error     <= 1'b1;
       cross_read_data <= '0;
@@ -183,7 +192,7 @@ module ids_slice_bus_master
       cross_ack       <= 1'b1;
       cross_error     <= 1'b0;
       cross_read_data <= answer_now;
-    end else if ((state == ACKED) && !request_seen) begin
+    end else if (cross_ack && !request_seen) begin
       cross_ack       <= 1'b0;
     end
   end

@@ -17,7 +17,10 @@ module ids_slice_dipole_path
   // Dipole port
   output logic                   dipole_valid,
   input  logic                   dipole_ready,
-  output logic [DIPOLE_REC-1:0]  dipole_data
+  output logic [DIPOLE_REC-1:0]  dipole_data,
+
+  // Sequencer: no record waits in the buffer
+  output logic                   records_empty
 );
 
   localparam int RECORD_DEPTH = 4;
@@ -47,6 +50,8 @@ module ids_slice_dipole_path
     .head_data  (dipole_data),
     .count      (buffer_count)
   );
+
+  assign records_empty = (buffer_count == '0);
 
   // --------------------------------------------------------------------
   // Ready to the update partition

@@ -75,7 +75,21 @@ module ids_slice_ring_node
   logic [5:0] header_hop;
   logic [6:0] header_address;
 
-  assign header         = ring_in_valid && !expect_data;
+  // Words run back to back within and between frames, so a node that
+  // leaves reset amid traffic cannot tell a header from a data word. It
+  // parses and forwards no word until it has seen an idle word, at its
+  // last edge in reset or later; a ring idle then is served at once.
+  logic framed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framed <= !ring_in_valid;
+    end else if (!ring_in_valid) begin
+      framed <= 1'b1;
+    end
+  end
+
+  assign header         = ring_in_valid && framed && !expect_data;
   assign data_word      = ring_in_valid && expect_data;
   assign header_done    = ring_in_data[15];
   assign header_op      = ring_in_data[14:13];
@@ -273,7 +287,7 @@ module ids_slice_ring_node
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && framed;
       ring_out_data  <= word_out;
     end
   end

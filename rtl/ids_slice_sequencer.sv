@@ -28,6 +28,9 @@ module ids_slice_sequencer
   input  logic             end_dealt,
   input  logic             distributor_empty,
 
+  // Dipole output buffer
+  input  logic             records_empty,
+
   // Registers
   input  logic [7:0]       iter_limit,
   output logic [7:0]       iter_count,
@@ -91,10 +94,17 @@ module ids_slice_sequencer
   logic       drained;
   logic       gather_done;
   logic       solve_done;
+  logic       records_handed;
+  logic       output_done;
 
   assign drained     = (settle_count == 3'd0) && distributor_empty && (&tile_idle_seen);
   assign gather_done = (seq_phase == PHASE_GATHER) && done_seen;
   assign solve_done  = converged_seen || limit_reached;
+
+  // The update partition's done pulse comes when its last record enters
+  // the top's record buffer. The output phase ends once that buffer is
+  // empty as well, that is after the last record's transfer at the port.
+  assign output_done = (done_seen || records_handed) && records_empty;
 
   always_comb begin
     phase_next = seq_phase;
@@ -103,7 +113,7 @@ module ids_slice_sequencer
       PHASE_PAIRS:  if (end_dealt)   phase_next = PHASE_DRAIN;
       PHASE_DRAIN:  if (drained)     phase_next = PHASE_GATHER;
       PHASE_GATHER: if (done_seen)   phase_next = solve_done ? PHASE_OUTPUT : PHASE_PAIRS;
-      PHASE_OUTPUT: if (done_seen)   phase_next = PHASE_LOAD;
+      PHASE_OUTPUT: if (output_done) phase_next = PHASE_LOAD;
       default:                       phase_next = PHASE_LOAD;
     endcase
   end
@@ -115,6 +125,14 @@ module ids_slice_sequencer
       seq_phase <= PHASE_LOAD;
     end else begin
       seq_phase <= phase_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (seq_phase != PHASE_OUTPUT)) begin
+      records_handed <= 1'b0;
+    end else if (done_seen) begin
+      records_handed <= 1'b1;
     end
   end
 

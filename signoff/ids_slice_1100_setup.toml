@@ -112,7 +112,7 @@ reason = "request, acknowledge and core reset state each pass a two-flop synchro
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.u_queue.head_data*", "u_bus_master.cross_error*", "u_bus_master.cross_read_data*"]
-reason = "access and answer words are held from request to acknowledge"
+reason = "the access word is held from the request's rise to the acknowledge's rise, and the answer from the acknowledge's rise to the request's fall, through a core reset too"
 
 # ----------------------------------------------------------------------
 # Scan
