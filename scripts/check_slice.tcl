@@ -452,8 +452,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The share is of the top's whole cell area, spares included
+set cell_area [expr {$cell_area + $spare_area}]
 set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
-judge [expr {$share >= $spare_share}] [format "spares %.1f um2 in %d groups, %.2f %% of %.1f um2 of other cells" \
+judge [expr {$share >= $spare_share}] [format "spares %.1f um2 in %d groups, %.2f %% of %.1f um2 of cells, spares included" \
   $spare_area [dict size $groups] [expr {100 * $share}] $cell_area]
 
 # Every row of the band and channels is sampled at a fixed step and at

@@ -104,8 +104,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set share [expr {$spare_area / $cell_area}]
-set text [format "spares %.1f um2 in %d groups, %.2f %% of %.1f um2 of cells" \
+# The share is of the level's whole cell area, spares included
+set cell_area [expr {$cell_area + $spare_area}]
+set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
+set text [format "spares %.1f um2 in %d groups, %.2f %% of %.1f um2 of cells, spares included" \
   $spare_area [dict size $groups] [expr {100 * $share}] $cell_area]
 if {$share < $least_share} {
   fail $text

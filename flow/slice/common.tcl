@@ -131,7 +131,10 @@ set place_density 0.60
 # the router shorts their M2 wires, so two sites stay free on each side.
 set padded_cells {AO331x* AO332x* OA331x* OA332x*}
 
-set spare_share 0.02
+# The share is taken of the cells at the spare stage. The tree, repair
+# and hold buffers grow the top's cells by about a sixth after it, so
+# 2 % there left 1.99 % of the routed top's cell area in spares.
+set spare_share 0.025
 set spare_reach 15.0
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DFFASRHQN* DHL* DLL* TIEHI* TIELO*}

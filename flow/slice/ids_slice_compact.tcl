@@ -42,8 +42,3 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Rows of the narrow channels are shorter than a group, so groups there
 # are split over neighbouring rows rather than moved to another corridor
 set spare_shift_max 3.0
-
-# The share is taken of the cells at this stage. At 2 % the routed top's
-# spares came to 1.99 % of its cells, since the tree, repair and hold
-# buffers grow them by about a sixth.
-set spare_share 0.025
