@@ -88,7 +88,9 @@ Bits      Field         Description
 The record is written at its index. A load ends after 256 records, and the
 host must send each index exactly once.
 
-A dipole record is 72 bits. Records leave in atom order.
+A dipole record is 72 bits. Records leave in atom order. The output phase
+ends once the record with last set has transferred, and ``atom_ready``
+rises for the next load only after that transfer.
 
 ========  ==========  ===========================================
 Bits      Field       Description
@@ -104,8 +106,8 @@ Bits      Field       Description
 ----------------------
 
 ``pair_phase`` is a registered output that is high while the slice wants a
-pair list. It rises at the start of each pair phase and falls in the cycle
-after the end-of-list beat is accepted, or when the core is reset. The
+pair list. It rises at the start of each pair phase and is low from the
+clock edge that accepts the end-of-list beat, or when the core is reset. The
 neighbor-list block sends exactly one list for each rising edge, offers no
 beat while ``pair_phase`` is low, and drops the rest of a list if
 ``pair_phase`` falls before its end mark. ``pair_ready`` is only high while
@@ -139,22 +141,26 @@ it. It sets done, writes its status into bits 6:0, and forwards the frame.
 Other frames are forwarded with hop decremented (done clear) or unchanged
 (done set).
 
-* A write or read frame is queued for the core domain. A write carries its
-  data in the data word. A read's data word is forwarded unchanged.
+* A write or read frame is queued for the core domain. Its data word is
+  forwarded unchanged, and a write's data word carries the data to write.
 * A fetch frame is not queued. The slice replaces its data word with the
-  data of the last completed read.
+  data of the last completed read, or with zero if no read has completed
+  since the last ring reset. A rejected fetch's data word is forwarded
+  unchanged.
 
 The status bits are these.
 
-=====  =============================================================
+=====  ======================================================================
 Bit    Meaning
-=====  =============================================================
+=====  ======================================================================
 0      busy: an access is queued or in progress after this frame
 1      this frame was rejected (queue full, core in reset, or op 3)
 2      the core is in reset
-3      sticky: an access was cut off by a core reset (cleared by fetch)
-4      sticky: a frame was rejected since the last fetch (cleared by fetch)
-=====  =============================================================
+3      sticky: an access was cut off by a core reset (a fetch reports it in
+       its own status, then clears it)
+4      sticky: a frame was rejected since the last fetch, this frame
+       included (a fetch reports it in its own status, then clears it)
+=====  ======================================================================
 
 The queue holds four accesses waiting, besides the one being handed to the
 core domain. A slice therefore takes at least four write or read frames
@@ -186,45 +192,67 @@ The following table states what each reset alone does.
 =================  ===============================================================
 Reset              Effect
 =================  ===============================================================
-Core reset         All core registers return to reset values. The solve is
+Core reset         All core registers return to reset values. The kernel
+                   tables and the summed-field memory keep their entries,
+                   and the tiles clear their field banks. The solve is
                    abandoned and the slice returns to the load phase.
                    ``pair_phase``, ``pair_ready``, ``atom_ready`` and
-                   ``dipole_valid`` are low. The tiles clear their banks. The
-                   ring keeps forwarding, and frames for this slice are
-                   rejected with status bits 1 and 2. An access that the
-                   core side had not finished is answered with an error
-                   (status bit 3) once the reset ends.
-Ring reset         ``ring_out_valid`` is low and the queue is emptied. The
-                   core keeps its registers and finishes the current solve.
-                   An access that the core side had already started is
-                   finished in the core.
+                   ``dipole_valid`` are low. The ring keeps forwarding, and
+                   frames for this slice are rejected with status bits 1
+                   and 2 while the ring side sees the reset. An access that
+                   the core side had not finished is answered with an error
+                   (status bit 3) once the reset ends. Accesses queued
+                   behind it on the ring side are performed in order once
+                   the ring side sees the reset end.
+Ring reset         ``ring_out_valid`` is low, and the queue, the sticky
+                   status bits and the last read data are cleared. A frame
+                   that meets the reset is lost. The core keeps its
+                   registers and finishes the current solve. An access that
+                   the core side had already started is finished in the
+                   core.
 =================  ===============================================================
 
 After either reset the side that was reset waits for the other side's
 handshake signal to be low before it starts a new access. A core side
-coming out of reset that finds the request high answers it with an error
-and performs no access. If the request falls while the core side is
-performing an access (a ring reset), the core side finishes the access and
-does not acknowledge it.
+coming out of reset that finds the request high and not yet answered
+answers it with an error and performs no access. An answer given before
+the reset keeps its error bit and read data until the request falls. If
+the request falls while the core side is performing an access (a ring
+reset), the core side finishes the access and does not acknowledge it.
 
 The reset state crosses between the domains through synchronizers, so
-its report lags by a few cycles. For two to three ring cycles after a core
-reset ends, frames are still rejected with status bit 2. A frame queued
-just before a core reset begins is answered later with status bit 3, and
-an access that finished just as the reset began may also be reported as
-cut off. Fetch frames are rejected as well while the core is in reset,
-and the sticky bits are kept.
+its report lags by a few cycles. The ring side samples the core's reset
+state once a ring cycle through a two-flop synchronizer. After a core
+reset that it has seen, frames are still rejected with status bit 2 for
+two to three ring cycles after the reset ends. A core reset shorter than
+one ring cycle may go unseen by the ring side. Frames are then queued as
+usual, and one that reaches the core side during the reset is answered
+later with status bit 3. A frame queued just before a core reset begins
+is answered later with status bit 3, and an access that finished just as
+the reset began may also be reported as cut off. Fetch frames are
+rejected as well while the ring side sees the core in reset, and the
+sticky bits are kept.
 
 The top counts atom records at its port, so ``atom_ready`` falls after the
 256th record of a load. A header word that is not followed by a data word
-in the next ring cycle is dropped. A list of more than 65,535 real pairs
-always counts as a mismatch.
+in the next ring cycle performs no access, and its status and its effect
+on status bits 3 and 4 are not defined. A list of more than 65,535 real
+pairs always counts as a mismatch.
 
 No port accepts a transfer while the logic behind it is in reset. A source
-may offer a transfer from the first cycle after a reset ends. The ready
-outputs are registered, so ``atom_ready`` rises in the second cycle after
-the core reset ends, and a ring frame is served once the ring node has
-left reset.
+may offer a transfer from the first cycle after a reset ends. The top's
+reset flops release a reset at the fourth edge of its clock after the
+reset pin rises, so the top's logic first runs at the fifth edge. The
+ready outputs are registered, so ``atom_ready`` is high from the fifth
+``clk`` edge after ``rst_n`` rises and first accepts a record at the
+sixth. The ring node first runs at the fifth ``ring_clk`` edge after
+``ring_rst_n`` rises. Because frames can run back to back, the node then
+parses and forwards no word until it has sampled an idle word at the
+fourth edge or later. The words before that idle word are dropped
+(``ring_out_valid`` stays low for them), and a frame cut by this is lost.
+A ring that is idle at the fourth edge is served from the fifth, so a
+header may arrive from the fifth ``ring_clk`` edge after ``ring_rst_n``
+rises.
 
 2. Registers
 ============
@@ -233,9 +261,9 @@ Registers are 16 bits wide and reached over the ring. Unused bits read
 zero. Reads of unmapped addresses return zero, and writes to them or to
 read-only registers are ignored. Reset values are zero unless stated.
 
-========  ============  =====  ================================================
+========  ============  =====  ==============================================================
 Address   Name          Type   Description
-========  ============  =====  ================================================
+========  ============  =====  ==============================================================
 0x00      ID            RO     0x1D51
 0x01      STATUS        RO     [2:0] phase, [3] converged, [4] banks cleared,
                                [5] pair_phase
@@ -243,9 +271,9 @@ Address   Name          Type   Description
 0x03      PAIR_COUNT    RW     real pairs in the list
 0x04      ITER_LIMIT    RW     [7:0] most iterations in a solve, reset 16
 0x05      ITER_COUNT    RO     [7:0] iterations done in the current solve
-0x06      TILE_STAT0    RO     tile 0: [0] idle, [1] clear done,
-                               [15] overflow, reads 0 in A0 and the
-                               tile's sticky flag in B1 (section 3)
+0x06      TILE_STAT0    RO     tile 0: [0] idle, [1] clear done, [15] overflow,
+                               reads 0 in A0 and the tile's sticky flag in B1
+                               (section 3)
 0x07      TILE_STAT1    RO     tile 1, as TILE_STAT0
 0x08      TILE_STAT2    RO     tile 2
 0x09      TILE_STAT3    RO     tile 3
@@ -253,21 +281,33 @@ Address   Name          Type   Description
 0x11      TOL1          RW     tolerance bits 31:16
 0x12      TOL2          RW     tolerance bits 47:32
 0x13      TOL3          RW     [7:0] tolerance bits 55:48
-0x14      CONV0         RO     convergence sum of the last gather, bits 15:0
+0x14      CONV0         RO     convergence sum of the last completed gather, bits 15:0,
+                               changed only when a gather ends
 0x15      CONV1         RO     bits 31:16
 0x16      CONV2         RO     bits 47:32
 0x17      CONV3         RO     [7:0] bits 55:48
-0x18      FIELD_SEL     RW     [7:0] atom, [9:8] lane of the summed field
+0x18      FIELD_SEL     RW     [7:0] atom, [9:8] lane of the summed-field memory: 0 to 2
+                               hold E'(a) x, y and z, and 3 holds min(d2, 2^32 - 1)
+                               (Lacerta-IDS Slice Specification, sections 2.4 and 2.5)
 0x19      FIELD_LO      RO     bits 15:0 of the selected lane
 0x1A      FIELD_HI      RO     bits 31:16 of the selected lane
 0x20      TABLE_ADDR    RW     [5:0] knot, [6] table (0 g3, 1 g5)
-0x21      TABLE_LO      RW     entry bits 15:0
-0x22      TABLE_HI      RW     [11:0] entry bits 27:16; a write stores the
-                               entry in all four tiles, then TABLE_ADDR
+0x21      TABLE_LO      RW     entry bits 15:0, read back as last written (the table
+                               entry itself cannot be read)
+0x22      TABLE_HI      RW     [11:0] entry bits 27:16, read back likewise; a write
+                               stores the entry in all four tiles, then TABLE_ADDR
                                increments (mod 128)
-========  ============  =====  ================================================
+========  ============  =====  ==============================================================
 
 The phase codes are 0 load, 1 pairs, 2 drain, 3 gather and 4 output.
+STATUS[3] holds the decision of the last gather (conv <= TOL) and is
+cleared when the first pair phase of the next solve starts and by a core
+reset. TILE_STATn bits 0 and 1 are the tile's ``seq_idle`` and
+``seq_clear_done`` outputs (Lacerta-IDS Slice Specification, section
+3.2), registered once in the top, and STATUS[4] is set once all four
+tiles' clears are done. After a core reset the clear takes 128 cycles,
+and TILE_STATn[1] and STATUS[4] are set at the 134th ``clk`` edge after
+``rst_n`` rises.
 
 The iteration limit counts whole iterations; a limit of zero acts as one.
 A write to TOL or ITER_LIMIT during a solve takes effect at the next

@@ -78,7 +78,9 @@ Iterations never overlap.
    tolerance, or when the iteration limit is reached. Otherwise the next
    iteration starts at step 2.
 6. Output. The update partition streams the 256 dipoles out in atom
-   order. ``atom_ready`` stays low until the last dipole is accepted.
+   order through the top's four-entry dipole buffer. The output phase
+   ends once the last dipole has been transferred at the dipole port, and
+   ``atom_ready`` stays low until then.
 
 After every core reset each tile writes zero to all 128 entries of its
 three field banks. This is hidden under the atom load, and ``pair_ready``
@@ -323,23 +325,25 @@ Port                Dir    Width  Description
 The update partition accepts atom records only in the load phase, walks
 the gather when the phase becomes gather, and streams dipoles when the
 phase becomes output. It pulses ``seq_done`` once at the end of each of
-these, after its last memory write and its last broadcast.
+these, after its last memory write, its last broadcast and the entry of
+its last record into the top's dipole buffer.
 
 3.4 Sequencer
 -------------
 
 The top's sequencer steps the phases as follows.
 
-==========  =====================================================  ==========
-From        Condition                                              To
-==========  =====================================================  ==========
-load        update's ``seq_done`` (256 atoms loaded)               pairs
-pairs       end-of-list slot accepted and dealt to all tiles       drain
-drain       distributor empty and every tile's ``seq_idle``        gather
-gather      update's ``seq_done``; converged or limit reached      output
-gather      update's ``seq_done``; otherwise                       pairs
-output      update's ``seq_done`` (last dipole accepted)           load
-==========  =====================================================  ==========
+==========  ==================================================================  ==========
+From        Condition                                                           To
+==========  ==================================================================  ==========
+load        update's ``seq_done`` (256 atoms loaded)                            pairs
+pairs       end-of-list slot accepted and dealt to all tiles                    drain
+drain       distributor empty and every tile's ``seq_idle``                     gather
+gather      update's ``seq_done``; converged or limit reached                   output
+gather      update's ``seq_done``; otherwise                                    pairs
+output      update's ``seq_done`` seen in the output phase and the dipole       load
+            buffer empty (the 256th record transferred at the dipole port)
+==========  ==================================================================  ==========
 
 The iteration count is cleared on entering the first pair phase of a solve
 and incremented at each gather's ``seq_done``.
