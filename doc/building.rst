@@ -82,7 +82,11 @@ Step                     Time (s)  Step                     Time (s)
 
 A second rehearsal in a clean clone of ``5605a6d``, which reads the
 hold repair procedure from its own file, passed on the idle machine in
-17 min 50 s, of which ``make ci`` took 1,058 s.
+17 min 50 s, of which ``make ci`` took 1,058 s. The rehearsal of
+release 1.6, in a clean clone of ``0678153`` on the machine of its
+closing run while two DRC draws used four of its cores, passed in 518 s,
+of which ``make ci`` took 512 s (run record Release 1.6 Closing Run,
+section 6).
 
 2. Sign-off
 ===========
@@ -169,35 +173,30 @@ Compact build               the slice's aspect as width over height, with the na
 Each own check is also run once on a wrong input and must fail there.
 The verdict comes at the end, with every failed run or check named.
 
-2.3 Expected Time
+2.3 Measured Time
 -----------------
 
-The following table gives each run's time in release 1.5's closing run
-(run record Release 1.5 Closing Run, section 2). The compact build's
-runs have no release figure yet and are taken as the low-power build's.
+The following table gives each run's time in release 1.6's closing run
+(run record Release 1.6 Closing Run, section 2), on an idle machine.
 
 ====================  ===========  ===========  ===========  ===========
 Build                 Tile (s)     Update (s)   Top (s)      Sum (s)
 ====================  ===========  ===========  ===========  ===========
-A0                    2,015        1,198        2,320        5,533
-B1                    1,497        1,160        2,522        5,179
-1.1 GHz grade         2,068        1,158        2,330        5,556
-Low-power build       2,121        1,358        2,495        5,974
-Narrow derivative     1,652        1,129        2,310        5,091
-Compact build         2,121        1,358        2,495        5,974
-Total                                                        33,307
+A0                    829          681          1,410        2,920
+B1                    873          665          1,411        2,949
+1.1 GHz grade         820          643          1,423        2,886
+Low-power build       874          706          1,396        2,976
+Narrow derivative     887          625          1,402        2,914
+Compact build         810          663          1,395        2,868
+Total                                                        17,513
 ====================  ===========  ===========  ===========  ===========
 
-The layouts took 2,710 s of stage time in the same run, and the compact
-build's are taken as the low-power build's 452 s, which makes 3,162 s.
-Runs and layouts together hold 36,469 s, or 12,156 s over three slots.
-Laid out in this order, the last three tops end within about 200 s of
-one another, which leaves the slots idle for about 100 s each, and the
-checks of the builds that end last take about 130 s more. ``make
-signoff`` should therefore take about 12,400 s (3 h 27 min) on an idle
-machine. This is an estimate until the release run measures it. It
-counts nothing for the checks that run beside the runs, which slow them
-only where they need more than the free cores.
+The whole ``make signoff`` took 6,533 s (1 h 49 min). The first runs
+started 334 s in, once the first tiles were laid out, and the other
+layouts were built beside the runs. The runs then held the three slots
+for 5,986 s, against 5,838 s of run time a slot, and the last build's
+checks ended 213 s after the last run. The six tops ran in two rounds
+of three and ended within 29 s of one another.
 
 3. Targets
 ==========

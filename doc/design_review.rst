@@ -424,12 +424,13 @@ following table gives each finding with the run or test that covers it.
        about 4 h 56 min, which leaves no room to repeat a failed run
        within a session.
      - medium
-     - ``make signoff`` builds the five builds side by side, each top
-       after its own partitions, three runs at a time, and its time on
-       an idle machine is measured.
-     - The release run's recorded time: 12,039 s (3 h 21 min) on an
-       idle machine, 21 min over the 3 hours, with the last two tops
-       setting the end (run record Release 1.5 Closing Run, section 1)
+     - ``make signoff`` builds the six builds side by side, each top
+       after its own partitions, three runs at a time in order of chain
+       length, each build's checks as soon as its runs end, and its
+       time on an idle machine is measured.
+     - The release run's recorded time: 6,533 s (1 h 49 min) on an idle
+       machine in release 1.6, with about 150 s of each slot idle
+       (run record Release 1.6 Closing Run, section 1)
    * - NR-4
      - The tile's repair margin assumed a 22 ps flat penalty that
        measures about 40 ps, so a tile repaired to 45 ps reads about
@@ -502,7 +503,7 @@ finding with the run or test that covers it.
        counts (about 66,690 um2) and set at 67,100 um2, and the band is
        not counted as margin.
      - The ``die_area_um2`` goal of ``make signoff-ids_slice_compact``
-       (66,944 um2 as built)
+       (66,945 um2 as built)
    * - CR-3
      - Narrower cross channels save nothing, since the update
        partition sets the height, and they break the straight gather

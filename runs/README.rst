@@ -117,6 +117,12 @@ Compact, top, straps moved            top C       routed     +100.5     0       
 Compact sign-off, tile                tile C      signoff    +58.2 s    0          +14.1 s   0, 0       3,860 / 53.5%
 Compact sign-off, update              update C    signoff    +28.8 s    0          +17.6 s   0, 0       3,150 / 51.6%
 Compact sign-off, top                 top C       signoff    +104.7 s   0          +11.3 s   0, 0       2,086 / band 34%
+Release 1.6, top                      top         signoff    +65.4 s    0          +11.8 s   0, 0       2,138 / band 43%
+Release 1.6, top B1                   top B1      signoff    +65.4 s    0          +11.8 s   0, 0       2,138 / band 43%
+Release 1.6, top G                    top G       signoff    +51.7 s    0          +11.0 s   0, 0       2,118 / band 44%
+Release 1.6, top L                    top L       signoff    +101.0 s   0          +12.0 s   0, 0       2,149 / band 43%
+Release 1.6, top N                    top N       signoff    +46.5 s    0          +10.1 s   0, 0       2,262 / band 47%
+Release 1.6, top C                    top C       signoff    +78.6 s    0          +5.5 s    0, 0       2,078 / band 35%
 ====================================  ==========  =========  =========  =========  ========  =========  =====================
 
 Rows named Sign-off Pass come from ``signoff_pass.rst``, Memory Landings
@@ -130,8 +136,10 @@ closing run of ``release_1_3.rst`` repeats), and Low-power from
 ``lp_build.rst`` (level L is the low-power build), and Narrow and
 Narrow sign-off from ``narrow_build.rst`` (level N is the narrow
 derivative), and Compact and Compact sign-off from ``compact_build.rst``
-(level C is the compact build), and Release 1.5 from ``release_1_5.rst``, whose closing run
-repeats every other build's figures too; the DRC window draws are in ``drc_draws.rst``. Their setup
+(level C is the compact build), Release 1.5 from ``release_1_5.rst``, and
+Release 1.6 from ``release_1_6.rst``, whose closing run repeats every
+partition's figures and holds the tops that ``top_repairs.rst`` laid
+out again; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
 cells, with the share of the band that they fill.

@@ -1,102 +1,102 @@
 name,figure,value
 ids_slice,bench_cycles,13370
 ids_slice,bench_pair_interval,4
-ids_slice,cell_area_um2,2144.72
+ids_slice,cell_area_um2,2138.45
 ids_slice,core_area_um2,69478.5
 ids_slice,die_area_um2,70631.4
 ids_slice,excepted_endpoints,192
 ids_slice,exceptions,14
-ids_slice,hold_slack_ns,0.010342
+ids_slice,hold_slack_ns,0.011778
 ids_slice,iteration_bound_ratio,0.922069
 ids_slice,max_delays_ns,1.5
 ids_slice,period_ns,1
-ids_slice,power_mw,182.772
-ids_slice,setup_slack_ns,0.08889
-ids_slice,synth_cells,7845
-ids_slice,timed_endpoints,13630
-ids_slice,wire_length_um,151247
+ids_slice,power_mw,182.73
+ids_slice,setup_slack_ns,0.065444
+ids_slice,synth_cells,7894
+ids_slice,timed_endpoints,13642
+ids_slice,wire_length_um,150128
 ids_slice_1100,bench_cycles,13370
 ids_slice_1100,bench_pair_interval,4
-ids_slice_1100,cell_area_um2,2112.1
+ids_slice_1100,cell_area_um2,2117.98
 ids_slice_1100,core_area_um2,69478.5
 ids_slice_1100,die_area_um2,70631.4
 ids_slice_1100,excepted_endpoints,192
 ids_slice_1100,exceptions,14
-ids_slice_1100,hold_slack_ns,0.010774
+ids_slice_1100,hold_slack_ns,0.010982
 ids_slice_1100,iteration_bound_ratio,0.922069
 ids_slice_1100,max_delays_ns,1.409
 ids_slice_1100,period_ns,0.909
-ids_slice_1100,power_mw,199.683
-ids_slice_1100,setup_slack_ns,0.040225
-ids_slice_1100,synth_cells,7869
-ids_slice_1100,timed_endpoints,13630
-ids_slice_1100,wire_length_um,148200
+ids_slice_1100,power_mw,199.776
+ids_slice_1100,setup_slack_ns,0.0517
+ids_slice_1100,synth_cells,7907
+ids_slice_1100,timed_endpoints,13642
+ids_slice_1100,wire_length_um,150420
 ids_slice_b1,bench_cycles,13370
 ids_slice_b1,bench_pair_interval,4
-ids_slice_b1,cell_area_um2,2144.72
+ids_slice_b1,cell_area_um2,2138.45
 ids_slice_b1,core_area_um2,69478.5
 ids_slice_b1,die_area_um2,70631.4
 ids_slice_b1,excepted_endpoints,192
 ids_slice_b1,exceptions,14
-ids_slice_b1,hold_slack_ns,0.010342
+ids_slice_b1,hold_slack_ns,0.011778
 ids_slice_b1,iteration_bound_ratio,0.922069
 ids_slice_b1,max_delays_ns,1.5
 ids_slice_b1,period_ns,1
-ids_slice_b1,power_mw,182.782
-ids_slice_b1,setup_slack_ns,0.08889
-ids_slice_b1,synth_cells,7845
-ids_slice_b1,timed_endpoints,13630
-ids_slice_b1,wire_length_um,151247
+ids_slice_b1,power_mw,182.74
+ids_slice_b1,setup_slack_ns,0.065444
+ids_slice_b1,synth_cells,7894
+ids_slice_b1,timed_endpoints,13642
+ids_slice_b1,wire_length_um,150128
 ids_slice_compact,aspect,1.22448
 ids_slice_compact,bench_cycles,13370
 ids_slice_compact,bench_pair_interval,4
-ids_slice_compact,cell_area_um2,2085.93
+ids_slice_compact,cell_area_um2,2077.94
 ids_slice_compact,core_area_um2,65825.7
 ids_slice_compact,die_area_um2,66944.5
 ids_slice_compact,excepted_endpoints,192
 ids_slice_compact,exceptions,14
-ids_slice_compact,hold_slack_ns,0.011267
+ids_slice_compact,hold_slack_ns,0.005525
 ids_slice_compact,iteration_bound_ratio,0.922069
 ids_slice_compact,max_delays_ns,1.5
 ids_slice_compact,period_ns,1
-ids_slice_compact,power_mw,93.0376
-ids_slice_compact,setup_slack_ns,0.104658
-ids_slice_compact,synth_cells,7845
-ids_slice_compact,timed_endpoints,13634
-ids_slice_compact,wire_length_um,152902
+ids_slice_compact,power_mw,93.0078
+ids_slice_compact,setup_slack_ns,0.078569
+ids_slice_compact,synth_cells,7894
+ids_slice_compact,timed_endpoints,13642
+ids_slice_compact,wire_length_um,152054
 ids_slice_lp,bench_cycles,13370
 ids_slice_lp,bench_pair_interval,4
-ids_slice_lp,cell_area_um2,2089.11
+ids_slice_lp,cell_area_um2,2148.54
 ids_slice_lp,core_area_um2,69478.5
 ids_slice_lp,die_area_um2,70631.4
 ids_slice_lp,excepted_endpoints,192
 ids_slice_lp,exceptions,14
-ids_slice_lp,hold_slack_ns,0.007982
+ids_slice_lp,hold_slack_ns,0.011981
 ids_slice_lp,iteration_bound_ratio,0.922069
 ids_slice_lp,max_delays_ns,1.5
 ids_slice_lp,period_ns,1
-ids_slice_lp,power_mw,93.0171
-ids_slice_lp,setup_slack_ns,0.043526
-ids_slice_lp,synth_cells,7845
-ids_slice_lp,timed_endpoints,13630
-ids_slice_lp,wire_length_um,146828
+ids_slice_lp,power_mw,93.0958
+ids_slice_lp,setup_slack_ns,0.101031
+ids_slice_lp,synth_cells,7894
+ids_slice_lp,timed_endpoints,13642
+ids_slice_lp,wire_length_um,150329
 ids_slice_narrow,aspect,1.25451
 ids_slice_narrow,bench_cycles,13370
 ids_slice_narrow,bench_pair_interval,4
-ids_slice_narrow,cell_area_um2,2212.91
+ids_slice_narrow,cell_area_um2,2262.01
 ids_slice_narrow,core_area_um2,70695
 ids_slice_narrow,die_area_um2,71855.8
 ids_slice_narrow,excepted_endpoints,192
 ids_slice_narrow,exceptions,14
-ids_slice_narrow,hold_slack_ns,0.010397
+ids_slice_narrow,hold_slack_ns,0.010065
 ids_slice_narrow,iteration_bound_ratio,0.922069
 ids_slice_narrow,max_delays_ns,1.5
 ids_slice_narrow,period_ns,1
-ids_slice_narrow,power_mw,93.273
-ids_slice_narrow,setup_slack_ns,0.084111
-ids_slice_narrow,synth_cells,7845
-ids_slice_narrow,timed_endpoints,13632
-ids_slice_narrow,wire_length_um,151903
+ids_slice_narrow,power_mw,93.2657
+ids_slice_narrow,setup_slack_ns,0.046487
+ids_slice_narrow,synth_cells,7894
+ids_slice_narrow,timed_endpoints,13642
+ids_slice_narrow,wire_length_um,153920
 ids_tile,bench_cycles,13370
 ids_tile,bench_pair_interval,4
 ids_tile,cell_area_um2,3960.98
