@@ -128,31 +128,35 @@ the group) to the receiving pin. That figure holds the register's clock
 to output, the port buffers, the top's repeaters and the wire, with the
 5% late derate. The insertion mismatch of section 2, 100 ps, comes on
 top. The following table gives the figures of the low-power build's
-top of release 1.4 (``make crossing-times-lp``), which has A0's
-floorplan, beside the derivative's, in picoseconds.
+top (``make crossing-times-lp``), which has A0's floorplan, beside the
+derivative's, both from the layouts of release 1.6, in picoseconds.
 
 ================  ==================  ==================  ========  ===========
 Group             Outside, A0 plan    Outside, narrow     Budget    Narrow
                   (distance)          (distance)                    margin
 ================  ==================  ==================  ========  ===========
-pairs, u_tile0    81.4 (16 um)        152.8 (2 um)        600       347.2
-pairs, u_tile2    367.5 (144 um)      216.2 (94 um)       600       283.8
-pairs, u_tile3    311.1 (123 um)      423.6 (81 um)       600       76.4
-atoms, u_update   137.3 (22 um)       196.0 (67 um)       450       154.0
-registers, tile   241.3 (147 um)      434.8 (195 um)      550       15.2
+pairs, u_tile0    120.6 (23 um)       106.4 (36 um)       600       393.6
+pairs, u_tile2    318.1 (145 um)      254.5 (105 um)      600       245.5
+pairs, u_tile3    317.2 (152 um)      419.7 (200 um)      600       80.3
+atoms, u_update   155.3 (23 um)       169.0 (57 um)       450       181.0
+registers, tile   270.4 (148 um)      459.9 (202 um)      550       -9.9
 gather, channel   0.3 (12 um)         0.3 (12 um)         550       449.7
-broadcast, west   96.4 (17 um)        43.4 (16 um)        550       406.6
-broadcast, east   88.9 (83 um)        119.9 (65 um)       550       330.1
+broadcast, west   56.3 (17 um)        57.4 (18 um)        550       392.6
+broadcast, east   32.2 (83 um)        110.2 (69 um)       550       339.8
 ================  ==================  ==================  ========  ===========
 
 The distance is the Manhattan distance from the launching pin to the
 receiving pin, and the margin is the budget less the outside time and
 the 100 ps mismatch. The register bus to ``u_tile3`` is the longest
-crossing (195 um from the band to the tile's inner edge) and leaves the
-smallest margin, 15.2 ps. Every margin is positive, so the derivative
-keeps A0's budgets of section 3 at both partitions, and A0's partition
-constraints are read unchanged. The scan ports keep their 4000 ps in
-shift mode.
+crossing (202 um from the band to the tile's inner edge). With the full
+100 ps of mismatch counted it is 9.9 ps over its budget, which is a
+miss of the budget model. The top's sign-off (``make
+signoff-ids_slice_narrow``), which times the path from the built clock
+arrivals through the tile's timing views, meets setup with at least
++46.5 ps on every path, and flat timing (``make flat-timing-narrow``)
+with +28.3 ps, so the derivative keeps A0's budgets of section 3 at both
+partitions and reads A0's partition constraints unchanged. Every other
+margin is positive. The scan ports keep their 4000 ps in shift mode.
 
 7. The Compact Build
 ====================
@@ -171,24 +175,28 @@ budget less the outside time and the 100 ps mismatch of section 2.
 Group             Outside, A0 plan    Outside, narrow     Outside, compact    Budget    Compact
                   (distance)          (distance)          (distance)                    margin
 ================  ==================  ==================  ==================  ========  ===========
-pairs, u_tile0    81.4 (16 um)        152.8 (2 um)        296.3 (112 um)      600       203.7
-pairs, u_tile2    367.5 (144 um)      216.2 (94 um)       149.2 (97 um)       600       350.8
-pairs, u_tile3    311.1 (123 um)      423.6 (81 um)       78.4 (20 um)        600       421.6
-atoms, u_update   137.3 (22 um)       196.0 (67 um)       153.7 (38 um)       450       196.3
-registers, tile   241.3 (147 um)      434.8 (195 um)      448.1 (203 um)      550       1.9
+pairs, u_tile0    120.6 (23 um)       106.4 (36 um)       282.2 (111 um)      600       217.8
+pairs, u_tile2    318.1 (145 um)      254.5 (105 um)      68.5 (25 um)        600       431.5
+pairs, u_tile3    317.2 (152 um)      419.7 (200 um)      96.3 (51 um)        600       403.7
+atoms, u_update   155.3 (23 um)       169.0 (57 um)       155.5 (19 um)       450       194.5
+registers, tile   270.4 (148 um)      459.9 (202 um)      455.5 (215 um)      550       -5.5
 gather, channel   0.3 (12 um)         0.3 (12 um)         0.1 (5 to 6 um)     550       449.9
-broadcast, west   96.4 (17 um)        43.4 (16 um)        81.7 (9 um)         550       368.3
-broadcast, east   88.9 (83 um)        119.9 (65 um)       93.8 (78 um)        550       356.2
+broadcast, west   56.3 (17 um)        57.4 (18 um)        69.8 (9 um)         550       380.2
+broadcast, east   32.2 (83 um)        110.2 (69 um)       85.6 (78 um)        550       364.4
 ================  ==================  ==================  ==================  ========  ===========
 
-The register bus to ``u_tile3`` is again the longest crossing, 203 um
-from its launching register to the tile's inner edge, and leaves the
-smallest margin, 1.9 ps. Every margin is positive, so the compact build
-keeps A0's budgets of section 3 at both partitions, and A0's partition
-constraints are read unchanged. The register bus has no room for a
-longer route, so its crossing must be measured again after any change
-to the compact top's floorplan or routing. The scan ports keep their
-4000 ps in shift mode.
+The register bus to ``u_tile3`` is again the longest crossing, 215 um
+from its launching register to the tile's inner edge. With the full
+100 ps of mismatch counted it is 5.5 ps over its budget, a miss of the
+budget model. The top's sign-off (``make signoff-ids_slice_compact``),
+which times the path from the built clock arrivals through the tile's
+timing views, meets setup with at least +78.6 ps on every path, and flat
+timing (``make flat-timing-compact``) with +35.1 ps, so the compact
+build keeps A0's budgets of section 3 at both partitions and reads A0's
+partition constraints unchanged. Every other margin is positive. The
+register bus has no room for a longer route, so its crossing must be
+measured again after any change to the compact top's floorplan or
+routing. The scan ports keep their 4000 ps in shift mode.
 
 The gather buses cross 5 to 6 um of channel and spend 0.1 ps outside.
 Their hold is checked at the update partition's pins against the
