@@ -125,9 +125,9 @@ port registers and its skew from ``make signoff-ids_slice``.
 Clock         ``func``     ``shift``    Uncertainty,        Port registers,          Skew, SS
                                         setup / hold        SS / TT / FF
 ============  ===========  ===========  ==================  =======================  ===========
-``clk``       1.0 ns       10 ns        30 ps (300 ps in    438 / 326 / 263 ps       4.5 ps
+``clk``       1.0 ns       10 ns        30 ps (300 ps in    447 / 333 / 269 ps       5.3 ps
                                         shift) / 10 ps
-``ring_clk``  10 ns        10 ns        300 ps / 10 ps      156 / 113 / 91 ps        9.9 ps
+``ring_clk``  10 ns        10 ns        300 ps / 10 ps      154 / 113 / 90 ps        6.9 ps
 ============  ===========  ===========  ==================  =======================  ===========
 
 The slice's timing views carry the insertion delay as clock tree arcs.
@@ -177,8 +177,9 @@ Scan chain 11          ``ring_clk``  4,000            5,700              ``scan_
 In the shift mode the functional ports keep these budgets in
 picoseconds, so every endpoint stays timed while the chains shift.
 ``make signoff-ids_slice`` meets every budget in both modes at SS, TT
-and FF. Its worst setup slack is +72.7 ps at SS and its worst hold
-slack +9.2 ps at FF (``atom_valid``).
+and FF. Its worst setup slack is +65.4 ps at SS (``dipole_ready``) and
+its worst hold slack +11.8 ps at FF, on a scan path in the pair
+distributor.
 
 7. Power and Static IR Drop
 ===========================
@@ -193,10 +194,10 @@ each level's sign-off run.
 ==================================  ========  ========  ========  ===========================
 Level                               Budget    VDD       VSS       Run
 ==================================  ========  ========  ========  ===========================
-Top                                 1.5%      1.39%     1.47%     ``make signoff-ids_slice``
-Tile                                1.5%      0.87%     0.44%     ``make signoff-ids_tile``
-Update partition                    1.5%      0.47%     0.20%     ``make signoff-ids_update``
-Top and tile added                  3%        2.26%     1.91%
+Top                                 1.5%      1.39%     1.46%     ``make signoff-ids_slice``
+Tile                                1.5%      0.76%     0.41%     ``make signoff-ids_tile``
+Update partition                    1.5%      0.48%     0.30%     ``make signoff-ids_update``
+Top and tile added                  3%        2.15%     1.87%
 ==================================  ========  ========  ========  ===========================
 
 The last row adds the two levels' worst figures, whose points need not
@@ -206,8 +207,8 @@ drop in the chip's grid, and along the M7 straps between the chip's
 feed points, is therefore not counted in these figures and must be held
 within the chip's own share.
 
-The slice draws 183.3 mW at TT on the throughput workload
-(``make signoff-ids_slice``), each tile counted at the 38.6 mW of its
+The slice draws 182.7 mW at TT on the throughput workload
+(``make signoff-ids_slice``), each tile counted at the 38.5 mW of its
 own run and the update partition at 23.3 mW. This figure and the drops
 are estimates, because memory power comes from the memories' typical
 views and the figure for each macro in the Lacerta-IDS Slice
@@ -233,7 +234,7 @@ database with extracted wires, one for each corner: slow (SS, 0.63 V,
 * The partitions' insides. The slice's views, like its own sign-off
   run, see each partition through that partition's views. Flat timing
   of the whole slice across the hierarchy (``make flat-timing``) meets
-  setup with +5.1 ps at SS and hold with +9.2 ps at FF. A flat session
+  setup with +24.6 ps at SS and hold with +11.8 ps at FF. A flat session
   reads the tiles' multiplier carry chains 22 to 40 ps slower than the
   tile's own sign-off, because the flat session counts inputs of one
   gate that carry one signal (the majority gates of the chains) as
@@ -444,7 +445,7 @@ Tile                1.2%      0.88%                     0.49%                   
 Update partition    1.2%      0.48%                     0.30%                     ``make signoff-ids_update_1100``
 ==================  ========  ========================  ========================  ================================
 
-The slice draws 199.7 mW at TT (A0: 182.8 mW) on the throughput
+The slice draws 199.8 mW at TT (A0: 182.7 mW) on the throughput
 workload (``make signoff-ids_slice_1100``), with the clock at 909 ps
 and memory power at 1.1 times A0's figures (specification,
 section 10.5). This figure and the drops are estimates, for the
@@ -491,8 +492,8 @@ runs, against A0's.
 ==================  ========  ============  ============  =============  ================================
 Level               Budget    VDD           VSS           Power (A0)     Run
 ==================  ========  ============  ============  =============  ================================
-Top                 1.5%      0.73%         0.71%         93.0 mW        ``make signoff-ids_slice_lp``
-                                                          (182.8 mW)
+Top                 1.5%      0.73%         0.71%         93.1 mW        ``make signoff-ids_slice_lp``
+                                                          (182.7 mW)
 Tile                1.5%      0.41%         0.42%         18.8 mW        ``make signoff-ids_tile_lp``
                                                           (38.5 mW)
 Update partition    1.5%      0.37%         0.19%         12.7 mW        ``make signoff-ids_update_lp``
@@ -785,9 +786,9 @@ slice (``make flat-timing-narrow``). They are estimates for the reasons
 that section 7 gives.
 
 The slice draws 93.3 mW on the workload at TT against the goal of
-95.0 mW (the low-power build: 93.0 mW), of which each tile takes
+95.0 mW (the low-power build: 93.1 mW), of which each tile takes
 18.77 mW, the update partition 12.79 mW and the top's own cells
-5.41 mW. The memories' views account for 11.86 mW of a tile and
+5.40 mW. The memories' views account for 11.86 mW of a tile and
 9.17 mW of the update partition.
 
 The static drop with the assumed chip grid's feed points on the M7
@@ -797,8 +798,8 @@ its 1.5%.
 
 The worst slacks, setup at SS and hold at FF in both modes, are
 +64.1 / +13.6 ps in the tile, +28.8 / +17.7 ps in the update partition
-and +84.1 / +10.4 ps at the top. Flat timing of the whole slice reads
-+28.3 / +10.4 ps, its worst setup path inside the update partition.
+and +46.5 / +10.1 ps at the top. Flat timing of the whole slice reads
++28.3 / +10.1 ps, its worst setup path inside the update partition.
 The partitions' Liberty views give their pins the timing that the top
 sees from A0's budgets, which the derivative keeps (Lacerta-IDS
 Partition Port Budgets, section 6).
@@ -835,7 +836,7 @@ the floorplan record (``floorplan.rpt``) and the routed DEF of
 ===========================  ==================================================
 Figure                       Value
 ===========================  ==================================================
-Die                          286.308 x 233.820 um (66,944 um2), aspect 1.224,
+Die                          286.308 x 233.820 um (66,945 um2), aspect 1.224,
                              width over height
 Core                         284.148 x 231.660 um, 1.08 um inside the die
 West channel                 5.976 um, from ``u_tile0`` and ``u_tile2`` to
@@ -1060,19 +1061,19 @@ Level               Power       Low-power build  VDD       VSS       Setup, SS  
 ==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
 Tile                18.71 mW    18.76 mW         0.50%     0.23%     +58.2 ps     +14.1 ps    ``make signoff-ids_tile_compact``
 Update partition    12.71 mW    12.66 mW         0.33%     0.35%     +28.8 ps     +17.6 ps    ``make signoff-ids_update_compact``
-Top                 93.04 mW    93.02 mW         0.78%     0.71%     +104.7 ps    +11.3 ps    ``make signoff-ids_slice_compact``
+Top                 93.01 mW    93.10 mW         0.78%     1.05%     +78.6 ps     +5.5 ps     ``make signoff-ids_slice_compact``
 ==================  ==========  ===============  ========  ========  ===========  ==========  ==================================
 
 The top's power is that of the whole slice, against the specification's
-limit of 94.0 mW, and the top's own cells take 5.48 mW of it. The
+limit of 94.0 mW, and the top's own cells take 5.45 mW of it. The
 memories' views account for 11.86 mW of a tile and 9.17 mW of the
-update partition. Every run passes, and so does each level's release
-run.
+update partition. Every run passes, and so does each partition's
+release run.
 
 Flat timing of the whole slice on the routed netlists and wires of all
-three levels (``make flat-timing-compact FLAT_SOURCE=flow``) reads
-+31.3 ps of setup at SS, on a multiplier carry chain inside
-``u_tile3``, and +11.9 ps of hold at FF in both modes. The worst hold
-at SS is +26.2 ps. The partitions' Liberty views give their pins the timing that
-the top sees from A0's budgets, which the compact build keeps
-(Lacerta-IDS Partition Port Budgets, section 7).
+three levels (``make flat-timing-compact``) reads +35.1 ps of setup
+at SS, on a multiplier carry chain inside ``u_tile3``, and +5.5 ps of
+hold at FF in both modes. The worst hold at SS is +12.5 ps. The
+partitions' Liberty views give their pins the timing that the top sees
+from A0's budgets, which the compact build keeps (Lacerta-IDS
+Partition Port Budgets, section 7).
