@@ -661,13 +661,13 @@ The bound on the slice's ``die_area_um2`` is 2% either side of
 71,023 um2, rounded outward to 10 um2, which gives 69,600 to
 72,450 um2. With both partitions one point either side of their targets
 the die would be 70,290 to 71,780 um2. As built the core is
-299.916 x 231.66 um. The top's own cells (2,137 um2 in
-``make signoff-ids_slice``) fill 42% of the band and at most 27% of a
+299.916 x 231.66 um. The top's own cells (2,138 um2 in
+``make signoff-ids_slice``) fill 43% of the band and at most 26% of a
 channel (``make route-ids_slice``).
 
 Each level's sign-off run holds its die area to these bounds in its
 goals check, and the die areas of 10,975, 14,383 and 70,631 um2 pass
-there (``make signoff``, recorded in ``runs/closing.rst``).
+there (``make signoff``, run record Release 1.6 Closing Run, section 2).
 
 9. Metal-only Revision B1
 =========================
@@ -850,11 +850,11 @@ Path                                            Level     1.0 GHz (ps)    909 ps
 Multiplier ``u_dot`` into ``p[40]``             Tile      +24.6           -63.7
 Mix multiplier and broadcast output             Update    +27.3           -61.0
 Memory read-modify-write                        Tile      +55.7           -32.6
-Distribution                                    Top       +88.9           +0.6
+Dipole buffer count from ``dipole_ready``       Top       +65.4           -22.9
 ==============================================  ========  ==============  ============
 
 The first row is the worst path of flat timing across the slice. SLVT
-cells make up 3.3% of the top's cells, 6.4% of the tile's and 9.4% of
+cells make up 2.9% of the top's cells, 6.4% of the tile's and 9.4% of
 the update partition's in A0, against the ceiling of 35%. The grade
 therefore swaps the threshold of the critical cones first, then sizes
 cells, and then improves placement and uses useful skew. An RTL change
@@ -928,7 +928,7 @@ grade's tile core is therefore 2.592 um (48 sites, 54 tracks) wider, on
 its east edge, which faces the update partition. Its die is 107.352 by
 104.76 um (11,246 um2, within the limits' 10,940 to 11,390 um2), and
 its memories and north pins keep A0's places. The side channels of the
-slice narrow from 11.976 um (west) and 11.964 um (east) to 9.372 um, so
+slice narrow from 11.976 um (west) and 11.964 um (east) to 9.384 um and 9.372 um, so
 the slice's die, the update partition and every top pin keep A0's
 places. The tile's spares keep A0's share of the cells at placement.
 
@@ -943,7 +943,7 @@ channel free of logic (run record 1.1 GHz Grade Closure, section 3).
 The low-power build is a drop-in for A0 in the chip's next full-mask
 revision. It has A0's function, clocks, constraints, slice die and
 pins, and its slice must draw at most 164.5 mW on the workload at TT,
-10% under A0's 182.8 mW. It differs from A0 by a clock gate in every
+10% under A0's 182.7 mW. It differs from A0 by a clock gate in every
 memory wrapper and by two settings of the clock tree. A0, B1 and the
 1.1 GHz grade stay as released.
 
@@ -985,9 +985,9 @@ Breakdown) comes first. Each memory view gives its clock pin 1.345 pJ
 on each edge whatever the chip enable does, so a memory draws 2.69 mW a
 clock pin at 1 GHz, accessed or not. Since A0 clocks every memory in
 every cycle, the memories' views account for 111.4 mW of the slice's
-182.8 mW, on top of the 34.5 mW of section 6.3. Logic, registers and
-clock trees draw only 36.9 mW (7.0 mW a tile, 3.55 mW in the update
-partition and 5.42 mW at the top), so the 18.3 mW to be saved cannot
+182.7 mW, on top of the 34.5 mW of section 6.3. Logic, registers and
+clock trees draw only 36.8 mW (7.0 mW a tile, 3.55 mW in the update
+partition and 5.38 mW at the top), so the 18.2 mW to be saved cannot
 come from them alone, and the memories' clock is the lever. The tile's
 memories work in 10% to 12% of the cycles and the update partition's
 in 1% to 2.5%.
@@ -1062,11 +1062,11 @@ Level                  A0 (mW)     Build (mW)  Memories' views, A0 / build
 =====================  ==========  ==========  ==============================
 Tile (each of four)    38.50       18.76       25.03 / 5.36
 Update partition       23.33       12.66       11.28 / 0.67
-Top's own cells        5.42        5.34
-Slice                  182.77      93.02       111.4 / 22.1
+Top's own cells        5.38        5.42
+Slice                  182.73      93.10       111.4 / 22.1
 =====================  ==========  ==========  ==============================
 
-The slice draws 93.0 mW, 71.5 mW under the goal. The register files
+The slice draws 93.1 mW, 71.4 mW under the goal. The register files
 are clocked in 22.6% of the cycles, since either port opens their gate,
 and the other memories in 0.8% to 12.4%. Logic, registers and clock
 trees draw what they draw in A0, within 0.2 mW a level. The static drop
@@ -1087,8 +1087,8 @@ Level               A0 setup / hold      Build setup / hold
 ==================  ===================  ===================
 Tile                +46.9 / +13.7 ps     +45.9 / +12.6 ps
 Update partition    +27.3 / +3.9 ps      +26.6 / +17.2 ps
-Top                 +88.9 / +10.3 ps     +43.5 / +8.0 ps
-Slice, flat         +24.6 / +10.3 ps     +13.9 / +8.2 ps
+Top                 +65.4 / +11.8 ps     +101.0 / +12.0 ps
+Slice, flat         +24.6 / +11.8 ps     +13.9 / +12.0 ps
 ==================  ===================  ===================
 
 The flat setup figure is ``u_tile0``'s multiplier carry chain into
@@ -1123,8 +1123,8 @@ Level                  Module          Low-power level    Sign-off run
 =====================  ==============  =================  ======================================
 
 Power is measured as the low-power build's is (section 11.2), and the
-limits hold the slice to 95.0 mW, the build's 93.0 mW with 0.5 mW for
-the longer top wiring and 1.5 mW for the reshaped partitions. The
+limits hold the slice to 95.0 mW, which leaves 1.9 mW over the build's
+93.1 mW for the longer top wiring and the reshaped partitions. The
 workload stays at exactly 13,370 cycles with a pair interval of 4.
 
 12.2 Outline
@@ -1224,15 +1224,14 @@ Level                  Low-power (mW)   Narrow (mW)     Static drop,
 =====================  ===============  ==============  ===================
 Tile (each of four)    18.755           18.770          0.30% / 0.21%
 Update partition       12.659           12.786          0.19% / 0.38%
-Top's own cells        5.34             5.41            0.95% / 0.80%
-Slice                  93.017           93.273
+Top's own cells        5.42             5.40            0.95% / 0.80%
+Slice                  93.096           93.266
 =====================  ===============  ==============  ===================
 
-The slice draws 93.3 mW against the goal of 95.0 mW, 0.26 mW over the
-build. The top's own cells take 0.07 mW more, mostly in its clock tree
-(176 cells against 143), which reaches the band and channels of the
-taller die. The update partition's clock tree takes 0.12 mW more (210
-cells against 194), since its registers spread along two strips of
+The slice draws 93.3 mW against the goal of 95.0 mW, 0.17 mW over the
+build. The top's own cells draw 0.02 mW less, with a clock tree of 174
+cells against 178. The update partition's clock tree takes 0.12 mW more
+(210 cells against 194), since its registers spread along two strips of
 280 um. The drop at the top rises from 0.73% to 0.95% on VDD, and
 every level stays under its 1.5%. The update partition's VSS drop is
 twice its VDD drop. One of its M5 VSS straps, beside the memory column,
@@ -1254,8 +1253,8 @@ Level               Low-power            Narrow
 ==================  ===================  ===================
 Tile                +45.9 / +12.6 ps     +64.1 / +13.6 ps
 Update partition    +26.6 / +17.2 ps     +28.8 / +17.7 ps
-Top                 +43.5 / +8.0 ps      +84.1 / +10.4 ps
-Slice, flat         +13.9 / +8.2 ps      +28.3 / +10.4 ps
+Top                 +101.0 / +12.0 ps    +46.5 / +10.1 ps
+Slice, flat         +13.9 / +12.0 ps     +28.3 / +10.1 ps
 ==================  ===================  ===================
 
 The flat setup figure is inside the update partition, at
@@ -1293,8 +1292,8 @@ Level                   Module          Low-power level    Sign-off run
 ======================  ==============  =================  =======================================
 
 The limits hold the slice's die to 64,000 to 67,100 um2, its width over
-its height to 1.0 to 1.4 and its power to 94.0 mW, the low-power
-build's 93.0 mW and 1%. They hold the tile's die to 10,800 to
+its height to 1.0 to 1.4 and its power to 94.0 mW, about 1% over the
+low-power build's 93.1 mW. They hold the tile's die to 10,800 to
 10,975 um2 and the update partition's to 13,850 to 14,383 um2, no
 larger than the low-power build's and no smaller than one point over
 the utilization target with half the hold buffers gone. Power is
@@ -1315,27 +1314,27 @@ Contents of the low-power top                   West channel         East channe
 ==============================================  ===================  ===================
 Rows, inside 1.08 um keep-outs                  9.77 um, 2,128 um2   9.72 um, 2,117 um2
 Well taps                                       46.2 um2             46.2 um2
-Spare groups                                    8.7 um2              8.7 um2
-Cells tied to a partition edge                  79.8 um2             30.8 um2
-Ring node and west-pin logic                    86.5 um2             0.8 um2
-Clock tree                                      7.0 um2              3.4 um2
-Hold buffers                                    4.1 um2              2.5 um2
-Other logic                                     287.4 um2            202.2 um2
-Cells in all, fill                              519.7 um2, 24.4%     294.6 um2, 13.9%
-Wires along it, over 80 um (buffered)           149                  18
-Busiest cut: along-wires on M3, M5, M7          19, 45, 40           12, 16, 13
-Width for the cells at 55% fill                 6.57 um              4.72 um
-Width for the along-wires on M7                 4.11 um              1.66 um
+Spare groups                                    10.0 um2             10.0 um2
+Cells tied to a partition edge                  77.1 um2             28.8 um2
+Ring node and west-pin logic                    81.7 um2             0.9 um2
+Clock tree                                      6.9 um2              4.7 um2
+Hold buffers                                    4.2 um2              0.9 um2
+Other logic                                     309.0 um2            203.0 um2
+Cells in all, fill                              535.0 um2, 25.1%     294.5 um2, 13.9%
+Wires along it, over 80 um (buffered)           147                  24
+Busiest cut: along-wires on M3, M5, M7          24, 52, 32           16, 17, 12
+Width for the cells at 55% fill                 6.69 um              4.72 um
+Width for the along-wires on M7                 3.58 um              1.49 um
 ==============================================  ===================  ===================
 
-The cells set the width and the wires need less. The 149 connections
+The cells set the width and the wires need less. The 147 connections
 along the west channel are the broadcast and gather reads that leave
-the update partition's west edge beside ``u_tile2`` for the tiles (80
+the update partition's west edge beside ``u_tile2`` for the tiles (79
 of them, repeated every 30 to 50 um), the register bus (25), the clock,
-reset and scan trunks and 32 of the top's own wires. The ring node
-(157 cells) is tied to no partition edge, so it moves to the band west
+reset and scan trunks and 34 of the top's own wires. The ring node
+(161 cells) is tied to no partition edge, so it moves to the band west
 of the update partition, and the west channel's cells fall to about
-433 um2, which at 55% fill need 3.6 um of rows, 5.8 um with the
+453 um2, which at 55% fill need 3.8 um of rows, 6.0 um with the
 keep-outs. The first floorplan
 therefore takes 6.0 um in the west and 4.8 um in the east, as the
 architecture plan gives (Lacerta-IDS Architecture Plan, section 11),
@@ -1352,12 +1351,12 @@ the compact top, so its rows are 4.9 and 3.7 um long. A spare group is
 over neighbouring rows. Run record Compact Build gives the trials and
 their figures.
 
-The routed compact top fills 48.0% of the west channel's rows and
-24.2% of the east channel's (``make route-ids_slice_compact``), with
+The routed compact top fills 42.3% of the west channel's rows and
+22.1% of the east channel's (``make route-ids_slice_compact``), with
 no global routing overflow and no detailed routing marker. The most
-crowded place is in the west channel at y = 172 um, beside the update
-partition's register bus pins, where the global routes take 111% of
-what detailed routing can fill, over 0.2% of the die.
+crowded place is in the west channel at y = 170 um, beside the update
+partition's register bus pins, where the global routes take 113% of
+what detailed routing can fill, over 0.1% of the die.
 
 13.3 North Pin Field and Scatter Region
 ---------------------------------------
@@ -1394,10 +1393,10 @@ Cause                       Tile                Update partition    Top
 ==========================  ==================  ==================  ==================
 Memory inputs               634 / 19            1,410 / 411         (none)
 Partition input ports       371 / 232           2,116 / 1,254       (none)
-Top port registers          (none)              (none)              975 / 672
-Scan inputs and the rest    689 / 581           1,118 / 1,261       103 / 77
-All, low-power build        1,694, 140.9 um2    4,644, 393.4 um2    1,078, 99.6 um2
-All, compact build          832, 55.9 um2       2,926, 192.6 um2    749, 51.8 um2
+Top port registers          (none)              (none)              1,469 / 574
+Scan inputs and the rest    689 / 581           1,118 / 1,261       114 / 85
+All, low-power build        1,694, 140.9 um2    4,644, 393.4 um2    1,583, 141.7 um2
+All, compact build          832, 55.9 um2       2,926, 192.6 um2    659, 45.8 um2
 ==========================  ==================  ==================  ==================
 
 Two changes took them out. Each memory is clocked earlier, as
@@ -1408,7 +1407,7 @@ several buffers in less area. The flow's hold repair bars every other
 buffer while it runs and bars the delay cells again afterwards, so
 setup repair and synthesis never take them, and it sizes no cell down
 to make room for them. Hold repair inside setup repair still uses
-ordinary buffers, which account for the 15 to 60 that remain at each
+ordinary buffers, which account for the 13 to 38 that remain at each
 level. The partitions' input ports keep A0's budgets, whose minimum
 input delay of zero asks the most of the buffers that remain.
 
@@ -1461,7 +1460,7 @@ Update die, height                       216.54              216.54
 Band, with the row rounding              15.096              15.096
 North margin                             1.08                1.08
 Height                                   233.82              233.82
-Die area                                 70,631 um2          66,944 um2
+Die area                                 70,631 um2          66,945 um2
 Aspect, width over height                1.292               1.224
 =======================================  ==================  ==================
 
@@ -1489,13 +1488,13 @@ Level                 Power, low-power /   Setup / hold,        Setup / hold,
 ====================  ===================  ===================  ===================
 Tile (each of four)   18.755 / 18.712      +45.9 / +12.6 ps     +58.2 / +14.1 ps
 Update partition      12.659 / 12.708      +26.6 / +17.2 ps     +28.8 / +17.6 ps
-Top's own cells       5.34 / 5.48          +43.5 / +8.0 ps      +104.7 / +11.3 ps
-Slice, flat timing    93.017 / 93.038      +13.9 / +8.2 ps      +31.3 / +11.9 ps
+Top's own cells       5.42 / 5.45          +101.0 / +12.0 ps    +78.6 / +5.5 ps
+Slice, flat timing    93.096 / 93.008      +13.9 / +12.0 ps     +35.1 / +5.5 ps
 ====================  ===================  ===================  ===================
 
-The slice draws 93.04 mW against the goal of 94.0 mW. The static drop
-reads 0.78% on VDD and 0.71% on VSS at the top, 0.50% and 0.23% in a
+The slice draws 93.01 mW against the goal of 94.0 mW. The static drop
+reads 0.78% on VDD and 1.05% on VSS at the top, 0.50% and 0.23% in a
 tile and 0.33% and 0.35% in the update partition, each against its
 1.5%. The flat setup figure is the carry chain into ``u_tile3``'s
-``u_engine.u_dot.g_unit[0].u_mult.p[40]``, about 27 ps under the tile's
+``u_engine.u_dot.g_unit[0].u_mult.p[40]``, about 23 ps under the tile's
 own sign-off (``make flat-timing-compact``).
