@@ -160,14 +160,49 @@ B1's top DEF is A0's.
 5. Release Runs
 ===============
 
+``signoff run --release`` applies the release bars, under which nothing
+may be open, and compares the run's figures with ``signoff.csv``. It
+ran on each new top in the clone after the closing run, beside the
+clone's own partition runs, which the ``levels`` check reads, each with
+an output folder of its own (``build/release/LEVEL``). A folder beside
+the clone gave its runs the locked limits, so ``lock`` was compared
+too. The DRC draws of the run record DRC Window Draws, section 8, used
+the machine at the same time.
+
+==================  ========================  ==============================================
+Level               Verdict                   Command
+==================  ========================  ==============================================
+ids_slice           SIGNOFF PASS, 30 passed   ``signoff run -j 4 signoff/ids_slice.toml
+                                              --release --out build/release/ids_slice``
+ids_slice_b1        SIGNOFF PASS, 30 passed   likewise, ``signoff/ids_slice_b1.toml``
+ids_slice_1100      SIGNOFF PASS, 30 passed   likewise, ``signoff/ids_slice_1100.toml``
+ids_slice_lp        SIGNOFF PASS, 30 passed   likewise, ``signoff/ids_slice_lp.toml``
+ids_slice_narrow    SIGNOFF PASS, 30 passed   likewise, ``signoff/ids_slice_narrow.toml``
+ids_slice_compact   SIGNOFF PASS, 30 passed   likewise, ``signoff/ids_slice_compact.toml``
+==================  ========================  ==============================================
+
+Each passes ``lock``, ``levels`` and ``record`` besides the checks of
+section 2, and its figures equal the closing run's. The excerpts are in
+``signoff_LEVEL.txt``. The same runs were first started in the working
+tree, whose ``build/signoff`` holds no partition runs. A0's, the
+low-power build's and the compact build's ran to the end and failed
+``levels`` and ``record``, since without a run of its own on each
+partition's GDS the top counts only its own cells' power (5.38 mW for
+A0). B1's stopped on partition views not yet built there, and the
+grade's and the derivative's were stopped. None of them counts. The
+partitions' release runs were not repeated, since the partitions of the
+five earlier builds have release 1.5's layouts, whose release runs
+passed, and the compact build's give the figures of their working-tree
+release runs.
+
 6. Continuous Integration
 =========================
 
 ``.ci/run`` ran in a clean clone of ``0678153`` with an empty ``HOME``
-right after the closing run, while two DRC draws of section 4 used four
-cores. It passed (``ci: PASSED``) in 518 s, of which ``make ci`` took
-512 s: ``ci-bench-ids_slice`` 345 s, ``ci-bench-ids_tile`` 157 s,
-``place`` 40 s, ``ci-bench-ids_update`` 96 s, ``ci-lp`` 170 s,
-``ci-narrow`` 170 s, ``ci-compact`` 165 s, ``ci-grade`` 182 s,
-``ci-early`` 160 s, and the reports, equivalence and floorplan checks
-19 s together, under the job server's three slots.
+right after the closing run, while two DRC draws (run record DRC Window
+Draws, section 8) used four cores. It passed (``ci: PASSED``) in 518 s,
+of which ``make ci`` took 512 s: ``ci-bench-ids_slice`` 345 s,
+``ci-bench-ids_tile`` 157 s, ``place`` 40 s, ``ci-bench-ids_update`` 96
+s, ``ci-lp`` 170 s, ``ci-narrow`` 170 s, ``ci-compact`` 165 s,
+``ci-grade`` 182 s, ``ci-early`` 160 s, and the reports, equivalence
+and floorplan checks 19 s together, under the job server's three slots.
