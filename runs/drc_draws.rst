@@ -259,3 +259,58 @@ the channels' rows), as the run record Compact Build, sections 3 and
 5.1, describes. The overlap between draws was not computed, so at most
 108 of a tile's 121 windows, 108 of the update partition's 154 and 420
 of the slice's 696 have been checked.
+
+8. The Tops of Release 1.6
+==========================
+
+Every top of release 1.6 is a new layout (run record Top Repairs and
+Spare Share), so its earlier draws no longer apply, while every
+partition keeps its layout and its draws above. On the working tree's
+tops, whose DEF and GDS have the sums of the closing run of release 1.6,
+the deck ran again with other seeds, each run with an output folder of
+its own, while the closing run's release runs and other draws used the
+machine:
+
+::
+
+    signoff run -j 2 signoff/ids_slice.toml         --only drc --seed 2 --out build/drcseed/ids_slice_2
+    signoff run -j 2 signoff/ids_slice.toml         --only drc --seed 3 --out build/drcseed/ids_slice_3
+    signoff run -j 3 signoff/ids_slice_compact.toml --only drc --seed 2 --out build/drcseed/ids_slice_compact_2
+    signoff run -j 3 signoff/ids_slice_lp.toml      --only drc --seed 2 --out build/drcseed/ids_slice_lp_2
+    signoff run -j 3 signoff/ids_slice_narrow.toml  --only drc --seed 2 --out build/drcseed/ids_slice_narrow_2
+    signoff run -j 3 signoff/ids_slice_1100.toml    --only drc --seed 2 --out build/drcseed/ids_slice_1100_2
+
+and seed 3 likewise on the compact, low-power, narrow and grade tops
+(``--seed 3``, ``build/drcseed/LEVEL_3``).
+
+The following table lists each draw, with the default draw of the
+closing run's sign-off runs beside them. B1's top is A0's, so A0's
+draws serve both. The times are those of loaded runs.
+
+==================  =======  =================  =======  ===============  ========
+Level               Seed     Windows checked    Result   Stock markers    Time
+==================  =======  =================  =======  ===============  ========
+ids_slice           default  149 of 744         PASS     76,801 (12)      in run
+ids_slice           2        149 of 744         PASS     77,935 (14)      2,747 s
+ids_slice           3        149 of 744         PASS     76,599 (12)      2,776 s
+ids_slice_compact   default  140 of 696         PASS     75,042 (12)      in run
+ids_slice_compact   2        140 of 696         PASS     73,718 (14)      1,931 s
+ids_slice_compact   3        140 of 696         PASS     73,925 (12)      2,047 s
+ids_slice_lp        default  149 of 744         PASS     76,942 (12)      in run
+ids_slice_lp        2        149 of 744         PASS     77,731 (14)      1,313 s
+ids_slice_lp        3        149 of 744         PASS     77,456 (12)      2,237 s
+ids_slice_narrow    default  149 of 744         PASS     73,242 (13)      in run
+ids_slice_narrow    2        149 of 744         PASS     73,192 (13)      1,286 s
+ids_slice_narrow    3        149 of 744         PASS     75,515 (13)      2,153 s
+ids_slice_1100      default  149 of 744         PASS     77,070 (12)      in run
+ids_slice_1100      2        149 of 744         PASS     76,256 (14)      1,330 s
+ids_slice_1100      3        149 of 744         PASS     77,333 (12)      2,208 s
+==================  =======  =================  =======  ===============  ========
+
+No draw found a marker outside the stock rules. The compact top's GDS
+was written again, byte for byte the same, while its seed-2 draw ran,
+since a make in the working tree remade the compact levels after a
+change to the bench notes, which the patched copies hash. The overlap
+between draws was not computed, so at most 447 of each 744-window top's
+windows and 420 of the compact top's 696 have been checked, and the rest
+are not.
