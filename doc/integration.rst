@@ -1067,7 +1067,7 @@ Top                 93.01 mW    93.10 mW         0.78%     1.05%     +78.6 ps   
 The top's power is that of the whole slice, against the specification's
 limit of 94.0 mW, and the top's own cells take 5.45 mW of it. The
 memories' views account for 11.86 mW of a tile and 9.17 mW of the
-update partition. Every run passes, and so does each partition's
+update partition. Every run passes, and so does each level's
 release run.
 
 Flat timing of the whole slice on the routed netlists and wires of all
