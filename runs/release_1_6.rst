@@ -206,3 +206,7 @@ of which ``make ci`` took 512 s: ``ci-bench-ids_slice`` 345 s,
 s, ``ci-lp`` 170 s, ``ci-narrow`` 170 s, ``ci-compact`` 165 s,
 ``ci-grade`` 182 s, ``ci-early`` 160 s, and the reports, equivalence
 and floorplan checks 19 s together, under the job server's three slots.
+
+A second rehearsal, in a clean clone of ``6b18b90`` with an empty
+``HOME`` on the idle machine, passed in 651 s, of which ``make ci`` took
+645 s. Later commits change only this record.
