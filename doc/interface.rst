@@ -155,7 +155,7 @@ Bit    Meaning
 =====  ======================================================================
 0      busy: an access is queued or in progress after this frame
 1      this frame was rejected (queue full, core in reset, or op 3)
-2      the core is in reset
+2      the ring side sees the core in reset
 3      sticky: an access was cut off by a core reset (a fetch reports it in
        its own status, then clears it)
 4      sticky: a frame was rejected since the last fetch, this frame
@@ -222,16 +222,22 @@ reset), the core side finishes the access and does not acknowledge it.
 
 The reset state crosses between the domains through synchronizers, so
 its report lags by a few cycles. The ring side samples the core's reset
-state once a ring cycle through a two-flop synchronizer. After a core
-reset that it has seen, frames are still rejected with status bit 2 for
-two to three ring cycles after the reset ends. A core reset shorter than
-one ring cycle may go unseen by the ring side. Frames are then queued as
-usual, and one that reaches the core side during the reset is answered
-later with status bit 3. A frame queued just before a core reset begins
-is answered later with status bit 3, and an access that finished just as
-the reset began may also be reported as cut off. Fetch frames are
-rejected as well while the ring side sees the core in reset, and the
-sticky bits are kept.
+state at every ``ring_clk`` edge through a two-flop synchronizer. A
+header is rejected with status bits 1 and 2 if the core was in reset at
+the ring edge two edges before the one that samples the header, and the
+core is in reset from the second ``clk`` edge after ``rst_n`` falls to
+the fourth after it rises. A ring edge that meets either change may see
+either state. Frames are therefore rejected from two to three ring
+cycles after the core enters reset until one to two ring cycles after it
+leaves. A core reset that no ring edge samples goes unseen, and one that
+a single ring edge samples rejects a single word slot, which can hold a
+data word, so a stream of back-to-back frames can show no rejection. A
+fetch rejected this way keeps the sticky bits. Write and read frames
+outside the rejection are queued as usual, and one that reaches the core
+side during the reset is answered later with status bit 3. A frame
+queued just before a core reset begins is answered later with status bit
+3, and an access that finished just as the reset began may also be
+reported as cut off.
 
 The top counts atom records at its port, so ``atom_ready`` falls after the
 256th record of a load. A header word that is not followed by a data word

@@ -142,7 +142,9 @@ partition's figures and holds the tops that ``top_repairs.rst`` laid
 out again; the DRC window draws are in ``drc_draws.rst``. Their setup
 and hold figures are the router's on extracted wires, except those
 marked s, which are sign-off's. The top's area is that of its own
-cells, with the share of the band that they fill.
+cells, with the share of the band that they fill. The simulation behind
+the core reset rule of the Lacerta-IDS Slice Interface, section 1.5, is
+recorded in ``reset_rejection.rst``.
 
 The placed pictures of the partitions are ``ids_tile_placed.png`` and
 ``ids_update_placed.png``, and the routed slice is ``ids_slice_routed.png``;
